@@ -1,0 +1,90 @@
+=========================
+Oarlock-SWP design review
+=========================
+
+The plan of Oarlock-SWP was reviewed against its requirements before design
+work, by working concrete cases through it and recomputing its budgets. Rows
+DR1 to DR9 come from that review and rows R2-1 to R2-5 from a second review
+of the settled interface. Every finding has been fixed in *Oarlock-SWP
+specification* and *Oarlock-SWP interface*. The last column names the bench
+run, script or flow run that is to cover each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR1
+     - Three misses to one lock line taken at edges 0, 1 and 2 go to one bank. If the bank alternated array reads and writes, the third verdict would leave at edge 10, over the 7-cycle limit.
+     - serious
+     - Every bank takes a request every cycle. Each array has a one-entry write buffer with read bypass, and an update that finds no write cycle is merged or dropped. Verdict latency is a fixed 6.
+     - test=latency (same-line bursts, A A B B patterns), test=workload (request rate)
+   * - DR2
+     - Line X returns while lines Y and Z are draining. Round-robin at the collector sends their beats first, and X's first beat leaves at j+8.
+     - serious
+     - The first copy has its own bank register and goes ahead of buffered copies. The beats of a copy stay together, so beat 0 leaves by j+6 while credits are available.
+     - test=release
+   * - DR3
+     - A miss is taken at k and the owner's writeback of the same line at k+1. The writeback finds no entry and is dropped, the miss parks, and its waiter sits until the timeout.
+     - moderate
+     - DEC compares each miss with the writebacks its bank took from k-4 to k+2 and answers FORWARD on a hit. A later writeback finds the new entry and releases it. SNOOP_NODATA returns its waiters.
+     - test=writeback (j from k-5 to k+4), and the counterexample case of the pipeline model
+   * - DR4
+     - Sixteen of 24 parked lines return with six waiters each. Entries held through release would leave only 8 for new lines during 192 response cycles.
+     - moderate
+     - At LM the waiter list moves to the buffer slot's release context and the entry is freed.
+     - test=tables
+   * - DR5
+     - A tile of about 70 x 96 um cannot take the five macros in the obvious arrangement, because one column would need 117.6 um and the widths leave no room for the line channel.
+     - serious
+     - West column of line buffer over waiter queue and filter (88.8 um) with a logic pocket, east column of both predictors (84 um), 15 um west strip to pay for the 10 um line channel, M6 over bank 7 for the ECO pins.
+     - flow floorplan script and its CI check (macros in tiles, pin edges facing logic, halos, utilization), first placement
+   * - DR6
+     - A core reset of 32 cycles with beats in flight leaves a sender outside the reset without credits, lets one inside it restart before we can take beats, and loses every parked waiter.
+     - serious
+     - Credit counts start at zero after any reset and the receiver grants by pulses once out of reset. A core reset alone is allowed only with the home agent's reset. A control reset alone restores the defaults while parked lines finish.
+     - test=resets, test=credits
+   * - DR7
+     - With vrd_ready low and five requests in flight, a RETURN takes the last free FIFO slot and a request verdict that cannot stall is lost.
+     - serious
+     - A RETURN enters only when the FIFO's free entries exceed the requests in flight, the reservation that also drives req_ready.
+     - test=vready (FIFO overflow assertion, scoreboard), test=timeout
+   * - DR8
+     - A vrd_ready seen through a pin flop makes the output stage repeat a verdict or idle every other cycle. An AXI master holding bready high gets each write response twice.
+     - serious
+     - vrd_ready, axi_bready and axi_rready drive their output stage's advance enable directly.
+     - test=workload (request rate with vrd_ready high), test=axi
+   * - DR9
+     - From the southwest corner to bank 7 the core clock would take about 490 ps with RVT clock cells at SS, against 380 ps.
+     - moderate
+     - Trunk, H-tree, tile trees and clock gates in SLVT (under 2,000 cells), budgeted at 90, 100 and 150 ps.
+     - trial clock tree at the floorplan, clock measure script (insertion, skew, SLVT share)
+   * - R2-1
+     - Our core reset ends while the line sender is still in reset. The start-up credit pulses reach a sender that does not count them, and after it comes up neither side sends.
+     - serious
+     - Each side shows an up level. A sender clears its credits while our level is low, and we grant LINE_CREDITS each time both levels become high. The response link works the same way toward the mesh.
+     - test=credits, test=resets
+   * - R2-2
+     - A miss reaches DEC at the edge at which its entry's line moves to release. The waiter is appended to a list that has already left, and it never gets a copy or a RETURN.
+     - serious
+     - A miss that meets an entry leaving PARKED at the same edge gets FORWARD and is not appended.
+     - test=race
+   * - R2-3
+     - With response credits at zero, a bank's first-copy register still holds line X's copy when line Y returns to the same bank, and Y's first copy would overwrite it.
+     - serious
+     - The register is claimed only if it is free or frees at that edge. Otherwise Y's first waiter stays on its list and is served from the buffer.
+     - test=credits (credits withheld), test=release
+   * - R2-4
+     - A buffered copy has read beat 0 when a line write takes the buffer port for two cycles, so its beat 1 cannot follow in the next cycle.
+     - serious
+     - A buffered copy bids at the collector only once both beats are held in the bank.
+     - test=release (line writes during copies)
+   * - R2-5
+     - A reset asserted asynchronously reaches flops that reset synchronously at any point in the cycle, so some flops of one pipeline can be reset a cycle apart from the others.
+     - moderate
+     - The reset synchronizer takes both edges through two plain flops, so assertion and release are synchronous and the reset net is timed. In test mode it is bypassed.
+     - test=resets (assertion at random phases), four-state simulation after reset, scan shift simulation
