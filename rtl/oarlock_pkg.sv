@@ -68,4 +68,15 @@ package oarlock_pkg;
   localparam logic [1:0] ENTRY_PARKED = 2'd1;
   localparam logic [1:0] ENTRY_RETURNING = 2'd2;
 
+  // bank internals
+  localparam int HISTORY_DEPTH = 3;
+  localparam int HISTORY_AGE_LIMIT = 5;
+  localparam int ROW_QUEUE_DEPTH = 4;
+
+  // waiter record in the regfile
+  localparam int REC_NEXT_LSB = 0;
+  localparam int REC_REQUESTER_LSB = 7;
+  localparam int REC_TXN_LSB = 14;
+  localparam int REC_W = 30;
+
 endpackage
