@@ -1,0 +1,13 @@
+# Tool commands for the stages of flow/flow.mk
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Layout (OpenROAD command set)
+ROUTER := laypnr
+ROUTER_THREADS := 8
+ROUTER_RUN = $(ROUTER) -no_init -no_splash -threads $(ROUTER_THREADS) -exit
+
+# Pictures come from stock OpenROAD, since the router draws none
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
