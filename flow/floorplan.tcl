@@ -1,0 +1,69 @@
+# Floorplan: die, rows, macros in their bank tiles, pins, taps, then scan flops
+source flow/setup.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) { read_lef $lef }
+foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+read_verilog $results/synth/synth.v
+link_design oarlock
+read_sdc $::env(SDC_FILE)
+
+# Die and rows from the netlist's area
+source $results/floorplan/plan.tcl
+initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Macros by master and bank: the bank index is the first number after u_bank in the path
+set block [ord::get_db_block]
+set masters {}
+foreach {use master} [array get macro_master] { dict set masters $master $use }
+set found {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $master]} continue
+    if {![regexp {u_bank\W*(\d+)} [$inst getName] -> bank]} {
+        error "macro [$inst getName] has no bank index in its path"
+    }
+    dict lappend found "$bank,[dict get $masters $master]" [$inst getName]
+}
+
+set placed 0
+dict for {key names} $found {
+    set index 0
+    foreach name [lsort $names] {
+        if {![info exists macro_site($key,$index)]} { error "no site for $name ($key,$index)" }
+        lassign $macro_site($key,$index) x y orient
+        place_macro -macro_name $name -location [list $x $y] -orientation $orient
+        [$block findInst $name] setPlacementStatus FIRM
+
+        # Keep the pin edge free for the input buffers that repair puts there
+        lassign $macro_halo($key,$index) x0 y0 x1 y1
+        set halo [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+            [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+        $halo setSoft
+        incr index
+        incr placed
+    }
+}
+if {$placed != [array size macro_site]} { error "placed $placed macros of [array size macro_site]" }
+
+# Pins in the order of the edge files
+foreach edge {west south north} {
+    set pins [open $results/floorplan/$edge.pins]
+    while {[gets $pins line] >= 0} {
+        if {[string match "#*" $line]} continue
+        lassign $line name layer x y
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    }
+    close $pins
+}
+
+# Taps; the 1 um row halo keeps the 16.5 um pocket beside the filter wide enough for its taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 1 -halo_width_y 1
+
+# Scan flops replace plain ones before the grid is built
+source flow/scan.tcl
+scan_swap
+
+save_stage 2_floorplan

@@ -1,0 +1,8 @@
+# Picture of the placed layout, with the supply nets hidden
+set results [file normalize $::env(RESULTS)]
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) { read_lef $lef }
+foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+read_def $results/4_place.def
+
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $results/placed.png

@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+"""Pin order and places on each edge, from the netlist's ports and the floorplan."""
+import argparse
+import json
+import os
+import re
+
+WEST_LAYER, WEST_PITCH = "M4", 0.48
+EDGE_LAYER, EDGE_PITCH = "M5", 0.192
+TRACK_OFFSET, TRACK_PITCH = 0.012, 0.048
+
+
+def read_ports(path, top):
+    declaration = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;")
+    ports = {}
+    inside = False
+    with open(path) as netlist:
+        for line in netlist:
+            if line.startswith("module "):
+                inside = line.split()[1].split("(")[0] == top
+                continue
+            if not inside:
+                continue
+            if line.startswith("endmodule"):
+                break
+            found = declaration.match(line)
+            if found:
+                _, msb, lsb, name = found.groups()
+                if msb is None:
+                    ports[name] = [name]
+                else:
+                    low, high = sorted((int(msb), int(lsb)))
+                    ports[name] = [f"{name}[{bit}]" for bit in range(low, high + 1)]
+    return ports
+
+
+def on_track(value):
+    return round(TRACK_OFFSET + round((value - TRACK_OFFSET) / TRACK_PITCH) * TRACK_PITCH, 4)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="oarlock")
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    ports = read_ports(args.netlist, args.top)
+    with open(args.plan) as plan_file:
+        plan = json.load(plan_file)
+    die_x0, die_y0, die_x1, die_y1 = plan["die"]
+    core_x0, core_y0, core_x1, core_y1 = plan["core"]
+    used = set()
+
+    def take(*names):
+        bits = []
+        for name in names:
+            if name not in ports:
+                raise SystemExit(f"port {name} is not in the netlist")
+            bits += ports[name]
+            used.add(name)
+        return bits
+
+    # West edge, south to north: clocks and resets at the south end, then scan, control, verdict, request
+    low_group = take("core_clk", "ctrl_clk", "core_rst_n", "ctrl_rst_n", "scan_en", "test_mode", "scan_in", "scan_out",
+                     "axi_awvalid", "axi_awready", "axi_awaddr", "axi_wvalid", "axi_wready", "axi_wdata", "axi_wstrb",
+                     "axi_bvalid", "axi_bready", "axi_bresp", "axi_arvalid", "axi_arready", "axi_araddr",
+                     "axi_rvalid", "axi_rready", "axi_rdata", "axi_rresp")
+    spine_group = take("vrd_valid", "vrd_ready", "vrd_data", "req_valid", "req_ready", "req_data")
+    west = []
+    y = core_y0 + 1.0
+    for name in low_group:
+        west.append((name, WEST_LAYER, die_x0, on_track(y)))
+        y += WEST_PITCH
+    spine_middle = (plan["spine"][1] + plan["spine"][3]) / 2
+    y = max(y + 2.0, spine_middle - len(spine_group) * WEST_PITCH / 2)
+    if y + len(spine_group) * WEST_PITCH > core_y1:
+        raise SystemExit("west edge cannot hold its pins")
+    for name in spine_group:
+        west.append((name, WEST_LAYER, die_x0, on_track(y)))
+        y += WEST_PITCH
+
+    # South edge, centred on the line channel
+    line = take("lin_valid", "lin_credit", "lin_tx_up", "lin_rx_up", "lin_hdr", "lin_data")
+    middle = (plan["line_channel"][0] + plan["line_channel"][2]) / 2
+    x = middle - len(line) * EDGE_PITCH / 2
+    south = []
+    for name in line:
+        south.append((name, EDGE_LAYER, on_track(x), die_y0))
+        x += EDGE_PITCH
+
+    # North edge, east part, ending above the east end of the spine
+    response = take("rsp_valid", "rsp_credit", "rsp_tx_up", "rsp_rx_up", "rsp_hdr", "rsp_data")
+    x = core_x1 - 2.0 - len(response) * EDGE_PITCH
+    north = []
+    for name in response:
+        north.append((name, EDGE_LAYER, on_track(x), die_y1))
+        x += EDGE_PITCH
+
+    left = sorted(set(ports) - used)
+    if left:
+        raise SystemExit(f"ports without an edge: {', '.join(left)}")
+
+    os.makedirs(args.out, exist_ok=True)
+    for edge, pins in (("west", west), ("south", south), ("north", north)):
+        with open(os.path.join(args.out, f"{edge}.pins"), "w") as out:
+            out.write(f"# {edge} edge pin order, written by flow/pins.py: port layer x y\n")
+            for name, layer, px, py in pins:
+                out.write(f"{name} {layer} {px} {py}\n")
+    print(f"west {len(west)}, south {len(south)}, north {len(north)} pins")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,39 @@
+# Placement: a first spread, scan stitching by place, then timing-driven placement and repair
+source flow/setup.tcl
+read_stage 3_pdn
+read_sdc $::env(SDC_FILE)
+# Scan enable is left free here so that shift paths are repaired too; the modes fix it at sign-off.
+unset_case_analysis [get_ports scan_en]
+load_wire_values
+bar_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# First spread, by wire length alone, for the chain order
+set density 0.60
+global_placement -density $density -random_seed 1
+
+source flow/scan.tcl
+scan_stitch
+global_connect
+
+# Timing-driven placement from the first spread
+global_placement -incremental -timing_driven -density $density -random_seed 1
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_worst_slack -max > $results/4_place_wns.txt
+report_tns >> $results/4_place_wns.txt
+report_worst_slack -min >> $results/4_place_wns.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
+    -digits 1 > $results/4_place_paths.txt
+report_design_area > $results/4_place_area.txt
+report_cell_usage >> $results/4_place_area.txt
+report_vt_share $results/4_place_vt.txt
+
+save_stage 4_place
