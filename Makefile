@@ -3,8 +3,8 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-BUILD ?= build
 DESIGN := oarlock
+BUILD ?= build/$(DESIGN)
 export BUILD
 
 # Tool commands and the flow stages
@@ -13,7 +13,7 @@ include tools/flow.mk
 include flow/flow.mk
 -include model/model.mk
 -include tools/equiv.mk
--include scripts/checks.mk
+include scripts/checks.mk
 
 .PHONY: help bench signoff ci
 
@@ -27,14 +27,14 @@ help:
 bench: sim
 
 signoff:
-	rm -rf $(BUILD)/$(DESIGN)
+	rm -rf $(BUILD)
 	$(MAKE) flow
 	$(MAKE) checks
 	signoff run signoff/$(DESIGN).toml
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
-	$(MAKE) model-check
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(MAKE) model-check check-selftest
 	$(MAKE) flow
 	$(MAKE) checks
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/$(DESIGN)/3_place/$(DESIGN).def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_place.def

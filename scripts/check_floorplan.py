@@ -1,0 +1,959 @@
+#!/usr/bin/env python3
+"""Floorplan, pin, routing-layer and scan checks on a DEF of the oarlock block."""
+import argparse
+import glob
+import os
+import re
+import sys
+from collections import defaultdict
+
+# Targets from the floorplan, clocking and scan plans
+UTILIZATION = 0.62
+HALO = 5.0
+WEST_STRIP = 15.0
+LINE_CHANNEL = 10.0
+SPINE = 30.0
+CHAINS = 32
+SIGNAL_LAYERS = ("M2", "M7")
+MACRO_USES = {"fakeram7_256x32": "filter", "fakeram_256x64": "predictor",
+              "fakeregfile_128x64": "waiter", "fakeram7_64x256": "buffer"}
+BANK_MACROS = {"filter": 1, "predictor": 2, "waiter": 1, "buffer": 1}
+WEST_COLUMN = ("buffer", "waiter", "filter")
+
+# The die is sized at 62% from the synthesized cells and macros and then snapped to whole sites and rows,
+# which moves the figure by well under half a point. Between synthesis and the first placement only scan
+# (wider flops, lockup latches) and taps are added, and both are counted exactly and taken out below.
+# What is left is port and repair buffering, which must stay small: more than 1.5 points of it
+# (about 900 um2, several thousand buffers) means the die no longer fits what is placed.
+UTILIZATION_BELOW = 0.005
+UTILIZATION_ABOVE = 0.015
+
+# Strip, spine and line channel are placed on the site grid, so each may come out a few sites short.
+GRID_SLACK = 0.1
+
+CLOCKS_AND_RESETS = ("core_clk", "ctrl_clk", "core_rst_n", "ctrl_rst_n")
+WEST_PREFIXES = ("req_", "vrd_", "axi_", "scan_", "test_mode") + CLOCKS_AND_RESETS
+
+TAP_MASTER = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV)")
+LATCH = re.compile(r"^(DLL|DHL)")
+# Repair shares a scan flop's output with its functional loads through trees of buffers and inverters,
+# 10 levels deep on the first full placement.
+PATH_DEPTH = 64
+PLAIN_FLOP = re.compile(r"^(DFF|SDFL)")
+SCAN_FLOP = re.compile(r"^SDFH")
+
+
+class InputError(Exception):
+    pass
+
+
+# LEF
+
+def read_lefs(paths):
+    masters = {}
+    layers = []
+    vias = {}
+    sites = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise InputError(f"LEF {path} not found")
+        with open(path) as lef:
+            lines = lef.read().splitlines()
+        index = 0
+        while index < len(lines):
+            words = lines[index].split()
+            index += 1
+            if not words:
+                continue
+            if words[0] == "PROPERTYDEFINITIONS":
+                while index < len(lines) and lines[index].split()[:2] != ["END", "PROPERTYDEFINITIONS"]:
+                    index += 1
+                index += 1
+            elif words[0] == "LAYER" and len(words) == 2:
+                name = words[1]
+                while index < len(lines):
+                    inner = lines[index].split()
+                    index += 1
+                    if inner[:2] == ["END", name]:
+                        break
+                    if inner[:1] == ["TYPE"]:
+                        layers.append((name, inner[1]))
+            elif words[0] == "SITE" and len(words) == 2:
+                name = words[1]
+                while index < len(lines):
+                    inner = lines[index].split()
+                    index += 1
+                    if inner[:2] == ["END", name]:
+                        break
+                    if inner[:1] == ["SIZE"]:
+                        sites[name] = (float(inner[1]), float(inner[3]))
+            elif words[0] == "VIA" and len(words) >= 2:
+                name = words[1]
+                found = []
+                while index < len(lines):
+                    inner = lines[index].split()
+                    index += 1
+                    if inner[:2] == ["END", name]:
+                        break
+                    if inner[:1] == ["LAYER"]:
+                        found.append(inner[1])
+                vias[name] = found
+            elif words[0] == "MACRO":
+                name = words[1]
+                master = {"class": "", "size": None, "pins": {}}
+                pin = None
+                while index < len(lines):
+                    inner = lines[index].split()
+                    index += 1
+                    if not inner:
+                        continue
+                    if inner[:2] == ["END", name]:
+                        break
+                    if inner[0] == "CLASS" and pin is None:
+                        master["class"] = " ".join(inner[1:]).rstrip(" ;")
+                    elif inner[0] == "SIZE":
+                        master["size"] = (float(inner[1]), float(inner[3]))
+                    elif inner[0] == "PIN":
+                        pin = {"direction": "INPUT", "use": "SIGNAL", "rects": []}
+                        master["pins"][inner[1]] = pin
+                        layer = None
+                    elif inner[0] == "END" and pin is not None and len(inner) == 2 and inner[1] in master["pins"]:
+                        pin = None
+                    elif pin is not None and inner[0] == "DIRECTION":
+                        pin["direction"] = inner[1]
+                    elif pin is not None and inner[0] == "USE":
+                        pin["use"] = inner[1]
+                    elif pin is not None and inner[0] == "LAYER":
+                        layer = inner[1]
+                    elif pin is not None and inner[0] == "RECT":
+                        values = [float(v) for v in inner[1:5]]
+                        pin["rects"].append((layer, values))
+                if master["size"] is None:
+                    raise InputError(f"{path}: macro {name} has no SIZE")
+                masters[name] = master
+    if not masters:
+        raise InputError("no cell or macro in the LEF files")
+    return masters, layers, vias, sites
+
+
+# DEF
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def def_statements(path):
+    """Yields (section, statement words) for each statement of the sections that the checks read."""
+    wanted = {"COMPONENTS", "PINS", "BLOCKAGES", "NETS", "VIAS"}
+    section = None
+    words = []
+    with open(path) as def_file:
+        for line in def_file:
+            stripped = line.strip()
+            if not stripped or stripped.startswith("#"):
+                continue
+            if section is None:
+                head = stripped.split()
+                if head[0] in wanted and len(head) >= 2:
+                    section = head[0]
+                    words = []
+                    continue
+                if head[0] == "END" and len(head) >= 2:
+                    continue
+                yield None, head
+                continue
+            if stripped.startswith("END ") and stripped.split()[1] == section:
+                if words:
+                    raise InputError(f"{path}: statement left open at END {section}")
+                section = None
+                continue
+            for word in stripped.split():
+                if word == ";":
+                    yield section, words
+                    words = []
+                elif word.endswith(";") and not word.startswith("("):
+                    words.append(word[:-1])
+                    yield section, words
+                    words = []
+                else:
+                    words.append(word)
+    if section is not None:
+        raise InputError(f"{path}: section {section} has no END")
+
+
+def read_def(paths):
+    """Reads a DEF and then any fragments, whose statements replace those of the same name."""
+    design = {"units": None, "die": None, "rows": [], "components": {}, "pins": {}, "blockages": [],
+              "nets": {}, "vias": {}}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise InputError(f"DEF {path} not found")
+        units = None
+        for section, words in def_statements(path):
+            if section is None:
+                if words[0] == "UNITS":
+                    units = float(words[3])
+                    if design["units"] not in (None, units):
+                        raise InputError(f"{path}: units differ from the first DEF")
+                    design["units"] = units
+                elif words[0] == "DIEAREA":
+                    numbers = [float(w) for w in words if re.fullmatch(r"-?\d+(\.\d+)?", w)]
+                    if len(numbers) != 4 or design["units"] is None:
+                        raise InputError(f"{path}: DIEAREA is not a rectangle after UNITS")
+                    design["die"] = [v / design["units"] for v in numbers]
+                elif words[0] == "ROW":
+                    design["rows"].append(words)
+                continue
+            if design["units"] is None:
+                raise InputError(f"{path}: {section} before UNITS")
+            if not words or words[0] != "-":
+                raise InputError(f"{path}: unparsed statement in {section}: {' '.join(words[:8])}")
+            reader = {"COMPONENTS": read_component, "PINS": read_pin, "BLOCKAGES": read_blockage,
+                      "NETS": read_net, "VIAS": read_via}[section]
+            reader(design, words, path)
+    if design["units"] is None or design["die"] is None:
+        raise InputError("the DEF has no UNITS or DIEAREA")
+    return design
+
+
+def read_component(design, words, path):
+    name, master = unescape(words[1]), words[2]
+    component = {"master": master, "status": "UNPLACED", "x": None, "y": None, "orient": "N", "halo": None}
+    index = 3
+    while index < len(words):
+        word = words[index]
+        if word == "+" and index + 1 < len(words):
+            key = words[index + 1]
+            if key in ("PLACED", "FIXED", "COVER", "FIRM"):
+                component["status"] = key
+                component["x"] = float(words[index + 3]) / design["units"]
+                component["y"] = float(words[index + 4]) / design["units"]
+                component["orient"] = words[index + 6]
+                index += 7
+                continue
+            if key == "HALO":
+                values = [float(w) / design["units"] for w in words[index + 2:index + 6] if w != "SOFT"]
+                component["halo"] = values
+        index += 1
+    design["components"][name] = component
+
+
+def read_pin(design, words, path):
+    pin = {"net": None, "direction": None, "use": "SIGNAL", "layers": [], "at": None}
+    index = 2
+    while index < len(words):
+        word = words[index]
+        if word == "NET":
+            pin["net"] = unescape(words[index + 1])
+        elif word == "DIRECTION":
+            pin["direction"] = words[index + 1]
+        elif word == "USE":
+            pin["use"] = words[index + 1]
+        elif word == "LAYER":
+            pin["layers"].append(words[index + 1])
+        elif word in ("PLACED", "FIXED", "COVER") and index + 2 < len(words) and words[index + 1] == "(":
+            pin["at"] = (float(words[index + 2]) / design["units"], float(words[index + 3]) / design["units"])
+        index += 1
+    design["pins"][unescape(words[1])] = pin
+
+
+def read_blockage(design, words, path):
+    if words[1] != "PLACEMENT":
+        return
+    numbers = [float(w) / design["units"] for w in words if re.fullmatch(r"-?\d+", w)]
+    for start in range(0, len(numbers) - 3, 4):
+        design["blockages"].append(numbers[start:start + 4])
+
+
+def read_via(design, words, path):
+    layers = []
+    index = 2
+    while index < len(words):
+        if words[index] == "LAYERS":
+            layers = words[index + 1:index + 4]
+        elif words[index] in ("RECT", "POLYGON"):
+            layers.append(words[index + 1])
+        index += 1
+    design["vias"][words[1]] = layers
+
+
+def read_net(design, words, path):
+    name = unescape(words[1])
+    connections = []
+    index = 2
+    while index < len(words) and words[index] == "(":
+        if index + 3 >= len(words) or words[index + 3] != ")":
+            raise InputError(f"{path}: net {name}: unparsed connection")
+        connections.append((unescape(words[index + 1]), unescape(words[index + 2])))
+        index += 4
+    net = {"connections": connections, "use": "SIGNAL", "wires": set(), "vias": set()}
+    layer = None
+    points = 0
+    routing = False
+    while index < len(words):
+        word = words[index]
+        if word == "+":
+            routing = False
+            if index + 1 < len(words):
+                key = words[index + 1]
+                if key == "USE":
+                    net["use"] = words[index + 2]
+                elif key in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                    routing = True
+                    layer = words[index + 2]
+                    points = 0
+                    index += 3
+                    continue
+            index += 1
+            continue
+        if routing:
+            if word == "NEW":
+                layer = words[index + 1]
+                points = 0
+                index += 2
+                continue
+            if word == "(":
+                points += 1
+                if points == 2:
+                    net["wires"].add(layer)
+                close = words.index(")", index)
+                index = close + 1
+                continue
+            if word == "RECT":
+                net["wires"].add(layer)
+                index = words.index(")", words.index(")", index) + 1) + 1
+                continue
+            if word in ("MASK", "STYLE", "TAPER", "TAPERRULE", "VIRTUAL", "SHAPE"):
+                index += 1 if word == "TAPER" else 2
+                continue
+            net["vias"].add(word)
+        index += 1
+    design["nets"][name] = net
+
+
+# Geometry
+
+def placed_size(master, orient):
+    width, height = master["size"]
+    return (height, width) if orient in ("E", "W", "FE", "FW") else (width, height)
+
+
+def transform(x, y, width, height, orient):
+    return {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+            "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x)}[orient]
+
+
+def cell_box(component, master):
+    width, height = placed_size(master, component["orient"])
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlap(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]) > 1e-6 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-6
+
+
+def covers(outer, inner):
+    return (outer[0] <= inner[0] + 1e-3 and outer[1] <= inner[1] + 1e-3
+            and outer[2] >= inner[2] - 1e-3 and outer[3] >= inner[3] - 1e-3)
+
+
+def pin_edges(component, master):
+    """Edges of the placed macro (W, E, S, N) that carry signal pins."""
+    width, height = master["size"]
+    placed_w, placed_h = placed_size(master, component["orient"])
+    edges = set()
+    for pin in master["pins"].values():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for _, (x0, y0, x1, y1) in pin["rects"]:
+            a = transform(x0, y0, width, height, component["orient"])
+            b = transform(x1, y1, width, height, component["orient"])
+            low_x, high_x = sorted((a[0], b[0]))
+            low_y, high_y = sorted((a[1], b[1]))
+            if low_x < 1e-3:
+                edges.add("W")
+            if high_x > placed_w - 1e-3:
+                edges.add("E")
+            if low_y < 1e-3:
+                edges.add("S")
+            if high_y > placed_h - 1e-3:
+                edges.add("N")
+    return edges
+
+
+def halo_box(box, edge):
+    x0, y0, x1, y1 = box
+    return {"W": (x0 - HALO, y0, x0, y1), "E": (x1, y0, x1 + HALO, y1),
+            "S": (x0, y0 - HALO, x1, y0), "N": (x0, y1, x1, y1 + HALO)}[edge]
+
+
+# Checks
+
+class Report:
+    def __init__(self):
+        self.results = []
+
+    def line(self, name, passed, text):
+        self.results.append(passed)
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<16} {text}")
+
+    def note(self, name, text):
+        print(f"INFO  {name:<16} {text}")
+
+
+def core_area(design, sites):
+    boxes = []
+    scale = design["units"]
+    for words in design["rows"]:
+        # ROW name site x y orient DO n BY m STEP sx sy
+        if words[2] not in sites:
+            raise InputError(f"row {words[1]} has site {words[2]}, which no LEF defines")
+        site_w, site_h = (v * scale for v in sites[words[2]])
+        x, y = float(words[3]), float(words[4])
+        count_x, count_y = int(words[7]), int(words[9])
+        step_x = float(words[11]) if len(words) > 11 else site_w
+        step_y = float(words[12]) if len(words) > 12 else site_h
+        boxes.append((x, y, x + (count_x - 1) * step_x + site_w, y + (count_y - 1) * step_y + site_h))
+    if not boxes:
+        raise InputError("the DEF has no ROW")
+    return [min(b[0] for b in boxes) / scale, min(b[1] for b in boxes) / scale,
+            max(b[2] for b in boxes) / scale, max(b[3] for b in boxes) / scale]
+
+
+def check_utilization(report, design, masters, core):
+    core_w, core_h = core[2] - core[0], core[3] - core[1]
+    cells = taps = macros = scan_extra = 0.0
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        area = master["size"][0] * master["size"][1]
+        if master["class"].startswith("BLOCK"):
+            macros += area
+        elif TAP_MASTER.match(component["master"]):
+            taps += area
+        else:
+            cells += area
+            plain = plain_twin(component["master"], masters)
+            if plain is not None:
+                scan_extra += area - masters[plain]["size"][0] * masters[plain]["size"][1]
+            elif LATCH.match(component["master"]) and component.get("lockup"):
+                scan_extra += area
+    total = (cells + taps + macros) / (core_w * core_h)
+    basis = (cells - scan_extra + macros) / (core_w * core_h)
+    low, high = UTILIZATION - UTILIZATION_BELOW, UTILIZATION + UTILIZATION_ABOVE
+    report.line("utilization", low <= basis <= high,
+                f"{100 * total:.1f}% of the {core_w:.2f} x {core_h:.2f} um core (cells {cells:.0f}, taps {taps:.0f}, "
+                f"macros {macros:.0f} um2); less scan ({scan_extra:.0f} um2) and taps {100 * basis:.2f}%, "
+                f"target {100 * UTILIZATION:.0f}% ({100 * low:.1f} to {100 * high:.1f})")
+
+
+def plain_twin(name, masters):
+    found = re.match(r"^SDFH(x\d)(_ASAP7_75t_\w+)$", name)
+    if not found:
+        return None
+    twin = f"DFFHQN{found.group(1)}{found.group(2)}"
+    return twin if twin in masters else None
+
+
+def bank_of(name):
+    found = re.search(r"u_bank\W*(\d+)", name)
+    return int(found.group(1)) if found else None
+
+
+def check_macros(report, design, masters, core, stage):
+    macros = {}
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if not master["class"].startswith("BLOCK"):
+            continue
+        if component["x"] is None:
+            report.line("macro placement", False, f"{name} is not placed")
+            return None
+        macros[name] = component
+    banks = defaultdict(lambda: defaultdict(list))
+    problems = []
+    for name, component in macros.items():
+        use = MACRO_USES.get(component["master"])
+        bank = bank_of(name)
+        if use is None or bank is None:
+            problems.append(f"{name} ({component['master']}) belongs to no bank")
+            continue
+        box = cell_box(component, masters[component["master"]])
+        banks[bank][use].append((name, component, box))
+    count = len(banks)
+    if count == 0:
+        report.line("macro placement", False, "no bank macros in the DEF")
+        return None
+    if sorted(banks) != list(range(count)):
+        problems.append(f"banks {sorted(banks)} are not numbered 0 to {count - 1}")
+    columns = (count + 1) // 2
+
+    channel_min = pocket_min = float("inf")
+    tiles = {}
+    for bank, uses in sorted(banks.items()):
+        for use, wanted in BANK_MACROS.items():
+            if len(uses[use]) != wanted:
+                problems.append(f"bank {bank} has {len(uses[use])} {use} macros, not {wanted}")
+        if problems:
+            continue
+        north = bank >= columns
+        for use, entries in uses.items():
+            for name, component, box in entries:
+                orient = "FN" if use in WEST_COLUMN else "N"
+                if component["orient"] != orient:
+                    problems.append(f"{name} is {component['orient']}, not {orient}")
+                edges = pin_edges(component, masters[component["master"]])
+                facing = {"E"} if use in WEST_COLUMN else {"W"}
+                if edges != facing:
+                    problems.append(f"{name} has pins on {''.join(sorted(edges))}, not {''.join(facing)}")
+        west = [box for use in WEST_COLUMN for _, _, box in uses[use]]
+        east = [box for _, _, box in uses["predictor"]]
+        buffer_box = uses["buffer"][0][2]
+        waiter_box = uses["waiter"][0][2]
+        filter_box = uses["filter"][0][2]
+        channel = min(b[0] for b in east) - max(buffer_box[2], waiter_box[2])
+        channel_min = min(channel_min, channel)
+        if channel < 2 * HALO:
+            problems.append(f"bank {bank}: channel {channel:.2f} um holds no two halos")
+        pocket = waiter_box[0] - filter_box[2]
+        pocket_min = min(pocket_min, pocket)
+        if pocket < HALO:
+            problems.append(f"bank {bank}: pocket {pocket:.2f} um between filter and waiter holds no halo")
+        if north and buffer_box[1] > min(b[1] for b in west) + 1e-3:
+            problems.append(f"bank {bank}: line buffer is not at the spine end (south edge of a north tile)")
+        if not north and buffer_box[3] < max(b[3] for b in west) - 1e-3:
+            problems.append(f"bank {bank}: line buffer is not at the spine end (north edge of a south tile)")
+        boxes = west + east
+        tiles[bank] = (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                       max(b[2] for b in boxes), max(b[3] for b in boxes))
+    report.line("macro orientation", not problems,
+                f"{len(macros)} macros in {count} banks; west column FN (MY), east column N (R0), pins facing "
+                f"the channel (narrowest {channel_min:.2f} um, filter pocket {pocket_min:.2f} um)"
+                + ("" if not problems else "; " + "; ".join(problems[:6])))
+    if problems:
+        report.line("macro tiles", False, "not checked, since the macros are misplaced")
+        return None
+
+    # Tiles: banks 0 to columns-1 in the south row, the rest north, in bank order west to east
+    trouble = []
+    south = [tiles[b] for b in range(columns) if b in tiles]
+    north = [tiles[b] for b in range(columns, count)]
+    spine = min(t[1] for t in north) - max(t[3] for t in south) if north else float("inf")
+    if spine < SPINE - GRID_SLACK * 10:
+        trouble.append(f"spine {spine:.2f} um, planned {SPINE:.0f}")
+    for row in (list(range(columns)), list(range(columns, count))):
+        for left, right in zip(row, row[1:]):
+            if tiles[left][2] > tiles[right][0] + 1e-3:
+                trouble.append(f"tile {left} reaches into tile {right}")
+    strip = min(t[0] for t in tiles.values()) - core[0]
+    if strip < WEST_STRIP - GRID_SLACK:
+        trouble.append(f"west strip {strip:.2f} um, planned {WEST_STRIP:.0f}")
+    middle = columns // 2
+    channel = min(tiles[middle][0], tiles.get(middle + columns, tiles[middle])[0]) - \
+        max(tiles[middle - 1][2], tiles.get(middle - 1 + columns, tiles[middle - 1])[2])
+    if channel < LINE_CHANNEL - GRID_SLACK:
+        trouble.append(f"line channel {channel:.2f} um, planned {LINE_CHANNEL:.0f}")
+    outside = [b for b, t in tiles.items() if not covers(core, t)]
+    if outside:
+        trouble.append(f"banks {outside} leave the core")
+    report.line("macro tiles", not trouble,
+                f"{count} banks in a {columns} x 2 grid in bank order, spine {spine:.2f} um, west strip {strip:.2f} um, "
+                f"line channel {channel:.2f} um between columns {middle - 1} and {middle}"
+                + ("" if not trouble else "; " + "; ".join(trouble)))
+    return macros
+
+
+def check_halos(report, design, masters, macros, stage):
+    halos = []
+    for name, component in macros.items():
+        master = masters[component["master"]]
+        box = cell_box(component, master)
+        for edge in sorted(pin_edges(component, master)):
+            halos.append((name, halo_box(box, edge)))
+
+    # The flow's keep-outs: a placement blockage or a component halo over each pin edge
+    missing = []
+    for name, halo in halos:
+        component = macros[name]
+        if component["halo"] is not None and min(component["halo"]) >= HALO - 1e-3:
+            continue
+        if not any(covers(blockage, halo) for blockage in design["blockages"]):
+            missing.append(name)
+    report.line("halo settings", not missing,
+                f"{len(halos) - len(missing)} of {len(halos)} pin edges have a {HALO:.0f} um keep-out"
+                + ("" if not missing else f"; none at {', '.join(missing[:4])}"))
+
+    # Row-end taps stand 1 um from a macro, inside its halo, because the kit needs a tap at each row end;
+    # they carry no signal and are only counted. The halo is kept for the buffers that repair puts on the
+    # macro's own pins, so a cell on a net of that macro is counted too; any other cell fails.
+    nets_of = defaultdict(set)
+    for net_name, net in design["nets"].items():
+        for instance, _ in net["connections"]:
+            nets_of[instance].add(net_name)
+    grid = defaultdict(list)
+    for index, (name, halo) in enumerate(halos):
+        for gx in range(int(halo[0] // 20), int(halo[2] // 20) + 1):
+            for gy in range(int(halo[1] // 20), int(halo[3] // 20) + 1):
+                grid[gx, gy].append(index)
+    inside = []
+    taps = 0
+    pin_buffers = 0
+    placed = 0
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if master["class"].startswith("BLOCK") or component["x"] is None:
+            continue
+        placed += 1
+        box = cell_box(component, master)
+        hits = set()
+        for gx in range(int(box[0] // 20), int(box[2] // 20) + 1):
+            for gy in range(int(box[1] // 20), int(box[3] // 20) + 1):
+                hits.update(grid.get((gx, gy), ()))
+        for index in hits:
+            macro, halo = halos[index]
+            if not overlap(box, halo):
+                continue
+            if TAP_MASTER.match(component["master"]):
+                taps += 1
+            elif nets_of[name] & nets_of[macro]:
+                pin_buffers += 1
+            else:
+                inside.append(f"{name} at ({component['x']:.2f}, {component['y']:.2f}) in the halo of {macro}")
+    if placed == 0:
+        report.line("halo cells", stage == "floorplan", "no standard cell is placed yet")
+        return
+    report.line("halo cells", not inside,
+                f"{len(inside)} standard cells inside {len(halos)} halos ({taps} row-end taps and "
+                f"{pin_buffers} cells on the macros' own pins counted apart)"
+                + ("" if not inside else "; " + "; ".join(inside[:3])))
+
+
+def pin_edge(pin, die):
+    x, y = pin["at"]
+    gaps = {"W": x - die[0], "E": die[2] - x, "S": y - die[1], "N": die[3] - y}
+    edge = min(gaps, key=gaps.get)
+    return edge if gaps[edge] <= 1.0 else None
+
+
+def check_pins(report, design):
+    die = design["die"]
+    problems = []
+    west = []
+    counts = defaultdict(int)
+    signals = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name, pin in sorted(signals.items()):
+        if pin["at"] is None:
+            problems.append(f"{name} is not placed")
+            continue
+        edge = pin_edge(pin, die)
+        counts[edge] += 1
+        if name.startswith(WEST_PREFIXES):
+            wanted = "W"
+        elif name.startswith("lin_"):
+            wanted = "S"
+        elif name.startswith("rsp_"):
+            wanted = "N"
+            if pin["at"][0] < (die[0] + die[2]) / 2:
+                problems.append(f"{name} is on the west half of the north edge")
+        else:
+            problems.append(f"{name} has no side in the plan")
+            continue
+        if edge != wanted:
+            problems.append(f"{name} is on edge {edge}, not {wanted}")
+        if edge == "W":
+            west.append((pin["at"][1], name))
+    west.sort()
+    lowest = {name for _, name in west[:len(CLOCKS_AND_RESETS)]}
+    if lowest != set(CLOCKS_AND_RESETS):
+        problems.append(f"the lowest west pins are {', '.join(sorted(lowest))}, not the clocks and resets")
+    height = max((y for y, name in west if name in CLOCKS_AND_RESETS), default=float("nan")) - die[1]
+    if not signals:
+        problems.append("the DEF has no pins")
+    report.line("pin sides", not problems,
+                f"{len(signals)} signal pins: west {counts['W']}, south {counts['S']}, north {counts['N']}, "
+                f"east {counts['E']}; clocks and resets lowest on the west edge, up to {height:.2f} um from the corner"
+                + ("" if not problems else "; " + "; ".join(problems[:6])))
+
+
+def flow_layer_settings(flow_dir):
+    found = []
+    files = sorted(glob.glob(os.path.join(flow_dir, "*.tcl")) + glob.glob(os.path.join(flow_dir, "*.mk")))
+    for path in files:
+        with open(path) as text:
+            for number, line in enumerate(text, 1):
+                code = line.split("#", 1)[0]
+                for match in re.finditer(r"-signal\s+\{?\s*(\w+)\s*-\s*(\w+)", code):
+                    found.append((path, number, match.group(1), match.group(2)))
+                for match in re.finditer(r"\b(MIN|MAX)_ROUTING_LAYER\s*[:?]?=\s*(\w+)", code):
+                    low = match.group(2) if match.group(1) == "MIN" else None
+                    high = match.group(2) if match.group(1) == "MAX" else None
+                    found.append((path, number, low, high))
+                for match in re.finditer(r"-(bottom|top)_routing_layer\s+(\w+)", code):
+                    low = match.group(2) if match.group(1) == "bottom" else None
+                    high = match.group(2) if match.group(1) == "top" else None
+                    found.append((path, number, low, high))
+    return found
+
+
+def check_layers(report, design, layers, lef_vias, flow_dir, stage):
+    routing = [name for name, kind in layers if kind == "ROUTING"]
+    if SIGNAL_LAYERS[0] not in routing or SIGNAL_LAYERS[1] not in routing:
+        raise InputError("the technology LEF lacks the signal layers")
+    rank = {name: index for index, name in enumerate(routing)}
+    low, high = rank[SIGNAL_LAYERS[0]], rank[SIGNAL_LAYERS[1]]
+
+    # Flow settings
+    settings = flow_layer_settings(flow_dir) if os.path.isdir(flow_dir) else None
+    if settings is None:
+        report.line("layer settings", False, f"flow folder {flow_dir} not found")
+    elif not settings:
+        report.line("layer settings", False, f"nothing in {flow_dir} sets the signal routing layers")
+    else:
+        wrong = [f"{os.path.basename(p)}:{n} {a or ''}-{b or ''}" for p, n, a, b in settings
+                 if (a is not None and a != SIGNAL_LAYERS[0]) or (b is not None and b != SIGNAL_LAYERS[1])]
+        report.line("layer settings", not wrong,
+                    f"{len(settings)} settings in {flow_dir}, signals on {'-'.join(SIGNAL_LAYERS)}"
+                    + ("" if not wrong else "; other layers at " + ", ".join(wrong[:4])))
+
+    # Pins
+    signals = [name for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")]
+    wrong_pins = [name for name in signals
+                  if any(layer not in rank or not low <= rank[layer] <= high for layer in design["pins"][name]["layers"])]
+    report.line("pin layers", not wrong_pins,
+                f"{len(signals) - len(wrong_pins)} of {len(signals)} signal pins on {'-'.join(SIGNAL_LAYERS)}"
+                + ("" if not wrong_pins else "; not " + ", ".join(wrong_pins[:4])))
+    if stage != "routed":
+        return
+
+    # Wires of every net but the supplies; a via down to M1 only reaches a cell's pin
+    via_layers = dict(lef_vias)
+    via_layers.update(design["vias"])
+    wired = 0
+    wrong = []
+    unknown = set()
+    for name, net in design["nets"].items():
+        if net["use"] in ("POWER", "GROUND"):
+            continue
+        if net["wires"]:
+            wired += 1
+        bad = [layer for layer in net["wires"] if layer not in rank or not low <= rank[layer] <= high]
+        for via in net["vias"]:
+            if via not in via_layers:
+                unknown.add(via)
+                continue
+            metals = [layer for layer in via_layers[via] if layer in rank]
+            if any(rank[m] > high for m in metals) or all(rank[m] < low for m in metals):
+                bad.append(via)
+        if bad:
+            wrong.append(f"{name} ({', '.join(sorted(bad))})")
+    if unknown:
+        raise InputError(f"vias without a definition: {', '.join(sorted(unknown)[:5])}")
+    if wired == 0:
+        report.line("wire layers", False, "the DEF has no routed wire")
+        return
+    report.line("wire layers", not wrong,
+                f"{wired} routed nets, {len(wrong)} with wires outside {'-'.join(SIGNAL_LAYERS)}"
+                + ("" if not wrong else "; " + "; ".join(wrong[:4])))
+
+
+def pin_direction(masters, master, pin):
+    entry = masters[master]["pins"].get(pin)
+    if entry is None:
+        raise InputError(f"pin {pin} is not in the LEF of {master}")
+    return entry["direction"]
+
+
+def check_chains(report, design, masters, stage):
+    components = design["components"]
+    sinks = {}
+    driver = {}
+    net_of = defaultdict(dict)
+    for name, net in design["nets"].items():
+        loads = []
+        for instance, pin in net["connections"]:
+            if instance == "PIN":
+                port = design["pins"].get(pin)
+                direction = port["direction"] if port else None
+                if direction == "OUTPUT":
+                    loads.append(("PIN", pin))
+                else:
+                    driver[name] = ("PIN", pin)
+                continue
+            if instance not in components:
+                raise InputError(f"net {name} names an unknown instance {instance}")
+            net_of[instance][pin] = name
+            if pin_direction(masters, components[instance]["master"], pin) == "OUTPUT":
+                driver[name] = (instance, pin)
+            else:
+                loads.append((instance, pin))
+        sinks[name] = loads
+
+    scan_flops = {n for n, c in components.items() if SCAN_FLOP.match(c["master"])}
+    plain = sorted(n for n, c in components.items() if PLAIN_FLOP.match(c["master"]))
+    port_net = {}
+    for index in range(CHAINS):
+        for port in (f"scan_in[{index}]", f"scan_out[{index}]"):
+            if port not in design["pins"]:
+                raise InputError(f"port {port} is not in the DEF")
+            port_net[port] = design["pins"][port]["net"]
+
+    stitched = any(pin == "SI" for name in scan_flops for pin, net in net_of[name].items())
+    if not stitched:
+        text = f"chains are not stitched yet ({len(scan_flops)} scan flops, {len(plain)} plain flops)"
+        if stage == "floorplan":
+            report.note("scan chains", text)
+        else:
+            report.line("scan chains", False, text)
+        return
+
+    def clock_root(instance):
+        seen = 0
+        net = net_of[instance].get("CLK")
+        while net is not None and seen < 64:
+            seen += 1
+            source = driver.get(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            pins = net_of[source[0]]
+            if "CLK" in pins:
+                net = pins["CLK"]
+            else:
+                inputs = [p for p in pins if pin_direction(masters, components[source[0]]["master"], p) == "INPUT"]
+                net = pins[inputs[0]] if len(inputs) == 1 else None
+        return None
+
+    def next_stage(net, end_port):
+        """Scan flop (or the end port) that the shift path from net reaches, with the inversions on the way."""
+        frontier = [(net, 0, [])]
+        found = []
+        visited = set()
+        while frontier:
+            current, inversions, through = frontier.pop()
+            if current in visited or len(through) > PATH_DEPTH:
+                continue
+            visited.add(current)
+            for instance, pin in sinks.get(current, ()):
+                if instance == "PIN":
+                    if pin == end_port:
+                        found.append(("PIN", inversions, through))
+                    continue
+                master = components[instance]["master"]
+                if instance in scan_flops and pin == "SI":
+                    found.append((instance, inversions, through))
+                elif PASS_THROUGH.match(master) and pin == "A" or LATCH.match(master) and pin == "D":
+                    out = "Y" if PASS_THROUGH.match(master) else "Q"
+                    if out in net_of[instance]:
+                        step = 1 if master.startswith("INV") else 0
+                        frontier.append((net_of[instance][out], inversions + step, through + [instance]))
+        return found
+
+    problems = []
+    on_chain = {}
+    lengths = []
+    parities = []
+    lockups = 0
+    crossings = 0
+    for index in range(CHAINS):
+        end_port = f"scan_out[{index}]"
+        net = port_net[f"scan_in[{index}]"]
+        inversions = 0
+        length = 0
+        last_root = None
+        last_flop = None
+        while True:
+            found = next_stage(net, end_port)
+            flops = [f for f in found if f[0] != "PIN"]
+            if len(flops) > 1:
+                problems.append(f"chain {index} forks after {last_flop or 'scan_in'} "
+                                f"to {', '.join(f[0] for f in flops[:3])}")
+                break
+            if not flops:
+                ends = [f for f in found if f[0] == "PIN"]
+                if not ends:
+                    problems.append(f"chain {index} breaks after {last_flop or 'scan_in'} ({length} flops)")
+                else:
+                    inversions += ends[0][1]
+                break
+            flop, steps, through = flops[0]
+            if flop in on_chain:
+                problems.append(f"chain {index} reaches {flop} of chain {on_chain[flop]} again")
+                break
+            on_chain[flop] = index
+            root = clock_root(flop)
+            latches = [cell for cell in through if LATCH.match(components[cell]["master"])]
+            lockups += len(latches)
+            for cell in latches:
+                components[cell]["lockup"] = True
+            if last_root is not None and root != last_root:
+                crossings += 1
+                if not latches:
+                    problems.append(f"chain {index} goes from {last_root} to {root} at {flop} without a lockup latch")
+            inversions += steps + (1 if "QN" in masters[components[flop]["master"]]["pins"] else 0)
+            length += 1
+            last_root = root
+            last_flop = flop
+            net = net_of[flop].get("QN") or net_of[flop].get("Q")
+            if net is None:
+                problems.append(f"chain {index} ends at {flop}, whose output is open")
+                break
+        lengths.append(length)
+        parities.append(inversions % 2)
+    missed = len(scan_flops) - len(on_chain)
+    if missed:
+        problems.append(f"{missed} scan flops on no chain")
+    if plain:
+        problems.append(f"{len(plain)} flops without scan ({', '.join(plain[:3])})")
+    inverting = sum(parities)
+    report.line("scan chains", not problems,
+                f"{CHAINS} chains over {len(on_chain)} of {len(scan_flops)} scan flops, {min(lengths)} to "
+                f"{max(lengths)} long, {inverting} with an odd count of inversions; {crossings} clock changes, {lockups} lockup latches"
+                + ("" if not problems else "; " + "; ".join(problems[:4])))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan and scan checks on a DEF")
+    parser.add_argument("--def", dest="def_files", action="append", required=True,
+                        help="a DEF; a second one is a fragment whose statements replace the first's")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--stage", choices=("floorplan", "placed", "routed"), default="placed")
+    parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"),
+                        help="folder of the flow's scripts and settings")
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        masters, layers, vias, sites = read_lefs(args.lef)
+        design = read_def(args.def_files)
+        unknown = sorted({c["master"] for c in design["components"].values() if c["master"] not in masters})
+        if unknown:
+            raise InputError(f"masters without a LEF: {', '.join(unknown[:5])}")
+        unplaced = [n for n, c in design["components"].items() if c["x"] is None]
+        if args.stage != "floorplan" and unplaced:
+            report.line("placement", False, f"{len(unplaced)} instances are not placed ({unplaced[0]})")
+        core = core_area(design, sites)
+        print(f"INFO  {'design':<16} {' + '.join(os.path.basename(p) for p in args.def_files)} at stage {args.stage}: "
+              f"{len(design['components'])} instances, {len(design['nets'])} nets, die "
+              f"{design['die'][2] - design['die'][0]:.2f} x {design['die'][3] - design['die'][1]:.2f} um")
+        check_pins(report, design)
+        macros = check_macros(report, design, masters, core, args.stage)
+        if macros is not None:
+            check_halos(report, design, masters, macros, args.stage)
+        else:
+            report.line("halo cells", False, "not checked, since the macros are misplaced")
+        check_chains(report, design, masters, args.stage)
+        check_utilization(report, design, masters, core)
+        check_layers(report, design, layers, vias, os.path.normpath(args.flow), args.stage)
+    except InputError as error:
+        report.line("input", False, str(error))
+    except (ValueError, IndexError, KeyError) as error:
+        report.line("input", False, f"unparsed input: {type(error).__name__} {error}")
+
+    failed = report.results.count(False)
+    print(f"check_floorplan: {len(report.results) - failed} passed, {failed} failed")
+    return 1 if failed or not report.results else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,59 @@
+# Checks of our own on the layout: floorplan and scan targets, clock tree figures, scan shift
+CHECKS_BUILD ?= build/checks
+CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+PLACED_DEF ?= $(BUILD)/4_place.def
+CTS_DEF ?= $(BUILD)/5_cts.def
+CTS_SPEF ?=
+CHECK_CASES := tests/cases/floorplan
+
+include tools/checks.mk
+
+.PHONY: checks check-floorplan check-clock check-selftest
+
+# Every check runs even when an earlier one fails
+checks:
+	@status=0; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-clock || status=1; \
+	$(MAKE) --no-print-directory scan-flush || status=1; \
+	exit $$status
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(CHECK_LEFS) --stage placed
+
+check-clock:
+	@mkdir -p $(CHECKS_BUILD)
+	@CLOCK_DEF=$(CTS_DEF) CLOCK_SPEF=$(CTS_SPEF) CHECK_LEFS="$(CHECK_LEFS)" \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/clock_report.tcl > $(CHECKS_BUILD)/clock_report.log 2>&1; \
+	status=$$?; \
+	grep -E '^(clock_report|PASS|FAIL|  )' $(CHECKS_BUILD)/clock_report.log; \
+	exit $$status
+
+# Each bad case must fail the check named on its "# expect:" line, and the good case must pass
+check-selftest:
+	@mkdir -p $(CHECKS_BUILD)/selftest; \
+	lefs="$(CHECK_LEFS) $(CHECK_CASES)/area_fill.lef"; \
+	good=$(CHECK_CASES)/good.def; \
+	status=0; \
+	expect_fail() { \
+	  name=$$1; check=$$2; shift 2; \
+	  log=$(CHECKS_BUILD)/selftest/$$name.log; \
+	  if python3 scripts/check_floorplan.py --lef $$lefs --stage routed "$$@" > $$log 2>&1; then \
+	    echo "FAIL $$name: passed"; status=1; \
+	  elif grep -q "^FAIL  $$check " $$log; then \
+	    echo "PASS $$name: fails on $$check"; \
+	  else \
+	    echo "FAIL $$name: failed, but not on $$check"; grep '^FAIL' $$log; status=1; \
+	  fi; \
+	}; \
+	if python3 scripts/check_floorplan.py --lef $$lefs --stage routed --def $$good > $(CHECKS_BUILD)/selftest/good.log 2>&1; then \
+	  echo "PASS good: passes"; \
+	else \
+	  echo "FAIL good: fails"; grep '^FAIL' $(CHECKS_BUILD)/selftest/good.log; status=1; \
+	fi; \
+	for case in $(CHECK_CASES)/bad_*.def; do \
+	  expect_fail $$(basename $$case .def) "$$(sed -n 's/^# expect: //p' $$case)" --def $$good --def $$case; \
+	done; \
+	expect_fail layer_settings "layer settings" --def $$good --flow $(CHECK_CASES)/flow_m8; \
+	expect_fail missing_def input --def $(CHECK_CASES)/missing.def; \
+	exit $$status
