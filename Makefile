@@ -11,7 +11,7 @@ export BUILD
 include tools/sim.mk
 include tools/flow.mk
 include flow/flow.mk
--include model/model.mk
+include model/model.mk
 -include tools/equiv.mk
 include scripts/checks.mk
 
