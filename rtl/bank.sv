@@ -61,6 +61,11 @@ module bank
   output logic                   line_dropped
 );
 
+  // The entry compares take the request address from copies of the RD register, each serving a
+  // group of entries, so that no single register drives all of them. The copies have names of their
+  // own, so synthesis keeps them apart.
+  localparam int COMPARE_GROUPS = 3;
+
   // RD register
   logic                   rd_valid;
   logic [2:0]             rd_op;
@@ -68,6 +73,7 @@ module bank
   logic [REQUESTER_W-1:0] rd_owner;
   logic [TXN_W-1:0]       rd_txn;
   logic [ADDR_W-1:0]      rd_addr;
+  logic [ADDR_W-1:0]      rd_addr_group [COMPARE_GROUPS];
   logic [INDEX_W-1:0]     rd_index;
   logic                   rd_miss;
 
@@ -86,6 +92,12 @@ module bank
   logic                   line_tag_gen;
   logic [ADDR_W-1:0]      line_addr;
   logic                   line_read;
+
+  // control copies
+  logic                   local_park_enable;
+  logic                   local_park_all;
+  logic [1:0]             local_threshold;
+  logic [7:0]             local_timeout_ticks;
 
   // between units
   logic                   repeat_miss;
@@ -129,6 +141,14 @@ module bank
   logic                   buffer_read_beat;
   logic [BEAT_W-1:0]      buffer_data;
 
+  // Control fields come from across the die, so the bank keeps its own copy a cycle later.
+  always_ff @(posedge clk) begin
+    local_park_enable <= park_enable;
+    local_park_all <= park_all;
+    local_threshold <= threshold;
+    local_timeout_ticks <= timeout_ticks;
+  end
+
   // request pipeline
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -146,6 +166,9 @@ module bank
     rd_owner <= dsp_owner;
     rd_txn <= dsp_txn;
     rd_addr <= dsp_addr;
+    for (int g = 0; g < COMPARE_GROUPS; g++) begin
+      rd_addr_group[g] <= dsp_addr;
+    end
     rd_index <= dsp_index;
     cmp_op <= rd_op;
     cmp_requester <= rd_requester;
@@ -177,7 +200,7 @@ module bank
     .check_address (rd_addr),
     .check_owner   (rd_owner),
     .train         (repeat_miss),
-    .threshold     (threshold),
+    .threshold     (local_threshold),
     .predict       (predict)
   );
 
@@ -201,15 +224,19 @@ module bank
   // the line port reads the first waiter of whatever it matches
   assign line_read = line_valid && !line_beat && (line_kind == LINE_WRITEBACK || line_kind == LINE_SNOOP_DATA);
 
-  match_table u_table (
+  match_table #(
+    .COMPARE_GROUPS (COMPARE_GROUPS)
+  ) u_table (
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .park_enable     (park_enable),
-    .park_all        (park_all),
-    .timeout_ticks   (timeout_ticks),
+    .park_enable     (local_park_enable),
+    .park_all        (local_park_all),
+    .timeout_ticks   (local_timeout_ticks),
     .tick            (tick),
     .read_address    (rd_addr),
+    .read_address_group (rd_addr_group),
+    .arrive_address     (lx_addr),
     .request_valid   (cmp_valid),
     .request_op      (cmp_op),
     .request_address (cmp_addr),

@@ -1,11 +1,14 @@
 // Match table: 24 entries, each a parked line (address, generation, waiter list, age) in state FREE,
 // PARKED or RETURNING. The request port decides a verdict and allocates or appends in one cycle (DEC),
 // using entry compares made a cycle earlier and corrected for the entry allocated at the last edge. The
-// line port compares the LX register with every entry and moves a matched entry on at the next edge, so
-// a request meeting that entry in the same cycle is forwarded. RETURNING entries hand their waiters back
-// one at a time as RETURN verdicts and then become FREE.
+// line port does the same with the address arriving at LX, and moves a matched entry on at the edge
+// after LX, so a request meeting that entry in the same cycle is forwarded. RETURNING entries hand
+// their waiters back one at a time as RETURN verdicts and then become FREE.
 module match_table
   import oarlock_pkg::*;
+#(
+  parameter int COMPARE_GROUPS = 3
+)
 (
   input  logic                   clk,
   input  logic                   rst,
@@ -19,6 +22,10 @@ module match_table
 
   // request in the RD stage
   input  logic [ADDR_W-1:0]      read_address,
+  input  logic [ADDR_W-1:0]      read_address_group [COMPARE_GROUPS],
+
+  // line address arriving at the LX register
+  input  logic [ADDR_W-1:0]      arrive_address,
 
   // request in the DEC stage
   input  logic                   request_valid,
@@ -90,6 +97,12 @@ module match_table
   logic                history_early;
   logic [ENTRIES-1:0]  fresh;
 
+  // line compares made before the LX register
+  logic [ENTRIES-1:0]  line_match_early;
+  logic                line_same_as_allocated;
+  logic                line_same_as_request;
+  logic [ENTRIES-1:0]  line_match;
+
   // DEC
   logic                is_miss;
   logic                is_cancel;
@@ -126,6 +139,7 @@ module match_table
   logic [ENTRY_W-1:0]  drain_pick_index;
   logic [ENTRY_W-1:0]  drain_index;
   logic [ADDR_W-1:0]   drain_address;
+  logic                return_clock;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -138,7 +152,7 @@ module match_table
   // RD stage compares
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      read_match[e] = address[e] == read_address;
+      read_match[e] = address[e] == read_address_group[e * COMPARE_GROUPS / ENTRIES];
     end
     history_read_hit = line_writeback && line_address == read_address;
     for (int i = 0; i < HISTORY_DEPTH; i++) begin
@@ -154,11 +168,25 @@ module match_table
     history_early <= history_read_hit;
   end
 
+  // fresh only qualifies entries that are PARKED or RETURNING, so it needs no reset
   always_ff @(posedge clk) begin
-    if (rst) begin
-      fresh <= '0;
-    end else begin
-      fresh <= allocate;
+    fresh <= allocate;
+  end
+
+  // LX compares made a cycle early
+  // The line port must settle in the LX cycle, because a request at DEC sees an entry leaving at that
+  // edge. So we compare the arriving address here and correct for an entry allocated at the same edge.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      line_match_early[e] <= address[e] == arrive_address;
+    end
+    line_same_as_allocated <= request_address == arrive_address;
+    line_same_as_request <= read_address == arrive_address;
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      line_match[e] = fresh[e] ? line_same_as_allocated : line_match_early[e];
     end
   end
 
@@ -172,7 +200,7 @@ module match_table
     line_head = '0;
     line_tail = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      line_hit[e] = is_parked[e] && address[e] == line_address
+      line_hit[e] = is_parked[e] && line_match[e]
                     && (line_writeback || (line_snoop && line_tag_entry == ENTRY_W'(e)
                                            && generation[e] == line_tag_gen));
       if (line_hit[e]) begin
@@ -207,7 +235,7 @@ module match_table
 
   assign any_hit = request_hit != '0;
   assign parked_hit = (request_hit & is_parked & ~leaving) != '0;
-  assign history_hit = history_early || (line_writeback && line_address == request_address);
+  assign history_hit = history_early || (line_writeback && line_same_as_request);
 
   // lowest free entry
   always_comb begin
@@ -276,25 +304,53 @@ module match_table
     end
   end
 
-  // entry lists and ages
+  // entry ages
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (allocate[e]) begin
-        head[e] <= first_row;
-        tail[e] <= second_row;
         age[e] <= 8'd0;
-      end else begin
-        if (park_append && request_hit[e]) begin
-          tail[e] <= first_row;
-        end
-        if (done_drain && drain_index == ENTRY_W'(e)) begin
-          head[e] <= done_next;
-        end
-        if (tick && age[e] != 8'hff) begin
-          age[e] <= age[e] + 8'd1;
-        end
+      end else if (tick && age[e] != 8'hff) begin
+        age[e] <= age[e] + 8'd1;
       end
     end
+  end
+
+  // entry lists, each end through its own clock gate
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_list
+    logic                drain_write;
+    logic                append_write;
+    logic                head_clock;
+    logic                tail_clock;
+    logic [WAITER_W-1:0] stored_head;
+    logic [WAITER_W-1:0] stored_tail;
+
+    assign drain_write = done_drain && drain_index == ENTRY_W'(e);
+    assign append_write = park_append && request_hit[e];
+
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (allocate[e] || drain_write),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock)
+    );
+
+    clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (allocate[e] || append_write),
+      .test_enable (scan_en),
+      .gated_clk   (tail_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      stored_head <= allocate[e] ? first_row : done_next;
+    end
+
+    always_ff @(posedge tail_clock) begin
+      stored_tail <= allocate[e] ? second_row : first_row;
+    end
+
+    assign head[e] = stored_head;
+    assign tail[e] = stored_tail;
   end
 
   // entry addresses, written at allocation only
@@ -385,12 +441,17 @@ module match_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (done_drain) begin
-      ret_requester <= done_requester;
-      ret_txn <= done_txn;
-      ret_addr <= drain_address;
-    end
+  clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (done_drain),
+    .test_enable (scan_en),
+    .gated_clk   (return_clock)
+  );
+
+  always_ff @(posedge return_clock) begin
+    ret_requester <= done_requester;
+    ret_txn <= done_txn;
+    ret_addr <= drain_address;
   end
 
 endmodule

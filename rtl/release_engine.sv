@@ -77,14 +77,44 @@ module release_engine
   // line leaving LM
   logic                   claimed;
   logic [SLOT_W-1:0]      moved_slot;
+  logic [WAITER_W-1:0]    moved_tail;
 
   // round-robin staging
-  logic [SLOTS-1:0]       upper;
-  logic [SLOT_W-1:0]      stage_pick;
   logic [SLOT_W-1:0]      stage_last;
   logic [SLOT_W-1:0]      stage_slot;
   logic [SLOT_W-1:0]      stage_slot_next;
   logic                   shortcut;
+
+  // round-robin candidate, chosen a cycle ahead
+  logic [SLOT_W-1:0]      done_slot;
+  logic                   done_active;
+  logic [SLOTS-1:0]       line_onehot;
+  logic [SLOTS-1:0]       done_onehot;
+  logic [SLOTS-1:0]       upper_mask;
+  logic [SLOTS-1:0]       below_line;
+  logic [SLOTS-1:0]       below_done;
+  logic [SLOTS-1:0]       settled;
+  logic [SLOTS-1:0]       settled_upper;
+  logic                   settled_any;
+  logic [SLOTS-1:0]       first_upper;
+  logic [SLOTS-1:0]       first_any;
+  logic [SLOTS-1:0]       settled_onehot;
+  logic [SLOTS-1:0]       ahead_of_line;
+  logic [SLOTS-1:0]       ahead_of_done;
+  logic                   line_bit;
+  logic                   done_bit;
+  logic [SLOT_W:0]        line_key;
+  logic [SLOT_W:0]        done_key;
+  logic                   choose_line;
+  logic                   choose_done;
+  logic [SLOTS-1:0]       choice_onehot;
+  logic [SLOT_W-1:0]      choice_slot;
+  logic [WAITER_W-1:0]    choice_head;
+  logic [WAITER_W-1:0]    choice_tail;
+  logic                   candidate_valid;
+  logic [SLOT_W-1:0]      candidate_slot;
+  logic [WAITER_W-1:0]    candidate_head;
+  logic [WAITER_W-1:0]    candidate_tail;
 
   // copies read from the buffer
   logic                   current_valid;
@@ -215,6 +245,7 @@ module release_engine
   always_ff @(posedge clk) begin
     if (line_release) begin
       moved_slot <= line_slot;
+      moved_tail <= line_tail;
     end
   end
 
@@ -368,31 +399,113 @@ module release_engine
     cp_hdr[RSP_BEAT_BIT] = out_beat;
   end
 
-  // round-robin pick of the next slot with waiters
+  // Round-robin candidate
+  // The pick for the next cycle is made from the pending bits as they will stand after this edge, so
+  // the read address is a short mux. Only two bits are settled late: the slot of an arriving line and
+  // the slot whose record is being read back (claimed and done_release never coincide). The other bits
+  // go through the round-robin search, and the two late ones join the result by their rank after
+  // stage_last. The candidate is only used in a cycle that follows no release grant, so stage_last is
+  // the same when it is used.
+  assign done_active = claimed || done_release;
+  assign done_slot = claimed ? moved_slot : stage_slot;
+
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      upper[s] = pending[s] && SLOT_W'(s) > stage_last;
+      line_onehot[s] = SLOT_W'(s) == line_slot;
+      done_onehot[s] = SLOT_W'(s) == done_slot;
+      upper_mask[s] = SLOT_W'(s) > stage_last;
+      below_line[s] = SLOT_W'(s) < line_slot;
+      below_done[s] = SLOT_W'(s) < done_slot;
     end
-    stage_pick = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (pending[s]) begin
-        stage_pick = SLOT_W'(s);
+  end
+
+  assign settled = pending & ~line_onehot & ~(done_active ? done_onehot : '0);
+  assign settled_upper = settled & upper_mask;
+  assign settled_any = settled != '0;
+
+  // lowest slot, of those above stage_last if there are any
+  always_comb begin
+    logic seen_upper;
+    logic seen_any;
+    seen_upper = 1'b0;
+    seen_any = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      first_upper[s] = settled_upper[s] && !seen_upper;
+      first_any[s] = settled[s] && !seen_any;
+      seen_upper = seen_upper || settled_upper[s];
+      seen_any = seen_any || settled[s];
+    end
+  end
+
+  assign settled_onehot = settled_upper != '0 ? first_upper : first_any;
+
+  // slots that rank ahead of the two late ones
+  assign ahead_of_line = line_slot > stage_last ? (upper_mask & below_line) : (upper_mask | below_line);
+  assign ahead_of_done = done_slot > stage_last ? (upper_mask & below_done) : (upper_mask | below_done);
+  assign line_key = {line_slot <= stage_last, line_slot};
+  assign done_key = {done_slot <= stage_last, done_slot};
+
+  always_comb begin
+    if (line_release) begin
+      line_bit = !line_claim;
+    end else if (done_active && done_slot == line_slot) begin
+      line_bit = !done_last;
+    end else begin
+      line_bit = pending[line_slot];
+    end
+  end
+
+  assign done_bit = done_active && done_slot != line_slot && !done_last;
+
+  assign choose_line = line_bit && (settled & ahead_of_line) == '0 && !(done_bit && done_key < line_key);
+  assign choose_done = done_bit && (settled & ahead_of_done) == '0 && !(line_bit && line_key < done_key);
+
+  always_comb begin
+    choice_onehot = settled_onehot;
+    if (choose_line) begin
+      choice_onehot = line_onehot;
+    end else if (choose_done) begin
+      choice_onehot = done_onehot;
+    end
+    choice_slot = '0;
+    choice_head = '0;
+    choice_tail = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (choice_onehot[s]) begin
+        choice_slot = choice_slot | SLOT_W'(s);
+        choice_head = choice_head | context_head[s];
+        choice_tail = choice_tail | context_tail[s];
       end
     end
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (upper[s]) begin
-        stage_pick = SLOT_W'(s);
-      end
+    if (choose_line && line_release) begin
+      choice_head = line_head;
+      choice_tail = line_tail;
+    end else if (choose_done || (choose_line && done_active && done_slot == line_slot)) begin
+      choice_head = done_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= settled_any || line_bit || done_bit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_slot <= choice_slot;
+    candidate_head <= choice_head;
+    candidate_tail <= choice_tail;
   end
 
   // A line whose first copy was claimed starts on its second waiter straight from the record just
   // read, when no other slot waits, so that a bank draining alone has no gap after the first copy.
-  assign shortcut = claimed && !done_last && pending == '0;
-  assign stage_slot_next = shortcut ? moved_slot : stage_pick;
-  assign release_read = (pending != '0 || shortcut) && !next_valid && !done_release;
-  assign release_row = shortcut ? done_next : context_head[stage_pick];
-  assign release_tail = context_tail[stage_slot_next];
+  assign shortcut = claimed && !done_last && !candidate_valid;
+  assign stage_slot_next = shortcut ? moved_slot : candidate_slot;
+  assign release_read = (candidate_valid || shortcut) && !next_valid && !done_release;
+  assign release_row = shortcut ? done_next : candidate_head;
+  assign release_tail = shortcut ? moved_tail : candidate_tail;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -428,17 +541,41 @@ module release_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (line_release && line_slot == SLOT_W'(s)) begin
-        context_head[s] <= line_head;
-        context_tail[s] <= line_tail;
-      end else if (claimed && moved_slot == SLOT_W'(s)) begin
-        context_head[s] <= done_next;
-      end else if (done_release && stage_slot == SLOT_W'(s)) begin
-        context_head[s] <= done_next;
-      end
+  // Each context loads through its own clock gates, so a list head or tail needs no hold mux.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_context
+    logic                line_write;
+    logic                head_clock;
+    logic                tail_clock;
+
+    assign line_write = line_release && line_onehot[s];
+
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (line_write || (done_active && done_onehot[s])),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock)
+    );
+
+    clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (line_write),
+      .test_enable (scan_en),
+      .gated_clk   (tail_clock)
+    );
+
+    logic [WAITER_W-1:0] stored_head;
+    logic [WAITER_W-1:0] stored_tail;
+
+    always_ff @(posedge head_clock) begin
+      stored_head <= line_write ? line_head : done_next;
     end
+
+    always_ff @(posedge tail_clock) begin
+      stored_tail <= line_tail;
+    end
+
+    assign context_head[s] = stored_head;
+    assign context_tail[s] = stored_tail;
   end
 
 endmodule
