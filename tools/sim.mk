@@ -1,0 +1,68 @@
+# Testbench runs: Verilator for the runs, Poppy for the four-state check.
+# Used from the top Makefile, or alone as `make -f tools/sim.mk sim`.
+
+SIM_BUILD ?= build/tb
+SIM_PERIOD_NS ?= 0.952
+SIM_THREADS ?= 4
+
+SIM_RTL = rtl/oarlock_pkg.sv $(filter-out rtl/oarlock_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/macros/*.sv)
+SIM_MODELS = $(wildcard tb/models/*.sv)
+SIM_BENCH = tb/oarlock_tb.sv
+SIM_SOURCES = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+
+# run name (test:seed), the same list as the bench's plusargs in design.json
+SIM_RUNS ?= workload:1 latency:2 tables:3 timeout:4 axi:5 reset_core:6 reset_ctrl:7 \
+            reset_mixed:8 random:9 predict:10
+
+SIM_BINARY = $(SIM_BUILD)/verilator/Voarlock_tb
+
+.PHONY: sim sim-one sim-build xcheck
+
+$(SIM_BINARY): $(SIM_SOURCES)
+	mkdir -p $(SIM_BUILD)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-assign unique --x-initial unique -j $(SIM_THREADS) \
+	  --top-module oarlock_tb -Mdir $(SIM_BUILD)/verilator $(SIM_SOURCES) > $(SIM_BUILD)/verilator.log 2>&1 \
+	  || (tail -30 $(SIM_BUILD)/verilator.log; exit 1)
+
+sim-build: $(SIM_BINARY)
+
+# Each run starts the design from random register contents
+define sim_run
+	test=$$(echo $(1) | cut -d: -f1); seed=$$(echo $(1) | cut -d: -f2); \
+	log=$(SIM_BUILD)/run_$${test}_$${seed}.log; \
+	start=$$(date +%s.%N); \
+	$(SIM_BINARY) +verilator+rand+reset+2 +verilator+seed+$${seed} +test=$${test} +seed=$${seed} \
+	  $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	end=$$(date +%s.%N); \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	seconds=$$(echo "$$end - $$start" | bc); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "PASS $${test} seed $${seed} ($${seconds} s)"; \
+	elif grep -q "^oarlock:bench:test=$${test},seed=$${seed} " tb/pending 2>/dev/null; then \
+	  echo "FAIL $${test} seed $${seed} ($${seconds} s), listed in tb/pending"; \
+	  grep -m 3 'BENCH FAIL' $$log; \
+	else \
+	  echo "FAIL $${test} seed $${seed} ($${seconds} s)"; \
+	  grep -m 5 'BENCH FAIL' $$log; \
+	  touch $(SIM_BUILD)/failed; \
+	fi; \
+	grep '^FIGURE' $$log || true
+endef
+
+sim: $(SIM_BINARY)
+	rm -f $(SIM_BUILD)/failed
+	@$(foreach run,$(SIM_RUNS),$(call sim_run,$(run));)
+	@test ! -f $(SIM_BUILD)/failed
+
+sim-one: $(SIM_BINARY)
+	@$(call sim_run,$(RUN))
+
+# Four-state run: no control output may be X or Z once reset has acted
+xcheck:
+	mkdir -p $(SIM_BUILD)/poppy
+	poppy sim --timescale 1ns/1ps $(SIM_SOURCES) --top oarlock_tb --seed 1 \
+	  +test=xcheck +seed=1 +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy/xcheck.log 2>&1; \
+	status=$$?; \
+	tail -3 $(SIM_BUILD)/poppy/xcheck.log; \
+	test $$status -eq 0 && [ "$$(grep -v '^\s*$$' $(SIM_BUILD)/poppy/xcheck.log | tail -1)" = "BENCH PASS" ]
