@@ -12,7 +12,7 @@ SIM_SOURCES = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 
 # run name (test:seed), the same list as the bench's plusargs in design.json
 SIM_RUNS ?= workload:1 latency:2 tables:3 timeout:4 axi:5 reset_core:6 reset_ctrl:7 \
-            reset_mixed:8 random:9 predict:10
+            reset_mixed:8 random:9 predict:10 release:11
 
 SIM_BINARY = $(SIM_BUILD)/verilator/Voarlock_tb
 

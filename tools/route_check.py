@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+"""Fails a routed layout on an open or unrouted net, a DRC marker of the router, or negative slack,
+unless signoff/pending lists the miss. Reads laypnr's log and reports of the route stage."""
+import argparse
+import os
+import re
+import sys
+
+# Keys of signoff/pending rows that stand for these misses
+KEYS = {"drc": "route_drc", "wiring": "route_wiring", "setup": "route_setup", "hold": "route_hold"}
+
+
+def read_pending(path):
+    keys = set()
+    if not os.path.exists(path):
+        return keys
+    with open(path) as pending:
+        for line in pending:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
+def markers(path):
+    """Markers in a DRC report of the router (drt::check_drc or detailed_route -output_drc)."""
+    with open(path) as report:
+        return sum(1 for line in report if line.startswith("violation type:"))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    log_path = os.path.join(args.results, "6_route.log")
+    drc_path = os.path.join(args.results, "6_route_check_drc.rpt")
+    timing_path = os.path.join(args.results, "6_route_timing.txt")
+    for path in (log_path, drc_path, timing_path):
+        if not os.path.exists(path):
+            print(f"FAIL  input: {path} is missing")
+            sys.exit(1)
+
+    # The router's messages: check_wiring's count, and any net it left unrouted
+    wiring = None
+    unrouted = []
+    finished = False
+    with open(log_path) as log:
+        for line in log:
+            found = re.search(r"\[INFO DRT-9905\] check_wiring: (\d+) faults?", line)
+            if found:
+                wiring = int(found.group(1))
+            if re.search(r"\b(unrouted|not routed)\b", line) and re.search(r"\[(WARNING|ERROR) (GRT|DRT)-", line):
+                unrouted.append(line.strip())
+            if "drt::check_drc:" in line:
+                finished = True
+    if wiring is None or not finished:
+        print(f"FAIL  input: {log_path} has no check_wiring count or no check_drc run")
+        sys.exit(1)
+
+    # Slack by corner, as the route stage wrote it after extraction
+    slack = {}
+    with open(timing_path) as timing:
+        for line in timing:
+            words = line.split()
+            if len(words) != 3 or words[0] not in ("setup", "hold"):
+                print(f"FAIL  input: unread line in {timing_path}: {line.strip()}")
+                sys.exit(1)
+            slack[words[0], words[1]] = float(words[2])
+    if not any(kind == "setup" for kind, _ in slack) or not any(kind == "hold" for kind, _ in slack):
+        print(f"FAIL  input: {timing_path} lacks setup or hold")
+        sys.exit(1)
+
+    drc = markers(drc_path)
+    misses = {
+        "drc": (drc > 0, f"{drc} markers by the router's checker ({os.path.basename(drc_path)})"),
+        "wiring": (wiring > 0 or bool(unrouted),
+                   f"{wiring} wiring faults, {len(unrouted)} unrouted messages" +
+                   (f" ({unrouted[0]})" if unrouted else "")),
+        "setup": (min(v for (k, _), v in slack.items() if k == "setup") < 0,
+                  ", ".join(f"{c} {v:.1f} ps" for (k, c), v in sorted(slack.items()) if k == "setup")),
+        "hold": (min(v for (k, _), v in slack.items() if k == "hold") < 0,
+                 ", ".join(f"{c} {v:.1f} ps" for (k, c), v in sorted(slack.items()) if k == "hold")),
+    }
+
+    pending = read_pending(args.pending)
+    failed = 0
+    for name, (missed, text) in misses.items():
+        key = KEYS[name]
+        if missed and key in pending:
+            print(f"OPEN  {name:<7} {text} (listed as {key})")
+        elif missed:
+            print(f"FAIL  {name:<7} {text}")
+            failed += 1
+        elif key in pending:
+            print(f"FAIL  {name:<7} {text}; nothing fails, so the row {key} must go")
+            failed += 1
+        else:
+            print(f"PASS  {name:<7} {text}")
+    print(f"route_check: {'FAIL' if failed else 'PASS'}")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
