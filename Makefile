@@ -4,8 +4,9 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 DESIGN := oarlock
-BUILD ?= build/$(DESIGN)
-export BUILD
+BUILD ?= build
+LAYOUT ?= $(BUILD)/$(DESIGN)
+export BUILD LAYOUT
 
 # Tool commands and the flow stages
 include tools/sim.mk
@@ -27,14 +28,14 @@ help:
 bench: sim
 
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(LAYOUT)
 	$(MAKE) flow
 	$(MAKE) checks
 	signoff run signoff/$(DESIGN).toml
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
 	$(MAKE) model-check check-selftest
 	$(MAKE) flow
-	$(MAKE) checks
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_place.def
+	$(MAKE) route-check equiv checks
+	signoff run signoff/$(DESIGN).toml --early $(LAYOUT)/4_place.def

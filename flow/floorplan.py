@@ -9,20 +9,46 @@ import re
 SITE_W = 0.054
 ROW_H = 0.270
 M4_PITCH = 0.048
+M5_OFFSET, M5_PITCH = 0.012, 0.048
+M5_PIN = 0.024
+STRAP_OFFSET, STRAP_PITCH = 1.5, 2.16
+# pin edge 0.596 um past a strap pair's start: the pin centres sit 8 nm east of M5 tracks
+MIRRORED_EDGE_PHASE = 0.596
 CORE_MARGIN = 2.16
 
 STRIP_W = 15.0
 LINE_CHANNEL_W = 10.0
 EAST_ROOM = 5.0
-SPINE_H = 30.0
 HALO = 5.0
-COLUMNS = 4
+# Macros that abut break M4 spacing between their own supply pins, so neighbours keep these gaps.
+STACK_GAP = 0.48
+TILE_GAP = 1.0
+MIN_SPINE_H = 12.0
+
+MACRO_USES = {"fakeram7_256x32": "filter", "fakeram_256x64": "predictor",
+              "fakeregfile_128x64": "waiter", "fakeram7_64x256": "buffer"}
 
 
 def snap(value, grid, up=False):
     steps = value / grid
     steps = math.ceil(steps - 1e-9) if up else math.floor(steps + 1e-9)
     return round(steps * grid, 4)
+
+
+# The macros' M4 pins are 24 nm squares, 24 nm from the ends of the macro's own M4 supply pins.
+# The router left them clean where an M5 supply strap of the grid (flow/pdn.tcl: 2.16 um pitch,
+# 1.5 um from the core) ran 0.3 um inside a mirrored macro's pin edge and the M5 track nearest each
+# pin lay 8 nm toward the supply pins; elsewhere its vias onto the pins broke M4 spacing to them.
+# So the mirrored macros move east to that place, and the others onto M5 tracks, moving west.
+def on_m5_track(x, width, orient, core_x):
+    if orient == "MY":
+        edge = x + width
+        phase = core_x + STRAP_OFFSET + MIRRORED_EDGE_PHASE
+        steps = math.ceil((edge - phase) / STRAP_PITCH - 1e-9)
+        return round(phase + steps * STRAP_PITCH - width, 4)
+    pin_centre = x + M5_PIN / 2
+    steps = math.floor((pin_centre - M5_OFFSET) / M5_PITCH + 1e-9)
+    return round(x + M5_OFFSET + steps * M5_PITCH - pin_centre, 4)
 
 
 def read_lef_sizes(paths):
@@ -59,6 +85,11 @@ def read_instances(path, top):
     return cells
 
 
+def bank_of(name):
+    found = re.match(r"^u_bank\[(\d+)\]\.", name)
+    return int(found.group(1)) if found else None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -71,14 +102,29 @@ def main():
 
     sizes = read_lef_sizes(args.lefs)
     cells = read_instances(args.netlist, args.top)
-    missing = sorted({master for master, _ in cells if master not in sizes})
+    missing = sorted({m for m, _ in cells if m not in sizes})
     if missing:
         raise SystemExit(f"no LEF size for {', '.join(missing)}")
 
-    macro_names = {"fakeram7_256x32": "filter", "fakeram_256x64": "predictor",
-                   "fakeregfile_128x64": "waiter", "fakeram7_64x256": "buffer"}
-    macro_area = sum(sizes[m][0] * sizes[m][1] for m, _ in cells if m in macro_names)
-    cell_area = sum(sizes[m][0] * sizes[m][1] for m, _ in cells if m not in macro_names)
+    # Banks, from the macros' instance paths
+    by_bank = {}
+    for master, name in cells:
+        if master in MACRO_USES:
+            bank = bank_of(name)
+            if bank is None:
+                raise SystemExit(f"macro {name} is outside every bank")
+            by_bank.setdefault(bank, []).append(MACRO_USES[master])
+    banks = len(by_bank)
+    if sorted(by_bank) != list(range(banks)):
+        raise SystemExit(f"bank indices are not 0 to {banks - 1}: {sorted(by_bank)}")
+    for bank, uses in by_bank.items():
+        if sorted(uses) != ["buffer", "filter", "predictor", "predictor", "waiter"]:
+            raise SystemExit(f"bank {bank} has macros {sorted(uses)}")
+
+    area = lambda master: sizes[master][0] * sizes[master][1]
+    macro_area = sum(area(m) for m, _ in cells if m in MACRO_USES)
+    # The synthesized cells set the size; scan flops, taps and repair come on top of the 62%
+    cell_area = sum(area(m) for m, _ in cells if m not in MACRO_USES)
 
     # Core at the starting utilization and aspect
     core_area = (cell_area + macro_area) / args.utilization
@@ -88,65 +134,100 @@ def main():
     die_h = round(core_h + 2 * CORE_MARGIN, 4)
     core_x = core_y = CORE_MARGIN
 
-    # Bank tiles: four columns east of the west strip, the line channel between columns 1 and 2
+    # Two rows of tiles: banks fill the south row from the west, then the north row, and the
+    # free north-east slot takes the response collector beside the east edge.
+    columns = banks // 2 + 1
+    slots = [(column, 0) for column in range(columns)] + [(column, 1) for column in range(columns)]
+    bank_slots = slots[:banks]
+    collector_slots = slots[banks:]
+
     filter_w, filter_h = sizes["fakeram7_256x32"]
     predictor_w, predictor_h = sizes["fakeram_256x64"]
     waiter_w, waiter_h = sizes["fakeregfile_128x64"]
     buffer_w, buffer_h = sizes["fakeram7_64x256"]
-    tile_w = snap((core_w - STRIP_W - LINE_CHANNEL_W - EAST_ROOM) / COLUMNS, SITE_W)
-    tile_h = snap((core_h - SPINE_H) / 2, ROW_H)
-    spine_y = round(core_y + tile_h, 4)
+    west_column_h = buffer_h + STACK_GAP + max(filter_h, waiter_h)
+    tile_w = snap((core_w - STRIP_W - LINE_CHANNEL_W - EAST_ROOM) / columns, SITE_W)
+    # one M4 pitch spare, since the macros snap to M4 tracks
+    tile_h = snap(max(west_column_h, 2 * predictor_h + STACK_GAP) + M4_PITCH, ROW_H, up=True)
     spine_h = round(core_h - 2 * tile_h, 4)
-    west_column_h = buffer_h + max(filter_h, waiter_h)
-    channel_w = tile_w - buffer_w - predictor_w
+    spine_y = round(core_y + tile_h, 4)
+    channel_w = tile_w - buffer_w - predictor_w - TILE_GAP
     pocket_w = buffer_w - filter_w - waiter_w
-    if tile_h < west_column_h or tile_h < 2 * predictor_h or channel_w < 2 * HALO:
-        raise SystemExit(f"tile {tile_w} x {tile_h} cannot hold its macros")
+    if channel_w < 20.0 or pocket_w < 3 * HALO or spine_h < MIN_SPINE_H:
+        raise SystemExit(f"tile {tile_w} x {tile_h} leaves channel {channel_w:.2f}, pocket {pocket_w:.2f}, "
+                         f"spine {spine_h:.2f}")
+
+    # Line channel at the boundary between south tiles nearest the banks' centroid
+    centroid = sum(column + 0.5 for column, _ in bank_slots) / banks
+    channel_after = min(range(1, columns), key=lambda boundary: abs(boundary - centroid))
+
+    def tile_box(column, row):
+        x0 = core_x + STRIP_W + column * tile_w + (LINE_CHANNEL_W if column >= channel_after else 0)
+        x0 = snap(x0, SITE_W)
+        y0 = core_y if row == 0 else round(spine_y + spine_h, 4)
+        return [x0, y0, round(x0 + tile_w, 4), round(y0 + tile_h, 4)]
 
     tiles = []
     macros = []
-    for bank in range(2 * COLUMNS):
-        column = bank % COLUMNS
-        north = bank >= COLUMNS
-        x0 = core_x + STRIP_W + column * tile_w + (LINE_CHANNEL_W if column >= 2 else 0)
-        y0 = spine_y + spine_h if north else core_y
-        x0 = snap(x0, SITE_W)
-        tiles.append({"bank": bank, "box": [x0, y0, round(x0 + tile_w, 4), round(y0 + tile_h, 4)]})
+    for bank, (column, row) in enumerate(bank_slots):
+        box = tile_box(column, row)
+        x0, y0 = box[0], box[1]
+        north = row == 1
+        tiles.append({"bank": bank, "column": column, "row": "north" if north else "south", "box": box})
 
-        # West column, mirrored so that pins face the channel; line buffer at the spine end
+        # Macros stack from the spine end of the tile
         def at_spine(height, below=0.0):
-            if north:
-                return y0 + below
-            return y0 + tile_h - below - height
+            return y0 + below if north else y0 + tile_h - below - height
 
-        buffer_y = at_spine(buffer_h)
-        lower_y = at_spine(filter_h, buffer_h) if not north else y0 + buffer_h
-        waiter_y = at_spine(waiter_h, buffer_h) if not north else y0 + buffer_h
-        east_x = x0 + tile_w - predictor_w
+        # West column mirrored so its pins face east: line buffer at the spine end, then the filter
+        # at the tile's west side and the waiter queue beside the channel, with the pocket between.
+        east_x = x0 + tile_w - predictor_w - TILE_GAP
+        lower = buffer_h + STACK_GAP
         places = [
-            ("buffer", 0, x0, buffer_y, "MY", buffer_w, buffer_h),
-            ("waiter", 0, x0 + buffer_w - waiter_w, waiter_y, "MY", waiter_w, waiter_h),
-            ("filter", 0, x0, lower_y, "MY", filter_w, filter_h),
+            ("buffer", 0, x0, at_spine(buffer_h), "MY", buffer_w, buffer_h),
+            ("filter", 0, x0, at_spine(filter_h, lower), "MY", filter_w, filter_h),
+            ("waiter", 0, x0 + buffer_w - waiter_w, at_spine(waiter_h, lower), "MY", waiter_w, waiter_h),
             ("predictor", 0, east_x, at_spine(predictor_h), "R0", predictor_w, predictor_h),
-            ("predictor", 1, east_x, at_spine(predictor_h, predictor_h), "R0", predictor_w, predictor_h),
+            ("predictor", 1, east_x, at_spine(predictor_h, predictor_h + STACK_GAP), "R0", predictor_w, predictor_h),
         ]
         for use, index, x, y, orient, w, h in places:
-            x = snap(x, SITE_W)
-            y = snap(y, M4_PITCH)
+            x = on_m5_track(x, w, orient, core_x)
+            y = snap(y, M4_PITCH, up=north)
             pin_x = x + w if orient == "MY" else x - HALO
             macros.append({"bank": bank, "use": use, "index": index, "x": x, "y": y, "orient": orient,
-                           "halo": [round(pin_x, 4), y, round(pin_x + HALO, 4), round(y + h, 4)]})
+                           "size": [w, h],
+                           "halo": [round(pin_x, 4), round(y, 4), round(pin_x + HALO, 4), round(y + h, 4)]})
 
+    # Every macro inside its tile and the core, none overlapping another or a halo
+    boxes = [(m["x"], m["y"], m["x"] + m["size"][0], m["y"] + m["size"][1]) for m in macros]
+    for macro, (x0, y0, x1, y1) in zip(macros, boxes):
+        tx0, ty0, tx1, ty1 = tiles[macro["bank"]]["box"]
+        if x0 < tx0 - 1e-6 or y0 < ty0 - 1e-6 or x1 > tx1 + 1e-6 or y1 > ty1 + 1e-6:
+            raise SystemExit(f"bank {macro['bank']} {macro['use']} leaves its tile")
+    for i, a in enumerate(boxes):
+        for b in boxes[i + 1:]:
+            if a[0] < b[2] + STACK_GAP - 0.05 and b[0] < a[2] + STACK_GAP - 0.05 and \
+                    a[1] < b[3] + STACK_GAP - 0.05 and b[1] < a[3] + STACK_GAP - 0.05:
+                raise SystemExit(f"macro box {a} is within {STACK_GAP} um of {b}")
+        for b in [tuple(m["halo"]) for m in macros]:
+            if a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6:
+                raise SystemExit(f"macro box {a} overlaps the halo {b}")
+
+    collectors = [tile_box(column, row) for column, row in collector_slots]
+    line_x0 = tile_box(channel_after - 1, 0)[2]
+    line_x1 = tile_box(channel_after, 0)[0]
     plan = {
+        "banks": banks, "columns": columns,
         "cell_area": round(cell_area, 1), "macro_area": round(macro_area, 1),
         "die": [0.0, 0.0, die_w, die_h], "core": [core_x, core_y, round(core_x + core_w, 4), round(core_y + core_h, 4)],
         "utilization": round((cell_area + macro_area) / (core_w * core_h), 4),
         "strip": [core_x, core_y, round(core_x + STRIP_W, 4), round(core_y + core_h, 4)],
-        "spine": [core_x, round(spine_y, 4), round(core_x + core_w, 4), round(spine_y + spine_h, 4)],
-        "line_channel": [tiles[1]["box"][2], core_y, tiles[2]["box"][0], spine_y],
+        "spine": [core_x, spine_y, round(core_x + core_w, 4), round(spine_y + spine_h, 4)],
+        "line_channel": [line_x0, core_y, line_x1, spine_y],
+        "collector": collectors[-1],
         "tile": [tile_w, tile_h], "channel_w": round(channel_w, 3), "pocket_w": round(pocket_w, 3),
         "tiles": tiles, "macros": macros,
-        "masters": {use: master for master, use in macro_names.items()},
+        "masters": {use: master for master, use in MACRO_USES.items()},
     }
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "plan.json"), "w") as out:
@@ -156,6 +237,7 @@ def main():
         out.write("# written by flow/floorplan.py\n")
         out.write(f"set die_area {{{' '.join(map(str, plan['die']))}}}\n")
         out.write(f"set core_area {{{' '.join(str(round(v, 4)) for v in plan['core'])}}}\n")
+        out.write(f"set bank_count {banks}\n")
         for use, master in plan["masters"].items():
             out.write(f"set macro_master({use}) {master}\n")
         for macro in macros:
@@ -163,6 +245,7 @@ def main():
             out.write(f"set macro_site({key}) {{{macro['x']} {macro['y']} {macro['orient']}}}\n")
             out.write(f"set macro_halo({key}) {{{' '.join(map(str, macro['halo']))}}}\n")
 
+    print(f"{banks} banks in {columns} columns, line channel after column {channel_after - 1}")
     print(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2")
     print(f"die {die_w} x {die_h}, core {core_w} x {core_h}, utilization {plan['utilization']:.3f}")
     print(f"tile {tile_w} x {tile_h}, channel {channel_w:.2f}, pocket {pocket_w:.2f}, spine {spine_h}")

@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
 }
 
 set placed 0
+set halos {}
 dict for {key names} $found {
     set index 0
     foreach name [lsort $names] {
@@ -35,27 +36,58 @@ dict for {key names} $found {
         lassign $macro_site($key,$index) x y orient
         place_macro -macro_name $name -location [list $x $y] -orientation $orient
         [$block findInst $name] setPlacementStatus FIRM
-
-        # Keep the pin edge free for the input buffers that repair puts there
-        lassign $macro_halo($key,$index) x0 y0 x1 y1
-        set halo [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-            [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
-        $halo setSoft
+        lappend halos $orient $macro_halo($key,$index)
         incr index
         incr placed
     }
 }
-if {$placed != [array size macro_site]} { error "placed $placed macros of [array size macro_site]" }
+if {$placed != [array size macro_site] || $placed != 5 * $bank_count} {
+    error "placed $placed macros of [array size macro_site] for $bank_count banks"
+}
 
 # Pins in the order of the edge files
 foreach edge {west south north} {
-    set pins [open $results/floorplan/$edge.pins]
+    set pins [open flow/pins/$edge.pins]
     while {[gets $pins line] >= 0} {
         if {[string match "#*" $line]} continue
         lassign $line name layer x y
         place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
     }
     close $pins
+}
+
+# Halos on the macros' pin edges keep logic off the pins: the rows are cut there, so that no cell
+# and no row-end tap stands in a halo, and a soft blockage marks each one.
+proc cut_rows {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set shortest [ord::microns_to_dbu 1.0]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+        set site [$row getSite]
+        set step [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set y [$box yMin]
+        set low [$box xMin]
+        set high [$box xMax]
+        odb::dbRow_destroy $row
+        set west [expr {($x0 - $low) / $step}]
+        if {$west * $step >= $shortest} {
+            odb::dbRow_create $block ${name}_w $site $low $y $orient HORIZONTAL $west $step
+        }
+        set start [expr {$low + (($x1 - $low + $step - 1) / $step) * $step}]
+        set east [expr {($high - $start) / $step}]
+        if {$east * $step >= $shortest} {
+            odb::dbRow_create $block ${name}_e $site $start $y $orient HORIZONTAL $east $step
+        }
+    }
+}
+
+foreach {orient halo} $halos {
+    set box [lmap value $halo { ord::microns_to_dbu $value }]
+    cut_rows {*}$box
+    [odb::dbBlockage_create $block {*}$box] setSoft
 }
 
 # Taps; the 1 um row halo keeps the 16.5 um pocket beside the filter wide enough for its taps

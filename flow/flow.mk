@@ -11,23 +11,43 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VTS := RVT LVT SLVT
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 lib_files = $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 LIB_FILES := $(call lib_files,SS)
+FAST_LIB_FILES := $(call lib_files,FF)
 MACROS := fakeram7_256x32 fakeram_256x64 fakeregfile_128x64 fakeram7_64x256
 MACRO_LIB_FILES := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 SDC_FILE := constraints/func.sdc
 SHIFT_SDC_FILE := constraints/shift.sdc
-export PLATFORM_DIR LIB_FILES MACRO_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS SDC_FILE SHIFT_SDC_FILE
+export PLATFORM_DIR LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS SDC_FILE SHIFT_SDC_FILE
 
 # Floorplan
 UTILIZATION := 0.62
 ASPECT := 1.4
 export UTILIZATION ASPECT
+
+# Clock tree skew bound and the hold margin of repair at both corners (ps)
+CLOCK_SKEW := 40
+HOLD_MARGIN := 10
+export CLOCK_SKEW HOLD_MARGIN
+
+# The fakeram macros come with no layout, so their cells stay empty in the GDS.
+GDS_ALLOW_EMPTY := fake.*
+GDS_RUN := klayout -zz
+
+# Global route capacity adjustments, layer and share of tracks withheld (FastRoute global router
+# README, "Modify tile size, global and region capacities"). Without them the global route had no
+# overflow, but 6.5% of the gcells, at the macros' pin edges, held more than detailed routing fills.
+# M2 keeps half its tracks for pin access between the rails, the other layers a quarter; with these
+# 0.3 to 1.6% of the gcells stay above it. Runs without them on the final floorplan were not made.
+ROUTE_ADJUSTMENTS := M2 0.5 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+export ROUTE_ADJUSTMENTS
 
 # A stage reruns when the content of its inputs or settings changes, never for a date alone.
 # stamp: FILES, SETTINGS
@@ -38,16 +58,19 @@ define stamp
 endef
 
 S := $(LAYOUT)/stamps
-.PHONY: flow synth floorplan pdn place cts picture FORCE
+PIN_FILES := flow/pins/west.pins flow/pins/south.pins flow/pins/north.pins
+.PHONY: flow synth floorplan pdn place cts route final picture route-check FORCE
 FORCE:
 
-flow: cts picture
+flow: synth floorplan pdn place cts route final picture
 synth: $(LAYOUT)/synth/synth.v
 floorplan: $(LAYOUT)/2_floorplan.odb
 pdn: $(LAYOUT)/3_pdn.odb
 place: $(LAYOUT)/4_place.odb
 cts: $(LAYOUT)/5_cts.odb
-picture: $(LAYOUT)/placed.png
+route: $(LAYOUT)/6_route.odb
+final: $(LAYOUT)/6_final.gds $(LAYOUT)/bumps.toml
+picture: $(LAYOUT)/placed.png $(LAYOUT)/routed.png
 
 # Synthesis
 $(S)/synth: FORCE
@@ -56,13 +79,17 @@ $(LAYOUT)/synth/synth.v: $(S)/synth
 	@mkdir -p $(LAYOUT)/synth
 	$(SYNTH_RUN) $(LAYOUT)/synth $(RTL_FILES) > $(LAYOUT)/synth/synth.log 2>&1
 
-# Floorplan: die, macros, pins, taps and scan flops
-$(S)/floorplan: $(LAYOUT)/synth/synth.v FORCE
-	$(call stamp,$< flow/floorplan.py flow/pins.py flow/floorplan.tcl flow/setup.tcl flow/scan.tcl,$(ROUTER_RUN) $(UTILIZATION) $(ASPECT))
-$(LAYOUT)/2_floorplan.odb: $(S)/floorplan
+# Floorplan: die, tiles and macros from the netlist, pin order files, then rows, pins, taps and scan flops
+$(S)/plan: $(LAYOUT)/synth/synth.v FORCE
+	$(call stamp,$< flow/floorplan.py flow/pins.py,$(UTILIZATION) $(ASPECT))
+$(LAYOUT)/floorplan/plan.tcl: $(S)/plan
 	python3 flow/floorplan.py --netlist $(LAYOUT)/synth/synth.v --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --utilization $(UTILIZATION) --aspect $(ASPECT) --out $(LAYOUT)/floorplan
-	python3 flow/pins.py --netlist $(LAYOUT)/synth/synth.v --plan $(LAYOUT)/floorplan/plan.json --out $(LAYOUT)/floorplan
+	python3 flow/pins.py --netlist $(LAYOUT)/synth/synth.v --plan $(LAYOUT)/floorplan/plan.json --out flow/pins
+
+$(S)/floorplan: $(LAYOUT)/floorplan/plan.tcl FORCE
+	$(call stamp,$< $(PIN_FILES) flow/floorplan.tcl flow/setup.tcl flow/scan.tcl,$(ROUTER_RUN))
+$(LAYOUT)/2_floorplan.odb: $(S)/floorplan
 	RESULTS=$(LAYOUT) $(ROUTER_RUN) -log $(LAYOUT)/2_floorplan.log flow/floorplan.tcl
 
 # Power grid
@@ -77,12 +104,40 @@ $(S)/place: $(LAYOUT)/3_pdn.odb FORCE
 $(LAYOUT)/4_place.odb: $(S)/place
 	RESULTS=$(LAYOUT) $(ROUTER_RUN) -log $(LAYOUT)/4_place.log flow/place.tcl
 
-# Trial clock tree
+# Clock tree, timing repair at both corners, detailed placement
 $(S)/cts: $(LAYOUT)/4_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN))
+	$(call stamp,$< flow/cts.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN) $(CLOCK_SKEW) $(HOLD_MARGIN) $(FAST_LIB_FILES))
 $(LAYOUT)/5_cts.odb: $(S)/cts
 	RESULTS=$(LAYOUT) $(ROUTER_RUN) -log $(LAYOUT)/5_cts.log flow/cts.tcl
 
-# Picture of the placed layout
+# Global and detailed routing
+$(S)/route: $(LAYOUT)/5_cts.odb FORCE
+	$(call stamp,$< flow/route.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN) $(ROUTE_ADJUSTMENTS) $(FAST_LIB_FILES))
+$(LAYOUT)/6_route.odb: $(S)/route
+	RESULTS=$(LAYOUT) $(ROUTER_RUN) -log $(LAYOUT)/6_route.log flow/route.tcl
+
+# Fill, database, DEF and netlist, then the GDS merge
+$(S)/final: $(LAYOUT)/6_route.odb FORCE
+	$(call stamp,$< flow/final.tcl flow/gds.py flow/setup.tcl,$(ROUTER_RUN) $(GDS_ALLOW_EMPTY) $(CELL_GDS))
+$(LAYOUT)/6_final.odb: $(S)/final
+	RESULTS=$(LAYOUT) $(ROUTER_RUN) -log $(LAYOUT)/6_final.log flow/final.tcl
+$(LAYOUT)/6_final.gds: $(LAYOUT)/6_final.odb
+	$(GDS_RUN) -rd def_in=$(LAYOUT)/6_final.def -rd top=$(DESIGN) -rd tech=$(LAYER_MAP) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd out=$@ -r flow/gds.py > $(LAYOUT)/6_gds.log 2>&1 || { tail -20 $(LAYOUT)/6_gds.log; exit 1; }
+
+# Feed points for sign-off's IR analysis, on the final grid's M9 straps
+$(LAYOUT)/bumps.toml: $(LAYOUT)/6_final.odb flow/bumps.py
+	python3 flow/bumps.py --def $(LAYOUT)/6_final.def --out $@
+
+# Pictures of the placed and routed layouts
 $(LAYOUT)/placed.png: $(LAYOUT)/4_place.odb flow/picture.tcl
-	RESULTS=$(LAYOUT) $(PICTURE_RUN) flow/picture.tcl
+	RESULTS=$(LAYOUT) STAGE=4_place $(PICTURE_RUN) flow/picture.tcl > $(LAYOUT)/placed_png.log 2>&1
+	mv $(LAYOUT)/4_place.png $@
+$(LAYOUT)/routed.png: $(LAYOUT)/6_final.odb flow/picture.tcl
+	RESULTS=$(LAYOUT) STAGE=6_final $(PICTURE_RUN) flow/picture.tcl > $(LAYOUT)/routed_png.log 2>&1
+	mv $(LAYOUT)/6_final.png $@
+
+# Routing must leave no open net, no router DRC marker and no negative slack outside signoff/pending
+route-check: $(LAYOUT)/6_route.odb
+	$(ROUTE_CHECK) --results $(LAYOUT) --pending signoff/pending

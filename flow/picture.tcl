@@ -1,8 +1,10 @@
-# Picture of the placed layout, with the supply nets hidden
+# Picture of a stage's layout, with the supply nets hidden
 set results [file normalize $::env(RESULTS)]
+set stage $::env(STAGE)
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) { read_lef $lef }
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
-read_def $results/4_place.def
+read_def $results/$stage.def
 
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $results/placed.png
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $results/$stage.png

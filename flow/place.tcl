@@ -35,5 +35,6 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
 report_design_area > $results/4_place_area.txt
 report_cell_usage >> $results/4_place_area.txt
 report_vt_share $results/4_place_vt.txt
+record_run place
 
 save_stage 4_place

@@ -102,7 +102,8 @@ proc scan_stitch {} {
         set key [expr {$band % 2 ? -$y : $y}]
         lappend flops [list [expr {$clock eq "core_clk"}] $band $key $inst $clock]
     }
-    set order [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $flops]]]
+    # lsort is stable, so the last sort is the first key: domain, then column, then place in it
+    set order [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $flops]]]
     set total [llength $order]
     set length [expr {($total + $::scan_chains - 1) / $::scan_chains}]
     puts "scan: $total flops in $::scan_chains chains of up to $length"

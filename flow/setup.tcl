@@ -2,8 +2,21 @@
 set results $::env(RESULTS)
 set platform $::env(PLATFORM_DIR)
 
-foreach lib $::env(LIB_FILES) { read_liberty $lib }
-foreach lib $::env(MACRO_LIB_FILES) { read_liberty $lib }
+# Libraries: the slow corner alone, or slow and fast where a stage sets corners first
+if {![info exists corners]} { set corners ss }
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach lib $::env(LIB_FILES) { read_liberty -corner ss $lib }
+    foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner ff $lib }
+    # The macros have one typical view, which serves both corners.
+    foreach lib $::env(MACRO_LIB_FILES) {
+        read_liberty -corner ss $lib
+        read_liberty -corner ff $lib
+    }
+} else {
+    foreach lib $::env(LIB_FILES) { read_liberty $lib }
+    foreach lib $::env(MACRO_LIB_FILES) { read_liberty $lib }
+}
 
 proc read_stage {name} {
     read_db $::results/$name.odb
@@ -16,13 +29,14 @@ proc save_stage {name} {
 
 proc load_wire_values {} {
     source $::platform/setRC.tcl
-    # Clock nets run on M5 and above, far below the stock clock estimate of 51 ohm/um.
-    set_wire_rc -clock -layer M5
+    # Clock nets run on M5 and M6, far below the stock clock estimate of 51 ohm/um.
+    set_wire_rc -clock -layers {M6 M5}
 }
 
 # DFFHQx4 has no scan twin and the x1p/xp cells crowd the pins, as in synthesis.
 proc bar_cells {} {
-    set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DHL* ICG* DLL*}
+    # Clock inverters stay on the clock tree; repair took the x16 and x20 as data inverters.
+    set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DHL* ICG* DLL* CKINVDC*}
 }
 
 proc report_vt_share {file} {
@@ -39,4 +53,51 @@ proc report_vt_share {file} {
     }
     puts $out "cells $total"
     close $out
+}
+
+# One row of runs.txt: stage, setup WNS and TNS, hold WNS (ps), then the extra figures given
+proc record_run {stage args} {
+    set block [ord::get_db_block]
+    set cells 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        incr cells
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    set area [expr {$area / double([$block getDbUnitsPerMicron]) ** 2}]
+    set figures [list stage $stage \
+        wns [format %.1f [worst_slack -max]] tns [format %.0f [total_negative_slack -max]] \
+        hold [format %.1f [worst_slack -min]] area [format %.0f $area] cells $cells {*}$args]
+    set runs [open $::results/runs.txt a]
+    puts $runs "[clock format [clock seconds] -format {%Y-%m-%d %H:%M} -gmt 1] $figures"
+    close $runs
+    set out [open $::results/${stage}_figures.txt w]
+    foreach {key value} $figures { puts $out "$key $value" }
+    close $out
+}
+
+# Overflow of a global route: the sum over the congested gcells of its congestion report
+proc global_route_overflow {file} {
+    if {![file exists $file]} { return 0 }
+    set total 0
+    set report [open $file]
+    while {[gets $report line] >= 0} {
+        if {[regexp {congestion:(-?\d+)} $line -> over]} { incr total $over }
+    }
+    close $report
+    return $total
+}
+
+# Markers in a report of the detailed router; it writes none for a clean route
+proc route_marker_count {file} {
+    if {![file exists $file]} { return 0 }
+    set count 0
+    set report [open $file]
+    while {[gets $report line] >= 0} {
+        if {[string match "violation type:*" $line]} { incr count }
+    }
+    close $report
+    return $count
 }

@@ -1,8 +1,8 @@
 # Checks of our own on the layout: floorplan and scan targets, clock tree figures, scan shift
 CHECKS_BUILD ?= build/checks
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-PLACED_DEF ?= $(BUILD)/4_place.def
-CTS_DEF ?= $(BUILD)/5_cts.def
+PLACED_DEF ?= $(LAYOUT)/4_place.def
+CTS_DEF ?= $(LAYOUT)/5_cts.def
 CTS_SPEF ?=
 CHECK_CASES := tests/cases/floorplan
 

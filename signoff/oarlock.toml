@@ -1,5 +1,5 @@
 # Oarlock-SWP, base revision
-include = "signoff/oarlock.limits.toml"
+include = ["signoff/oarlock.limits.toml", "signoff/oarlock.bumps.toml"]
 design = "design.json"
 patience = 3
 related_clocks = [["core_clk", "ctrl_clk"]]
