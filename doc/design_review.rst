@@ -5,9 +5,12 @@ Oarlock-SWP design review
 The plan of Oarlock-SWP was reviewed against its requirements before design
 work, by working concrete cases through it and recomputing its budgets. Rows
 DR1 to DR9 come from that review and rows R2-1 to R2-5 from a second review
-of the settled interface. Every finding has been fixed in *Oarlock-SWP
-specification* and *Oarlock-SWP interface*. The last column names the bench
-run, script or flow run that is to cover each row.
+of the settled interface. Row AC1 records a later change of the architecture,
+with its failing case and the consequences worked through at the new size.
+Every finding has been fixed in *Oarlock-SWP specification* and
+*Oarlock-SWP interface*. The last column names the bench run (*Oarlock-SWP
+specification*, section Verification), script or flow stage that contains
+each case.
 
 .. list-table::
    :header-rows: 1
@@ -22,69 +25,74 @@ run, script or flow run that is to cover each row.
      - Three misses to one lock line taken at edges 0, 1 and 2 go to one bank. If the bank alternated array reads and writes, the third verdict would leave at edge 10, over the 7-cycle limit.
      - serious
      - Every bank takes a request every cycle. Each array has a one-entry write buffer with read bypass, and an update that finds no write cycle is merged or dropped. Verdict latency is a fixed 6.
-     - test=latency (same-line bursts, A A B B patterns), test=workload (request rate)
+     - test=latency (bursts of 3 to 6, A A B B patterns, verdict latency asserted), test=workload (request rate)
    * - DR2
      - Line X returns while lines Y and Z are draining. Round-robin at the collector sends their beats first, and X's first beat leaves at j+8.
      - serious
      - The first copy has its own bank register and goes ahead of buffered copies. The beats of a copy stay together, so beat 0 leaves by j+6 while credits are available.
-     - test=release
+     - test=latency (first copies while three lines drain), test=tables (first copies while a bank sends buffered copies), release latency asserted while credits are available
    * - DR3
      - A miss is taken at k and the owner's writeback of the same line at k+1. The writeback finds no entry and is dropped, the miss parks, and its waiter sits until the timeout.
      - moderate
      - DEC compares each miss with the writebacks its bank took from k-4 to k+2 and answers FORWARD on a hit. A later writeback finds the new entry and releases it. SNOOP_NODATA returns its waiters.
-     - test=writeback (j from k-5 to k+4), and the counterexample case of the pipeline model
+     - test=latency (writebacks from k-7 to k+6), the history counterexample of the pipeline model
    * - DR4
      - Sixteen of 24 parked lines return with six waiters each. Entries held through release would leave only 8 for new lines during 192 response cycles.
      - moderate
      - At LM the waiter list moves to the buffer slot's release context and the entry is freed.
-     - test=tables
+     - test=tables (24 parked lines, 16 in release with credits withheld, new lines still park)
    * - DR5
      - A tile of about 70 x 96 um cannot take the five macros in the obvious arrangement, because one column would need 117.6 um and the widths leave no room for the line channel.
      - serious
-     - West column of line buffer over waiter queue and filter (88.8 um) with a logic pocket, east column of both predictors (84 um), 15 um west strip to pay for the 10 um line channel, M6 over bank 7 for the ECO pins.
-     - flow floorplan script and its CI check (macros in tiles, pin edges facing logic, halos, utilization), first placement
+     - West column of line buffer over waiter queue and filter (88.8 um) with a logic pocket, east column of both predictors (84 um), 15 um west strip to pay for the 10 um line channel. At five banks a tile is 79.97 x 89.37 um.
+     - the floorplan script's own checks (macros in tiles, spacing, halos), the floorplan check on the placed design (orientation, pin edges, halos, utilization)
    * - DR6
      - A core reset of 32 cycles with beats in flight leaves a sender outside the reset without credits, lets one inside it restart before we can take beats, and loses every parked waiter.
      - serious
      - Credit counts start at zero after any reset and the receiver grants by pulses once out of reset. A core reset alone is allowed only with the home agent's reset. A control reset alone restores the defaults while parked lines finish.
-     - test=resets, test=credits
+     - test=reset_core (partners up, reset with us or apart), test=reset_ctrl, test=reset_mixed, each with traffic and beats in flight
    * - DR7
      - With vrd_ready low and five requests in flight, a RETURN takes the last free FIFO slot and a request verdict that cannot stall is lost.
      - serious
      - A RETURN enters only when the FIFO's free entries exceed the requests in flight, the reservation that also drives req_ready.
-     - test=vready (FIFO overflow assertion, scoreboard), test=timeout
+     - test=timeout (timeouts with vrd_ready held low, then random), test=random (vrd_ready at 70%), scoreboard and a bound on requests without a verdict. No assertion inside the FIFO.
    * - DR8
      - A vrd_ready seen through a pin flop makes the output stage repeat a verdict or idle every other cycle. An AXI master holding bready high gets each write response twice.
      - serious
      - vrd_ready, axi_bready and axi_rready drive their output stage's advance enable directly.
-     - test=workload (request rate with vrd_ready high), test=axi
+     - test=workload (request rate with vrd_ready high), test=axi (back-to-back accesses with ready held high, one response each)
    * - DR9
      - From the southwest corner to bank 7 the core clock would take about 490 ps with RVT clock cells at SS, against 380 ps.
      - moderate
      - Trunk, H-tree, tile trees and clock gates in SLVT (under 2,000 cells), budgeted at 90, 100 and 150 ps.
-     - trial clock tree at the floorplan, clock measure script (insertion, skew, SLVT share)
+     - clock tree stage and the clock check script (insertion, skew, SLVT share). No trial tree is built at the floorplan.
    * - R2-1
      - Our core reset ends while the line sender is still in reset. The start-up credit pulses reach a sender that does not count them, and after it comes up neither side sends.
      - serious
      - Each side shows an up level. A sender clears its credits while our level is low, and we grant LINE_CREDITS each time both levels become high. The response link works the same way toward the mesh.
-     - test=credits, test=resets
+     - test=reset_core (each partner reset before, with or apart from our reset, and each alone), test=reset_mixed
    * - R2-2
      - A miss reaches DEC at the edge at which its entry's line moves to release. The waiter is appended to a list that has already left, and it never gets a copy or a RETURN.
      - serious
      - A miss that meets an entry leaving PARKED at the same edge gets FORWARD and is not appended.
-     - test=race
+     - test=latency (a second miss against its entry's snoop answer, offsets -5 to 5), the same-edge counterexample of the pipeline model
    * - R2-3
      - With response credits at zero, a bank's first-copy register still holds line X's copy when line Y returns to the same bank, and Y's first copy would overwrite it.
      - serious
      - The register is claimed only if it is free or frees at that edge. Otherwise Y's first waiter stays on its list and is served from the buffer.
-     - test=credits (credits withheld), test=release
+     - test=tables (two lines to one bank with no credits), the first-copy counterexample of the pipeline model
    * - R2-4
      - A buffered copy has read beat 0 when a line write takes the buffer port for two cycles, so its beat 1 cannot follow in the next cycle.
      - serious
      - A buffered copy bids at the collector only once both beats are held in the bank.
-     - test=release (line writes during copies)
+     - test=tables (first copies while a bank sends buffered copies), the two-beat counterexample of the pipeline model
    * - R2-5
      - A reset asserted asynchronously reaches flops that reset synchronously at any point in the cycle, so some flops of one pipeline can be reset a cycle apart from the others.
      - moderate
      - The reset synchronizer takes both edges through two plain flops, so assertion and release are synchronous and the reset net is timed. In test mode it is bypassed.
-     - test=resets (assertion at random phases), four-state simulation after reset, scan shift simulation
+     - test=reset_core and test=reset_mixed (resets at random cycles, one phase within the cycle), test=xcheck (four-state run), scan shift simulation
+   * - AC1
+     - The first synthesis (SS, flat, registers kept) gives 156,235 cells at BANKS = 8, well over the 110,000 synthesized cells that sign-off fits on the build machine. A bank is about 18,700 cells and 4,050 flops against the plan's 9,500 and 3,000.
+     - serious
+     - BANKS = 5 (100,106 cells, 22,333 registers), the only legal size under the capacity, with 25 macros instead of 40. Checked at 5: the bank hash line_address[7:0] mod 5 sends 52 of 256 values to bank 0 and 51 to each other bank, the per-bank throughput rules are unchanged, and the floorplan is redrawn for 5 tiles.
+     - first synthesis at BANKS = 8 and 5, the floorplan script at 5 banks, every bench run (the bench reads BANKS from the ID register)

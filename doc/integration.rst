@@ -11,28 +11,33 @@ and registers are given in *Oarlock-SWP interface*.
 Pins
 ====
 
-The die is about 310 x 222 um, and the synthesis script recomputes it from
-the netlist. Pins on the west and east edges use M4 and M6, and pins on the
-north and south edges use M5 and M7. The pin order file of each revision is
-written by the pin script and handed over with it. It is the reference, and
-the table below gives its intent.
+The die is 274.37 x 197.37 um. The floorplan script computes it from the
+synthesized netlist, and the pin script writes the pin order file of each
+revision from the netlist and the floorplan. That file is the reference and
+is handed over with the revision, and the table below gives the base
+revision's pins as it places them.
 
-================  =============================================================
-Edge              Pins, in order
-================  =============================================================
-West, south end   core_clk, ctrl_clk, core_rst_n, ctrl_rst_n, test_mode,
-                  scan_en, scan_in, scan_out
-West, middle      request and verdict ports, level with the spine between the
-                  bank rows
-West, north part  AXI ports
-South, middle     line ports, centred on the line channel between the second
-                  and third bank columns
-North, east part  response ports (base revision)
-East, middle      response ports (ECO revision), level with the spine
-================  =============================================================
+================  ==================  ========================================
+Edge              Place (um)          Pins, in order
+================  ==================  ========================================
+West, south end   y 3.18 to 36.30     core_clk, ctrl_clk, core_rst_n,
+                                      ctrl_rst_n, scan_en, test_mode, scan_in,
+                                      scan_out
+West              y 36.78 to 87.18    AXI ports
+West              y 89.63 to 183.23   verdict ports, then request ports, from
+                                      the spine between the bank rows
+                                      northwards
+South             x 71.00 to 133.02   line ports, centred on the line channel
+                                      between the first and second bank
+                                      columns
+North, east part  x 208.00 to 270.01  response ports (base revision)
+East                                  response ports (ECO revision), beside
+                                      the collector region
+================  ==================  ========================================
 
-Buses run in ascending bit order from south to north on the west and east
-edges and from west to east on the north and south edges.
+West pins are on M4 at a 0.48 um pitch, and north and south pins on M5 at a
+0.192 um pitch. Buses run in ascending bit order from south to north on the
+west edge and from west to east on the north and south edges.
 
 Clocks
 ======
@@ -65,6 +70,9 @@ clock, so the clocks must run for the whole reset. The rules are:
 * In test mode the reset synchronizers are bypassed, and the reset pins act
   directly.
 
+A transfer accepted at the edge at which a reset takes effect inside the
+block is lost with the rest of that domain's work.
+
 After core_rst_n rises, req_ready, lin_rx_up and rsp_tx_up rise within 8 core
 cycles. After ctrl_rst_n rises, the AXI ready signals rise within 8 control
 cycles.
@@ -89,13 +97,31 @@ Response receiver  Drives rsp_rx_up high while out of reset. Grants its slots
                    or when it comes out of reset while rsp_tx_up is high.
                    Forgets what it granted while rsp_tx_up is low. Returns one
                    pulse for each beat it frees, and never has more than 15
-                   outstanding.
-Home agent         Copies the snoop tag of a PARK_SNOOP verdict into the header
-                   of its snoop answer. Counts PARK and PARK_SNOOP as a pending
-                   shared grant. Keeps at most one snoop outstanding for a
-                   line, and never lets its answer arrive after the same entry
-                   has parked that line twice more.
+                   outstanding. Drops the beats that still arrive, up to 4
+                   edges after the block samples rsp_rx_up low.
 =================  ============================================================
+
+Home agent
+==========
+
+The block's correctness rests on these rules for the home. The first two came
+out of counterexamples of the protocol model (*Oarlock-SWP specification*,
+section Protocol models).
+
+* A miss never overtakes an earlier line message of its own line. A line
+  message that the home sent before a miss must have its beat 0 taken at
+  the line pins no later than 2 edges after the miss is taken at the request
+  pins (j <= k+2). Otherwise an old writeback can release a new parking with
+  stale data while the owner holds the line.
+* A miss counts as a pending shared grant from the moment the home sends it,
+  not from its PARK or PARK_SNOOP verdict. A verdict held back by vrd_ready
+  must not let the home give the line to the owner again as if no grant were
+  pending.
+* The snoop tag of a PARK_SNOOP verdict is copied into the header of the
+  snoop answer.
+* At most one snoop is outstanding for a line, and its answer never arrives
+  after the same entry has parked that line twice more.
+* core_rst_n is asserted only with the home's own reset (section Resets).
 
 Port budgets
 ============
@@ -125,8 +151,8 @@ rail, and its limit is a static drop of 3% per rail at SS (18.9 mV at 0.63 V).
 Because the drops of the levels of a hierarchy add, the chip must share its
 limit between them. We have taken this block as one flat level that owns the
 whole 3%. If integration assigns part of it to the levels above, the block's
-limit becomes the rest. Each SRAM macro is taken at 1.2 mW (48 mW for the
-40), and since their views are typical-only, the power and IR figures are
+limit becomes the rest. Each SRAM macro is taken at 1.2 mW (30 mW for the
+25), and since their views are typical-only, the power and IR figures are
 estimates.
 
 Hand-off views

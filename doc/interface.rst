@@ -157,8 +157,10 @@ Request and verdict
 
 A request is taken at an edge at which req_valid and req_ready are both high.
 req_ready is registered and does not depend on req_valid. It is high only
-when the verdict FIFO can hold every request already in the pipeline plus one,
-so the sender need not hold a request while req_ready is low.
+when the verdict FIFO (8 entries, the vrd pin register included) can hold
+every request already in the pipeline plus one, so the sender need not hold
+a request while req_ready is low. req_ready also drops for one cycle when a
+RETURN has waited 16 cycles (section Verdict FIFO full).
 
 A verdict is transferred at an edge at which vrd_valid and vrd_ready are both
 high. Once vrd_valid is high it stays high with vrd_data unchanged until the
@@ -209,8 +211,11 @@ only when it sees both levels high.
              is low. Each rsp_credit pulse adds one, up to 15.
    Block     A copy starts only when the count less the beats already committed
              is at least 2, and beat 1 follows beat 0 in the next cycle.
-   Block     No copy starts while rsp_rx_up is low. A copy whose beat 0 has
-             left sends beat 1 in the next cycle in any case.
+   Block     rsp_valid is not gated by rsp_rx_up. When rsp_rx_up falls, no
+             new copy starts, and beats already taken from the banks still
+             go out, up to 4 edges after the first edge that samples
+             rsp_rx_up low. A copy whose beat 0 has left sends beat 1 in the
+             next cycle in any case.
    Receiver  grants its slots (RSP_CREDITS = 8) each time rsp_tx_up rises, or
              when it comes out of reset while rsp_tx_up is high.
    Receiver  returns one credit for each beat it frees and never grants more
@@ -238,12 +243,16 @@ bank's first-copy register.
 to different banks, or to one bank, since a bank also takes one per cycle. It
 takes one line beat per cycle and sends one response beat per cycle unless
 both need one bank's buffer, so N waiters of one line take 2N response cycles.
+One exception costs a response cycle: the collector starts no buffered copy
+at an edge where two releasing lines have reached the line pin register two
+edges apart (*Oarlock-SWP specification*, section Release).
 
 Registers
 =========
 
 The AXI4-Lite slave uses a 12-bit byte address and 32-bit data. Accesses are
-word aligned, and an address with bits 1:0 not zero counts as unmapped.
+word aligned, and an address with bits 1:0 not zero counts as unmapped and
+answers SLVERR.
 
 =======  =========  ======  ==========  =======================================
 Address  Name       Access  Reset       Fields
@@ -255,26 +264,30 @@ Address  Name       Access  Reset       Fields
                                         disables
 0x008    STATUS     ro                  [0] core domain out of reset, [1]
                                         rsp_rx_up, [2] lin_tx_up
-0x00C    ID         ro      0x00201808  [3:0] BANKS, [15:8] ENTRIES (24),
-                                        [23:16] SLOTS (32), value given for 8
+0x00C    ID         ro      0x00201805  [3:0] BANKS, [15:8] ENTRIES (24),
+                                        [23:16] SLOTS (32), value given for 5
                                         banks
 0x010    REQUESTS   ro      0           requests taken
 0x014    PARKED     ro      0           PARK and PARK_SNOOP verdicts
 0x018    FORWARDED  ro      0           FORWARD verdicts
 0x01C    RETURNED   ro      0           RETURN verdicts
 0x020    RESPONSES  ro      0           copies sent, counted at beat 1
-0x024    DROPPED    ro      0           lines dropped (no match, no slot or
-                                        reserved kind)
+0x024    DROPPED    ro      0           lines dropped (no match, no slot,
+                                        reserved kind, or a snoop tag of
+                                        another bank)
 =======  =========  ======  ==========  =======================================
 
 Counters are 32 bits, wrap, live in the core domain and are reset by the core
-reset only. Unwritten bits of the rw registers read 0, and writes honour
-wstrb. A write to a read-only register, or any access to an unmapped address,
+reset only. A counter is updated two core cycles after its event, so a read
+can miss the events of the last few cycles. Unwritten bits of the rw
+registers read 0, and writes honour wstrb. A write to a read-only register, or any access to an unmapped address,
 answers SLVERR and changes nothing. Mapped accesses answer OKAY. AW and W may
 arrive in either order. The slave takes one write at a time and gives its B
 response before it takes the next, and it takes one read at a time in the
-same way. A value written to CTRL or TIMEOUT takes effect in the core domain
-within 4 core cycles of the B response.
+same way. A write to CTRL or TIMEOUT is stored at the control edge W that
+raises axi_bvalid, and the banks decide with the new value from core edge
+W+2 on. A request whose DEC edge (k+4) is W+1 or earlier is decided with the
+old value.
 
 Resets at the ports
 ===================
@@ -294,7 +307,9 @@ scan_out                                     driven 0 in the RTL
 
 The minimum length is 32 core cycles for either reset (16 control cycles).
 Both edges of each reset are synchronized inside, so a reset takes effect at
-the ports within 4 cycles of its pin. After core_rst_n rises, req_ready,
+the ports within 4 cycles of its pin. A transfer that a port accepts at the
+edge at which the reset takes effect inside is lost, like the work already
+in the block. After core_rst_n rises, req_ready,
 lin_rx_up and rsp_tx_up rise within 8 core cycles, and a request presented in
 the first cycle with req_ready high is taken. After ctrl_rst_n rises, an AXI
 access presented in the first control cycle and held is taken when its ready
@@ -356,6 +371,16 @@ For example, a predicted MISS A at 20 and a WRITEBACK of A at 23 give
 PARK_SNOOP at 26 and the copy's beat 0 at 28. The home's snoop answer for that
 tag then finds no PARKED entry and is dropped.
 
+A miss behind an older line message
+-----------------------------------
+
+The home must not let a miss overtake a line message of the same line that
+it sent earlier. Beat 0 of such a message must be taken no later than k+2,
+where k is the edge that takes the miss. The block cannot tell an old
+writeback taken at j >= k+3 from a new one, so it would release the new
+parking with the old data (*Oarlock-SWP specification*, section Protocol
+models).
+
 CANCEL against a release
 ------------------------
 
@@ -384,7 +409,9 @@ again with generation 0. The first snoop's answer arrives with tag generation
 1, matches nothing and is dropped, while the new parking waits for its own
 answer. Because the generation is one bit, the home must keep at most one
 snoop outstanding for a line and must not let an answer arrive after the same
-entry has parked that line twice more.
+entry has parked that line twice more. A snoop answer whose tag names a bank
+other than the bank of its address is dropped at the line input, credited
+and counted in DROPPED, as is a line of the reserved kind.
 
 SNOOP_NODATA
 ------------
@@ -423,9 +450,12 @@ Verdict FIFO full
 req_ready is high only while the FIFO can hold every request in flight plus
 one, so no request verdict is ever lost. A RETURN uses a cycle with no request
 verdict and enters only when the FIFO's free entries exceed the requests in
-flight. When a RETURN has waited 16 cycles, req_ready drops for one cycle to
-make room. With vrd_ready held low the FIFO fills, req_ready falls, and every
-verdict is delivered once vrd_ready rises.
+flight. At most one RETURN enters per cycle, and a bank whose RETURN entered
+at one edge has none taken at the next. When a RETURN has waited 16 cycles,
+req_ready drops for one cycle and one FIFO entry stays reserved until that
+RETURN enters. A RETURN never leaves ahead of the PARK or PARK_SNOOP verdict
+of its own waiter. With vrd_ready held low the FIFO fills, req_ready falls,
+and every verdict is delivered once vrd_ready rises.
 
 Credits at zero
 ---------------
@@ -461,8 +491,10 @@ Line sender reset alone        lin_tx_up falls, we ignore lin_valid and clear
                                the owed count. When it rises again we owe 4
                                credits.
 Response receiver reset alone  rsp_rx_up falls and we clear our credit count.
-                               No copy starts, a copy under way sends its beat
-                               1, which the receiver drops. Lines in release
-                               wait until the receiver grants its slots again.
+                               No copy starts. Beats already taken from the
+                               banks go out for up to 4 more edges, and the
+                               receiver drops them, so those waiters lose
+                               their copies. Lines in release wait until the
+                               receiver grants its slots again.
 Control reset                  no effect on the links.
 =============================  ================================================

@@ -12,17 +12,17 @@ send each waiter a shared copy of two beats, round-robin across the lines that
 are ready. A programmed timeout hands waiters back to the home.
 
 The block is one flat level (top module ``oarlock``) in ASAP7 at 1.05 GHz. It
-is built from ``BANKS`` identical banks, each with five SRAM macros, so the
-planned block has 40 macros and about 85,000 placed cells. The ports, words
-and registers are specified in *Oarlock-SWP interface*, and this document
-covers what lies behind them.
+is built from ``BANKS`` identical banks, each with five SRAM macros. BANKS is
+5, so the block has 25 macros (section Derived sizes and margins gives the
+reason). The ports, words and registers are specified in *Oarlock-SWP
+interface*, and this document covers what lies behind them.
 
 .. table:: Parameters
 
    ============  =====  =======================================================
    Name          Value  Meaning
    ============  =====  =======================================================
-   BANKS         8      banks, legal 5 to 9
+   BANKS         5      banks, legal 5 to 9 (RTL default)
    ENTRIES       24     match table entries per bank
    WAITERS       128    waiter queue rows per bank
    SLOTS         32     line buffer slots per bank (two beats each)
@@ -95,9 +95,10 @@ a link are high after either was low, the receiving side grants its initial
 credits (LINE_CREDITS from us, RSP_CREDITS from the mesh), as set out in
 *Oarlock-SWP interface*, section Credits.
 
-The control fields reach the core domain through a short pipeline that
-reloads every cycle, so the core follows CTRL and TIMEOUT within 4 core
-cycles whichever reset was applied.
+The control fields reach the core domain through registers that reload
+every cycle, and each bank keeps its own registered copy. A CTRL or TIMEOUT
+write stored at control edge W is used by the banks' decisions from core edge
+W+2 on. The defaults after a control reset reach the banks in the same way.
 
 There are two modes. ``func`` runs both clocks at speed with scan_en and
 test_mode at 0. ``shift`` runs both clock pins at 10 ns (100 MHz) with scan_en
@@ -136,9 +137,11 @@ ctrl_regs       AXI4-Lite slave, control and status registers, counters read
                 from the core domain
 ==============  ===============================================================
 
-A request goes to bank ``line_address[7:0] mod BANKS`` (address bits 2:0 for
-8 banks), and a line goes to its bank by the same hash. Inside the bank the
-filter and predictor index is ``line_address[15:8] XOR line_address[7:0]``.
+A request goes to bank ``line_address[7:0] mod BANKS``, and a line goes to
+its bank by the same hash. With 5 banks the 256 values of line_address[7:0]
+give 52 to bank 0 and 51 to each of the others, so the spread is close to
+even. Inside the bank the filter and predictor index is ``line_address[15:8]
+XOR line_address[7:0]``.
 
 Request pipeline
 ================
@@ -194,7 +197,9 @@ serve parked lines while up to 32 lines drain.
 Verdict rules
 =============
 
-At DEC a MISS to line A is decided by the first rule that applies.
+At DEC a MISS to line A is decided by the first rule that applies. DEC
+matches against the table as it stood before the edge, so an entry or a
+waiter row freed at an edge is not used again at that edge.
 
 1. The bank took a WRITEBACK of A at an edge j with k-4 <= j <= k+2. The
    answer is FORWARD, because the line has already gone home. A writeback at
@@ -218,9 +223,11 @@ gets CANCEL_DONE with the normal latency in every case. Waiters of a line
 already in release are not affected. A reserved opcode gets FORWARD and
 changes nothing.
 
-The home counts PARK and PARK_SNOOP as a pending shared grant. An
-invalidation that overtakes a copy is handled by the requester like any fill
-that races an invalidation.
+The home counts a miss as a pending shared grant from the moment it sends
+the miss, not from its PARK or PARK_SNOOP verdict. An invalidation that
+overtakes a copy is handled by the requester like any fill that races an
+invalidation. This and the home's ordering rule for line messages are set out
+in section Protocol models.
 
 Line pipeline
 =============
@@ -238,7 +245,8 @@ j+2   LM          beat 0 written to the buffer slot, match registered, entry
                   freed
 j+3   first copy  bank first-copy register takes the first waiter's header and
                   beat 0 from the line path
-j+4   collector   bank selected at the collector
+j+4   collector   bank selected at the collector, first-copy register takes
+                  beat 1 from the line path
 j+5   rsp pin     rsp pin register drives beat 0 of the first copy
 ====  ==========  =============================================================
 
@@ -252,9 +260,13 @@ Line rules
 * A SNOOP_NODATA is matched like a SNOOP_DATA, and the entry goes RETURNING.
   Its data beats are ignored.
 * A line that matches nothing is dropped and still credited.
+* line_in drops a SNOOP_DATA or SNOOP_NODATA whose tag bank is not the bank
+  of its address, and any line of the reserved kind, before a bank sees it.
+  These are credited and counted in DROPPED like the others.
 * A match with a free buffer slot writes both beats to the slot, frees the
-  entry at LM and moves its list to the slot's release context. A match with
-  no free slot drops the line and moves the entry to RETURNING.
+  entry at LM and moves its list to the slot's release context. A slot freed
+  at that same edge does not count as free. A match with no free slot drops
+  the line and moves the entry to RETURNING.
 * A line write wins the bank's single buffer port, and release reads wait.
 
 The compare at LX uses the entry state as of edge j+1. If the same entry would
@@ -278,16 +290,45 @@ buffer like the others.
 The release engine goes round-robin over the slots that have waiters, one copy
 (two buffer reads) per turn, with the copies of one line in arrival order. A
 buffered copy bids at the collector only once both of its beats are held in
-the bank, so a line write never splits a copy. After the last waiter the slot
-is free. The collector picks first copies first, then round-robin among banks,
-and always takes beat 1 right after beat 0. A bank that drains alone sends
-one beat per cycle, so N waiters take 2N response cycles when no line writes
-that bank's buffer.
+the bank, so a line write never splits a copy. A slot frees once its list is
+empty, its beat 1 is written and no buffered copy still reads it. The
+collector picks first copies first, then round-robin among banks, and always
+takes beat 1 right after beat 0. A bank that drains alone sends one beat per
+cycle, so N waiters take 2N response cycles when no line writes that bank's
+buffer.
+
+The collector starts no buffered copy at an edge where two releasing lines
+have reached the line pin register two edges apart. A copy started there
+would hold the collector when the first copy of the older line arrives, and
+the delay could pass from line to line until one of them finds its bank's
+first-copy register still busy. The skipped start can leave one response
+cycle idle.
 
 Release latency is 5 cycles normally and 6 when the first copy waits for the
 second beat of a copy already under way. Two first copies of one bank cannot
 collide, because each line holds the line port for two cycles. The limit
 holds while response credits are available.
+
+Verdict port
+============
+
+The verdict merge registers the one bank verdict of a cycle at VRD (k+5). It
+feeds a verdict FIFO of 8 entries, the vrd pin register included, which is
+bypassed while empty, so a verdict reaches the pin at k+6. req_ready is
+registered and is high only while the FIFO can hold every request in the
+pipeline plus one.
+
+A bank offers the RETURN verdicts of a returning entry one at a time, in list
+order. The merge grants a RETURN one cycle ahead, round-robin over the banks,
+for a cycle with no request verdict and only while the FIFO's free entries
+exceed the requests in flight, and at most one RETURN enters per cycle.
+Because the grant is registered, a bank granted at one edge is skipped at
+the next, as its next RETURN is not offered yet. A RETURN never overtakes the PARK
+or PARK_SNOOP verdict of its own waiter.
+
+When a RETURN has waited 16 cycles, req_ready drops for one cycle and one
+FIFO entry stays reserved until that RETURN is granted. This bounds the wait
+of a RETURN under a steady stream of requests.
 
 Timeout
 =======
@@ -349,76 +390,92 @@ stubs or models with other ports.
 
 The fakeram views are typical-only. Sign-off derates them by 10%, and every
 power and IR figure that rests on them is an estimate. For IR analysis each
-macro is taken at 1.2 mW, which is 48 mW for the 40 macros.
+macro is taken at 1.2 mW, which is 30 mW for the 25 macros.
 
 Floorplan
 =========
 
-The die is a rectangle 1.4 times as wide as tall, sized so that cells and
-macros fill 62% of the core at the first placement. The sizes below are
-derived in section Derived sizes and margins, and the synthesis script
-recomputes them from the netlist.
+The die is a rectangle 1.4 times as wide as tall, sized so that the
+synthesized cells and the macros fill 62% of the core. The floorplan script
+computes it from the synthesized netlist and places the tiles and macros. The
+figures below come from its run on the five-bank netlist and are derived in
+section Derived sizes and margins.
 
-============  ==================  =============================================
-Region        Size (um)           Contents
-============  ==================  =============================================
-West strip    15 x 222            req_front, verdict_merge, ctrl_regs, reset
-                                  synchronizers, request, verdict, control,
-                                  clock and reset pins
-Bank tiles    about 70 x 96 each  4 by 2 array, banks 0 to 3 in the south row
-                                  and 4 to 7 in the north row
-Spine         about 30 tall       request and verdict buses, line distribution,
-                                  response collector
-Line channel  10 wide             between tiles 1 and 2 of each row, from the
-                                  south line pins to the spine
-============  ==================  =============================================
+================  ========================  ===================================
+Region            Place (um)                Contents
+================  ========================  ===================================
+Die               274.37 x 197.37, core     core 270.05 x 193.05
+                  inset 2.16
+West strip        x 2.16 to 17.16           req_front, verdict_merge,
+                                            ctrl_regs, reset synchronizers
+Bank tiles        79.97 x 89.37 each        banks 0, 1, 2 in the south row and
+                                            3, 4 in the north row, west to east
+Spine             y 91.53 to 105.84         request and verdict buses, line
+                                            distribution
+Line channel      x 97.09 to 107.08, south  wires from the line pins to the
+                  edge to spine             spine, between banks 0 and 1
+Collector region  x 187.06 to 267.03,       rsp_collect and the rsp pin
+                  y 105.84 to 195.21        registers, above bank 2
+================  ========================  ===================================
 
-The spine runs between the two rows. Its buses may also cross macros on M5 to
-M7, which the fakerams leave free. The collector runs west to east along the
-spine, and the rsp pin registers sit at its east end.
+Banks fill the south row from the west and then the north row. Five banks
+leave the north-east slot free, and it takes the response collector, right
+under the rsp pins. The line channel sits at the tile boundary nearest the
+centre of the banks, which with three banks in the south row and two in the
+north is between the first and second columns. A strip 5 um wide is left free
+along the east edge. The spine runs between the two rows, and its buses may
+also cross macros on M5 to M7, which the fakerams leave free.
 
 Inside a tile the macros stand upright, because their M4 pins cannot be
-turned, in two columns whose pin edges face a central logic channel of 20 um.
-The west column is mirrored (MY) and is 88.8 um tall. It has the line buffer
-at the spine end, and below it the waiter queue beside the channel and the
-filter at the tile's west side, with a 16.5 um logic pocket between them that
-the filter's pins face. The east column (R0) holds the two predictor arrays
-and is 84 um tall. Every macro keeps a 5 um halo on its pin edge, counted
-inside the channel and the pocket, for input buffers.
+turned, in two columns whose pin edges face a central logic channel 29.0 um
+wide. The west column is mirrored (MY). It has the line buffer at the spine
+end, and below it the filter at the tile's west side and the waiter queue
+beside the channel, with a 16.53 um logic pocket between them that the
+filter's pins face. The east column (R0) holds the two predictor arrays.
+Macros of one column stand 0.48 um apart, because abutting macros break the
+M4 spacing between their supply pins. Every macro keeps a 5 um halo on its
+pin edge, counted inside the channel and the pocket, for input buffers.
 
-================  =============================================================
-Edge              Pins
-================  =============================================================
-West, south end   core_clk, ctrl_clk, core_rst_n, ctrl_rst_n, scan_en,
-                  test_mode, scan_in, scan_out
-West              req, vrd and axi ports
-South, middle     lin ports, centred on the line channel
-North, east part  rsp ports (base revision)
-East              rsp ports (ECO revision)
-================  =============================================================
+================  ==================  =====================================
+Edge              Place (um)          Pins, south to north or west to east
+================  ==================  =====================================
+West, south end   y 3.18 to 36.30     core_clk, ctrl_clk, core_rst_n,
+                                      ctrl_rst_n, scan_en, test_mode,
+                                      scan_in, scan_out
+West              y 36.78 to 87.18    axi ports
+West              y 89.63 to 183.23   vrd ports, then req ports, from the
+                                      spine northwards
+South             x 71.00 to 133.02   lin ports, centred on the line channel
+North, east part  x 208.00 to 270.01  rsp ports (base revision), above the
+                                      collector region
+East                                  rsp ports (ECO revision)
+================  ==================  =====================================
 
-Signals are routed on M2 to M7, and M7 is the top routing layer in the
-block's limits. M8 and M9 carry only the power mesh.
+West pins are on M4 at a 0.48 um pitch, and north and south pins on M5 at a
+0.192 um pitch. Signals are routed on M2 to M7, and M7 is the top routing
+layer in the block's limits. M8 and M9 carry only the power mesh.
 
 Clock tree
 ==========
 
-Both clocks enter at the southwest corner, and the farthest bank is about
-500 um away by Manhattan distance. The core clock runs on a buffered trunk on
-M7 and M6 with double width and spacing to the die centre, then an H-tree to
-the eight tile centres and the west strip. The tree builder finishes below
-those taps, and the macro clock pins hang on the register tree.
+Both clocks enter at the southwest corner, and the far corner of the
+collector region is about 460 um away by Manhattan distance. The core clock
+runs on a buffered trunk on M7 and M6 with double width and spacing to the
+die centre, then an H-tree to the five tile centres, the collector region and
+the west strip. The tree builder finishes below those taps, and the macro
+clock pins hang on the register tree.
 
-With RVT clock cells the path to bank 7 comes to about 490 ps at SS. So the
-trunk, the H-tree, the tile trees and the clock gates use SLVT cells.
+With RVT clock cells the plan put the farthest bank of an eight-bank die at
+about 490 ps at SS. So the trunk, the H-tree, the tile trees and the clock
+gates use SLVT cells.
 
 .. table:: Core clock budget at SS
 
    ===========================  =============  ======================
    Section                      Length         Budget
    ===========================  =============  ======================
-   Trunk, corner to die centre  about 270 um   90 ps
-   H-tree to tile centre        about 170 um   100 ps
+   Trunk, corner to die centre  about 235 um   90 ps
+   H-tree to tile centre        about 140 um   100 ps
    Tile tree and clock gates    within a tile  150 ps
    Total                                       340 ps, against 380 ps
    ===========================  =============  ======================
@@ -427,8 +484,8 @@ The targets are 380 ps of insertion for core_clk and 450 ps for ctrl_clk,
 with 60 ps of skew, at SS. The control tree is short because ctrl_clk reaches
 only the west strip, and it is delayed to match the core tree there. The
 SLVT clock cells number under 2,000, about 2% of the cells, against a limit of
-28% SLVT for the whole block. A trial tree at the floorplan checks this budget
-before placement work goes on.
+28% SLVT for the whole block. The clock check script measures insertion, skew
+and the SLVT share on the built tree.
 
 Power grid
 ==========
@@ -446,23 +503,43 @@ integration assigns part of it to the levels above.
 Derived sizes and margins
 =========================
 
-These figures follow the netlist, and the synthesis script recomputes them.
+The floorplan script recomputes the die and tile figures from the synthesized
+netlist, and the numbers below are from its run on the five-bank netlist
+(98,091 cells).
 
-**Die.** With about 14,000 um2 of cells and 28,700 um2 of macros at 62%
-utilization, the core is 42,700 / 0.62 = 68,900 um2. At 1.4:1 the width is
-sqrt(68,900 x 1.4) = 310 um and the height 222 um.
+**Banks.** The plan put a bank at about 9,500 cells and 3,000 flops and the
+rest of the block at 9,000 cells, or 85,000 placed cells for eight banks. The
+first synthesis of the full RTL (SS, flat, registers kept) gave 156,235 cells
+(34,455 registers) at BANKS = 8 and 100,106 cells (22,333 registers) at
+BANKS = 5. The difference of three banks puts a bank at about 18,700 cells
+and 4,050 flops, which leaves about 6,600 cells outside the banks. BANKS is set
+within 5 to 9 to come nearest 85,000 placed cells, and sign-off on the build
+machine fits about 110,000 synthesized cells. Six banks would already come to
+about 6,600 + 6 x 18,700 = 118,800, so BANKS is 5, with 25 macros.
 
-**Macros.** One bank has 351 + 2 x 702 + 281 + 1,556 = 3,592 um2 of macros,
-so eight banks give 28,740 um2.
+**Macros.** One bank has 351 + 2 x 702 + 281 + 1,556 = 3,593 um2 of macros,
+so five banks give 17,963 um2.
 
-**Tiles.** Across the die the strip (15), four tiles (4 x 70) and the line
-channel (10) take 305 of the 310 um. Down the die two tiles of 96 um and the
-30 um spine take 222 um. A tile is 33.25 + 20 + 16.72 = 70 um wide, and its
-columns of 46.8 + 42 = 88.8 um and 2 x 42 = 84 um fit in 96 um.
+**Die.** With 14,325 um2 of cells and 17,963 um2 of macros at 62%
+utilization, the core is 32,288 / 0.62 = 52,080 um2. At 1.4:1 that is
+sqrt(52,080 x 1.4) = 270.0 um by 192.9 um, or 270.05 x 193.05 um on the site
+and row grid (61.9% utilization). A 2.16 um inset on each side makes the die
+274.37 x 197.37 um.
 
-**West strip.** The strip is 15 x 222 = 3,330 um2. About 2,000 scan flops at
-0.36 um2 take 730 um2, under a quarter of it, which leaves room for their
-logic and the pin buffers.
+**Tiles.** Across the core the strip (15), the line channel (10), the free
+east strip (5) and three tile columns share 270.05 um, so a tile is
+(270.05 - 30) / 3 = 80.0 um wide, 79.97 um on the site grid. It holds the
+33.25 um line buffer, the 16.72 um predictor, 1 um to spare and the channel,
+which is 79.97 - 33.25 - 16.72 - 1 = 29.0 um. The west column is
+46.8 + 0.48 + 42 = 89.28 um tall and the east column 2 x 42 + 0.48 =
+84.48 um, so with one M4 pitch to spare a tile is 89.37 um on the row grid.
+The spine takes what the two rows leave, 193.05 - 2 x 89.37 = 14.31 um. The
+filter pocket is 33.25 - 2 x 8.36 = 16.53 um.
+
+**West strip.** The strip is 15 x 193.05 = 2,896 um2. The block has about
+22,333 - 5 x 4,050 = 2,100 flops outside the banks, and at 0.36 um2 a scan
+flop they take about 760 um2, a quarter of the strip. The collector's share
+of them sits in its own region.
 
 **Verdict latency.** A request takes the 6 edges of the request pipeline, one
 under the limit of 7, while vrd_ready keeps the FIFO from backing up.
@@ -472,8 +549,8 @@ at j+5, or j+6 when it waits for the second beat of a copy under way, against
 a limit of 6.
 
 **Verdict FIFO.** At most 6 requests are in flight between IN and VRD. The
-8-entry FIFO leaves room for those and one more, which is the reservation
-that drives req_ready.
+8-entry FIFO, the vrd pin register included, leaves room for those and one
+more, which is the reservation that drives req_ready.
 
 **Line credits.** A beat taken at j returns its credit from the pin register
 at j+1. A sender that registers the pulse and launches the next beat on the
@@ -508,10 +585,6 @@ responses. The other AXI inputs may see logic before their flop, since they
 have nearly 1 ns left. The vrd_ready path has 501 ps for the pin wire and the
 enable logic of the verdict output stage, which sits next to the pins.
 
-**Cells.** One bank of about 3,000 flops comes to about 9,500 cells, eight
-banks to 76,000, and the front end, spine, collector and control to 9,000, so
-85,000 placed cells in all. The first synthesis counts cells, and BANKS is
-then set within 5 to 9 to come nearest that figure.
 
 ECO revision
 ============
@@ -529,63 +602,157 @@ The new budgets apply to every port of those two interfaces, so lin_credit
 and the lin up levels take 476 ps and rsp_credit and the rsp up levels 495 ps.
 That leaves 952 - 476 - 30 - 40 = 406 ps on the line inputs, 952 - 476 - 30 =
 446 ps on lin_credit and lin_rx_up, 952 - 495 - 30 = 427 ps on the response
-outputs and 952 - 495 - 30 - 40 = 387 ps on rsp_credit and rsp_rx_up. The rsp pin registers already sit at the east end of
-the spine next to the east edge, so the move is a pin edit, rerouting and
-buffering on the routed database. Where bank 7's predictor column reaches the
-east edge, the new pins and wires use M6 over it. The ECO netlist must be
-proved equivalent to the unchanged RTL, its clock cells and their placement
-must match the base, and its count of touched cells is reported against the
-limit.
+outputs and 952 - 495 - 30 - 40 = 387 ps on rsp_credit and rsp_rx_up.
 
-Verification plan
-=================
+The rsp pin registers sit in the collector region, which ends 5 um from the
+east edge, so the move is a pin edit, rerouting and buffering on the routed
+database. Where the east pins reach below the collector region, their wires
+use the free east strip or M6 over bank 2's predictor column. The ECO
+netlist must be proved equivalent to the unchanged RTL, its clock cells and
+their placement must match the base, and its count of touched cells is
+reported against the limit.
+
+Protocol models
+===============
+
+Two Murphi models check the parking protocol, and ``make model`` runs them
+outside CI. The message model has the home, one owner, the waiting cores and
+one bank, and treats any message that a state does not expect as an error.
+The pipeline model follows one bank edge by edge through DEC, the line port,
+the first-copy and buffered-copy registers and the release path, with only
+the stalls and bypasses stated here. Both run at the smallest size at which
+requests collide: two lines, two entries, three waiters, three waiter rows,
+two buffer slots and one owner. They check ownership, data, order and
+deadlock.
+
+.. table:: Model runs by make model
+
+   ========  ============  ======  ==============
+   Model     States        Time    Result
+   ========  ============  ======  ==============
+   message   15.7 million  51 s    no error found
+   pipeline  16.5 million  205 s   no error found
+   ========  ============  ======  ==============
+
+Two rules for the home came out of counterexamples of the message model, and
+*Oarlock-SWP integration notes* states them as obligations.
+
+* A miss must not overtake an earlier line message of its own line. A line
+  message that the home sent before a miss must reach the line pins no later
+  than 2 edges after the miss reaches the request pins (j <= k+2). For
+  example, the owner writes back A with value 0, takes A again and writes 1.
+  W0's miss to A is taken at k and gets PARK_SNOOP at k+4. The old writeback,
+  taken at j >= k+3, matches the new entry, and W0 gets value 0 while the
+  owner holds A.
+* The home counts a miss as a pending shared grant from the moment it sends
+  it. If it waited for the PARK verdict, vrd_ready held low could keep W1's
+  verdict back while the home gives A to the owner again, and the owner's
+  old writeback would then release W1 with stale data.
+
+Four design rules were switched off one at a time in the pipeline model, and
+each gave a counterexample.
+
+================================================  ============================
+Rule                                              Without it
+================================================  ============================
+A miss meeting an entry that leaves PARKED at     the waiter joins a list that
+the same edge gets FORWARD                        has left, and is lost
+The first-copy register is claimed only when      the waiter in the register
+free or freeing                                   is overwritten and lost
+A buffered copy bids only with both beats held    a line write between the
+                                                  beats costs the copy its
+                                                  second beat
+Writeback history of 7 edges                      a miss parks after its
+                                                  line's writeback has passed
+================================================  ============================
+
+The history holds the live LX register and the six before it. With one edge
+less, a miss taken 4 edges after the writeback (k = j+4) escapes it. The
+history serves latency, not correctness. Without it the message model still
+passes, because the home's snoop comes back as SNOOP_NODATA and returns every
+such parking, at the cost of a snoop round trip and a RETURN. A miss that
+overtakes a SNOOP_DATA is not in the history and takes the same slow path.
+
+Writing the models settled these points, which this specification states in
+its sections:
+
+* DEC matches against the table as it stood before the edge, so an entry or
+  a slot freed at an edge is not used again at that edge.
+* The first-copy register takes beat 1 from the line path at j+4.
+* A slot frees once its list is empty, its beat 1 is written and no buffered
+  copy still reads it.
+* RETURN verdicts enter one per cycle in cycles without a request verdict,
+  and a RETURN never overtakes the PARK verdict of its own waiter.
+
+The message model allows one miss per waiter, one CANCEL and one new
+ownership per line. Its queues are short (3 requests, 4 verdicts, 2 line
+messages, 2 snoops), and the home's snoop path and its invalidations are
+single steps. The pipeline model parks every miss (park_all) and leaves out
+the predictor, the verdict FIFO and its reservation, the other banks, the
+collector and credits, the age counter (a timeout is a tick at any edge) and
+resets.
+
+The bench carries each design-rule counterexample as a case: the same-edge
+rule and the history in test=latency, the first-copy register and the
+two-beat bid in test=tables. The two home rules describe a faulty home. The
+bench's home keeps both, so no run shows their failure at the ports.
+
+Verification
+============
 
 A Python reference model takes the request and line streams and gives the
 expected verdicts, RETURNs and copies. The self-checking testbench compares
 the RTL against it with a scoreboard and is written from this specification
-and *Oarlock-SWP interface*.
+and *Oarlock-SWP interface*. ``make bench`` runs the list below in the
+simulator, each run starting from random register contents, except
+test=xcheck, which ``make xcheck`` runs as a four-state simulation.
 
-Two Murphi models are to be checked before the bank's control RTL is written.
-The message model covers the home, one owner, the block and the requesters,
-and treats any message that a state does not expect as an error. The pipeline
-model follows the bank cycle by cycle with all its tables and only the stalls
-and bypasses stated here. Both run at the smallest size at which requests
-collide, which is two lines in one bank, two entries, three waiters, two
-buffer slots and one owner. They check ownership, data, order and deadlock,
-and ``make model`` runs them outside CI. What they find, what they leave out
-and what their writer had to decide is to be added to this section, and each
-counterexample becomes a test case.
+.. table:: Bench runs
 
-.. table:: Planned bench runs
-
-   ==============  ============================================================
-   Run             What it exercises
-   ==============  ============================================================
-   test=workload   sustained traffic across banks, request, line and response
-                   rates, activity for power
-   test=latency    same-line bursts and A A B B bank patterns, verdict latency
-   test=release    release latency while other lines drain, credits withheld,
-                   line writes during copies
-   test=writeback  writebacks from k-5 to k+4 around a same-line miss
-   test=tables     full match tables and waiter queues, lines draining while
-                   new lines park
-   test=resets     each reset alone and both, mid-traffic, at minimum length,
-                   first access after reset
-   test=credits    credit start-up with partners reset apart, credits at zero
-   test=vready     vrd_ready low and random with RETURNs pending, FIFO overflow
-                   assertion
-   test=axi        register map, back-to-back accesses, SLVERR, one response
-                   per access
-   test=timeout    timeouts, tick alignment, disabled timeout, timeout against
-                   a returning line
-   test=cancel     CANCEL against parked and releasing lines
-   test=race       requests and lines meeting at one entry in the same cycle,
-                   late snoop answers
-   ==============  ============================================================
+   ================  ==========================================================
+   Run               What it exercises
+   ================  ==========================================================
+   test=workload     sustained traffic across banks with park_all, request,
+                     line and response rates over 2,400 cycles, latencies,
+                     activity for power
+   test=latency      same-line bursts of 3 to 6 and A A B B patterns,
+                     writebacks from 7 edges before to 6 after a same-line
+                     miss, a second miss against its entry's snoop answer
+                     (offsets -5 to 5), first copies while other lines
+                     drain, round-robin between banks, one bank draining alone
+   test=tables       24 parked lines in one bank, 16 lines in release with
+                     credits withheld while new lines park, every buffer slot
+                     taken, waiter rows exhausted, first copies while a bank
+                     sends buffered copies, two lines to one bank with no
+                     credits
+   test=timeout      timeouts, a second wave parking during them, CANCEL,
+                     CANCEL against a release (offsets -5 to 5), SNOOP_NODATA,
+                     stale tags, unmatched and reserved-kind lines, reserved
+                     opcodes, timeouts with vrd_ready held low, then random
+   test=axi          register map, strobes, SLVERR, back-to-back accesses with
+                     ready held high, random ready, a CTRL write under
+                     traffic, STATUS levels
+   test=reset_core   core reset at the minimum length in mid-traffic, with
+                     partners up, reset with it or apart, each partner reset
+                     alone, a request at the first ready
+   test=reset_ctrl   control reset at eight phases around an AXI write, an
+                     access as it ends, parked lines released after it,
+                     default timeout
+   test=reset_mixed  both resets at the minimum length, up to two cycles
+                     apart, in mid-traffic, first accesses after them
+   test=random       random traffic with every opcode, SNOOP_NODATA and
+                     stale snoop answers, vrd_ready at 70% then 90%, response
+                     credits returned slowly for the first half
+   test=predict      parking disabled, then the predictor with park_all off
+   test=xcheck       short traffic in which no control output may be unknown
+                     after reset
+   ================  ==========================================================
 
 The workload and latency runs give the figures held to the limits (request,
 line and response rates of at least 0.99, verdict latency at most 7, release
-latency at most 6). Short scripts of our own add a scan shift simulation
-through every chain, a four-state simulation in which no control output is
-unknown after reset, a clock measurement of insertion, skew and SLVT share,
+latency at most 6). test=predict asserts a prediction within 12 misses of a
+line missed every 10 cycles by one owner, which is looser than the rule in
+section Predictor. No run yet sends a snoop answer whose tag names another
+bank or an unaligned AXI address. Short scripts of our own add a scan shift simulation
+through every chain, a clock measurement of insertion, skew and SLVT share,
 and a floorplan check of the placed design.
