@@ -2,6 +2,7 @@
 """Floorplan, pin, routing-layer and scan checks on a DEF of the oarlock block."""
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -12,13 +13,24 @@ UTILIZATION = 0.62
 HALO = 5.0
 WEST_STRIP = 15.0
 LINE_CHANNEL = 10.0
-SPINE = 30.0
+EAST_STRIP = 5.0
+POCKET = 16.53
+LEGAL_BANKS = range(5, 10)
 CHAINS = 32
 SIGNAL_LAYERS = ("M2", "M7")
 MACRO_USES = {"fakeram7_256x32": "filter", "fakeram_256x64": "predictor",
               "fakeregfile_128x64": "waiter", "fakeram7_64x256": "buffer"}
 BANK_MACROS = {"filter": 1, "predictor": 2, "waiter": 1, "buffer": 1}
+MASTER_OF = {use: master for master, use in MACRO_USES.items()}
 WEST_COLUMN = ("buffer", "waiter", "filter")
+
+# Tile height on the row grid: the west column (46.8 + 0.48 + 42) and one M4 pitch
+TILE_HEIGHT = 89.37
+TILE_SPARE = 1.0
+
+# Spine and logic channel as the floorplan section states them for its bank count. Other counts
+# are derived the same way in tile_figures.
+STATED_FIGURES = {5: {"spine": 14.31, "channel": 29.0}}
 
 # The die is sized at 62% from the synthesized cells and macros and then snapped to whole sites and rows,
 # which moves the figure by well under half a point. Between synthesis and the first placement only scan
@@ -28,7 +40,8 @@ WEST_COLUMN = ("buffer", "waiter", "filter")
 UTILIZATION_BELOW = 0.005
 UTILIZATION_ABOVE = 0.015
 
-# Strip, spine and line channel are placed on the site grid, so each may come out a few sites short.
+# Macros snap to the site and track grids, so a strip, channel, pocket or the spine between them
+# may come out a few sites short.
 GRID_SLACK = 0.1
 
 CLOCKS_AND_RESETS = ("core_clk", "ctrl_clk", "core_rst_n", "ctrl_rst_n")
@@ -185,7 +198,7 @@ def def_statements(path):
 def read_def(paths):
     """Reads a DEF and then any fragments, whose statements replace those of the same name."""
     design = {"units": None, "die": None, "rows": [], "components": {}, "pins": {}, "blockages": [],
-              "nets": {}, "vias": {}}
+              "hard_blockages": [], "nets": {}, "vias": {}}
     for path in paths:
         if not os.path.isfile(path):
             raise InputError(f"DEF {path} not found")
@@ -262,8 +275,11 @@ def read_blockage(design, words, path):
     if words[1] != "PLACEMENT":
         return
     numbers = [float(w) / design["units"] for w in words if re.fullmatch(r"-?\d+", w)]
+    hard = "SOFT" not in words and "PARTIAL" not in words
     for start in range(0, len(numbers) - 3, 4):
         design["blockages"].append(numbers[start:start + 4])
+        if hard:
+            design["hard_blockages"].append(numbers[start:start + 4])
 
 
 def read_via(design, words, path):
@@ -322,7 +338,7 @@ def read_net(design, words, path):
                 continue
             if word == "RECT":
                 net["wires"].add(layer)
-                index = words.index(")", words.index(")", index) + 1) + 1
+                index = words.index(")", index) + 1
                 continue
             if word in ("MASK", "STYLE", "TAPER", "TAPERRULE", "VIRTUAL", "SHAPE"):
                 index += 1 if word == "TAPER" else 2
@@ -460,7 +476,31 @@ def bank_of(name):
     return int(found.group(1)) if found else None
 
 
-def check_macros(report, design, masters, core, stage):
+def tile_figures(count, core, masters, site_width):
+    """Tile columns, line channel boundary, spine and logic channel for a bank count."""
+    # The north-east slot stays free for the response collector, so the south row holds one bank more
+    # than half. The line channel takes the boundary between south tiles nearest the banks' centre.
+    columns = count // 2 + 1
+    centres = [column + 0.5 for column in range(columns)] * 2
+    centre = sum(centres[:count]) / count
+    after = min(range(1, columns), key=lambda boundary: abs(boundary - centre))
+    if count in STATED_FIGURES:
+        stated = STATED_FIGURES[count]
+        return columns, after, stated["spine"], stated["channel"], "specified"
+
+    # Derived as the floorplan section does for five banks: the west strip, line channel, east strip
+    # and tile columns share the core width, the tile keeps the line buffer, a predictor and 1 um
+    # beside its channel, and the spine takes the core height that two rows of tiles leave.
+    core_w, core_h = core[2] - core[0], core[3] - core[1]
+    sites = math.floor((core_w - WEST_STRIP - LINE_CHANNEL - EAST_STRIP) / columns / site_width + 1e-6)
+    buffer_w = masters[MASTER_OF["buffer"]]["size"][0]
+    predictor_w = masters[MASTER_OF["predictor"]]["size"][0]
+    channel = sites * site_width - buffer_w - predictor_w - TILE_SPARE
+    spine = core_h - 2 * TILE_HEIGHT
+    return columns, after, spine, channel, "derived"
+
+
+def check_macros(report, design, masters, core, site_width, stage):
     macros = {}
     for name, component in design["components"].items():
         master = masters[component["master"]]
@@ -486,17 +526,14 @@ def check_macros(report, design, masters, core, stage):
         return None
     if sorted(banks) != list(range(count)):
         problems.append(f"banks {sorted(banks)} are not numbered 0 to {count - 1}")
-    columns = (count + 1) // 2
-
-    channel_min = pocket_min = float("inf")
-    tiles = {}
     for bank, uses in sorted(banks.items()):
         for use, wanted in BANK_MACROS.items():
             if len(uses[use]) != wanted:
                 problems.append(f"bank {bank} has {len(uses[use])} {use} macros, not {wanted}")
-        if problems:
-            continue
-        north = bank >= columns
+    complete = not problems
+
+    # Orientation and pin edges
+    for bank, uses in sorted(banks.items()):
         for use, entries in uses.items():
             for name, component, box in entries:
                 orient = "FN" if use in WEST_COLUMN else "N"
@@ -506,6 +543,26 @@ def check_macros(report, design, masters, core, stage):
                 facing = {"E"} if use in WEST_COLUMN else {"W"}
                 if edges != facing:
                     problems.append(f"{name} has pins on {''.join(sorted(edges))}, not {''.join(facing)}")
+    report.line("macro orientation", not problems,
+                f"{len(macros)} macros in {count} banks; west column FN (MY), east column N (R0), pins facing "
+                f"the channel and the pocket" + ("" if not problems else "; " + "; ".join(problems[:6])))
+    if not complete:
+        report.line("macro columns", False, "not checked, since the banks are incomplete")
+        report.line("macro tiles", False, "not checked, since the banks are incomplete")
+        return None
+    if count not in LEGAL_BANKS:
+        report.line("macro columns", False, f"not checked, since {count} banks is outside the legal "
+                    f"{LEGAL_BANKS[0]} to {LEGAL_BANKS[-1]}")
+        report.line("macro tiles", False, f"{count} banks, legal {LEGAL_BANKS[0]} to {LEGAL_BANKS[-1]}")
+        return macros
+    columns, after, spine_figure, channel_figure, source = tile_figures(count, core, masters, site_width)
+
+    # Columns inside each tile
+    trouble = []
+    channel_min = pocket_min = float("inf")
+    tiles = {}
+    for bank, uses in sorted(banks.items()):
+        north = bank >= columns
         west = [box for use in WEST_COLUMN for _, _, box in uses[use]]
         east = [box for _, _, box in uses["predictor"]]
         buffer_box = uses["buffer"][0][2]
@@ -513,53 +570,68 @@ def check_macros(report, design, masters, core, stage):
         filter_box = uses["filter"][0][2]
         channel = min(b[0] for b in east) - max(buffer_box[2], waiter_box[2])
         channel_min = min(channel_min, channel)
-        if channel < 2 * HALO:
-            problems.append(f"bank {bank}: channel {channel:.2f} um holds no two halos")
+        if channel < channel_figure - GRID_SLACK:
+            trouble.append(f"bank {bank}: logic channel {channel:.2f} um is narrower than {channel_figure:.2f}")
         pocket = waiter_box[0] - filter_box[2]
         pocket_min = min(pocket_min, pocket)
-        if pocket < HALO:
-            problems.append(f"bank {bank}: pocket {pocket:.2f} um between filter and waiter holds no halo")
+        if pocket < POCKET - GRID_SLACK:
+            trouble.append(f"bank {bank}: filter pocket {pocket:.2f} um is narrower than {POCKET:.2f}")
         if north and buffer_box[1] > min(b[1] for b in west) + 1e-3:
-            problems.append(f"bank {bank}: line buffer is not at the spine end (south edge of a north tile)")
+            trouble.append(f"bank {bank}: line buffer is not at the spine end (south edge of a north tile)")
         if not north and buffer_box[3] < max(b[3] for b in west) - 1e-3:
-            problems.append(f"bank {bank}: line buffer is not at the spine end (north edge of a south tile)")
+            trouble.append(f"bank {bank}: line buffer is not at the spine end (north edge of a south tile)")
         boxes = west + east
         tiles[bank] = (min(b[0] for b in boxes), min(b[1] for b in boxes),
                        max(b[2] for b in boxes), max(b[3] for b in boxes))
-    report.line("macro orientation", not problems,
-                f"{len(macros)} macros in {count} banks; west column FN (MY), east column N (R0), pins facing "
-                f"the channel (narrowest {channel_min:.2f} um, filter pocket {pocket_min:.2f} um)"
-                + ("" if not problems else "; " + "; ".join(problems[:6])))
-    if problems:
-        report.line("macro tiles", False, "not checked, since the macros are misplaced")
-        return None
+    report.line("macro columns", not trouble,
+                f"logic channel {channel_min:.2f} um at the narrowest ({source} {channel_figure:.2f}), "
+                f"filter pocket {pocket_min:.2f} um ({POCKET:.2f}), line buffers at the spine end"
+                + ("" if not trouble else "; " + "; ".join(trouble[:6])))
 
-    # Tiles: banks 0 to columns-1 in the south row, the rest north, in bank order west to east
+    # Tiles: the south row first, then the north row above it, each in bank order from the west
     trouble = []
-    south = [tiles[b] for b in range(columns) if b in tiles]
-    north = [tiles[b] for b in range(columns, count)]
-    spine = min(t[1] for t in north) - max(t[3] for t in south) if north else float("inf")
-    if spine < SPINE - GRID_SLACK * 10:
-        trouble.append(f"spine {spine:.2f} um, planned {SPINE:.0f}")
-    for row in (list(range(columns)), list(range(columns, count))):
+    south = list(range(columns))
+    north = list(range(columns, count))
+    for row in (south, north):
         for left, right in zip(row, row[1:]):
             if tiles[left][2] > tiles[right][0] + 1e-3:
-                trouble.append(f"tile {left} reaches into tile {right}")
+                trouble.append(f"bank {left} is not west of bank {right}")
+    for bank in north:
+        below = tiles[bank - columns]
+        if not below[0] <= (tiles[bank][0] + tiles[bank][2]) / 2 <= below[2]:
+            trouble.append(f"bank {bank} is not above bank {bank - columns}")
+
+    # The spine is the band between the rows, measured across the whole core width
+    south_top = max(tiles[b][3] for b in south)
+    north_bottom = min(tiles[b][1] for b in north)
+    spine = north_bottom - south_top
+    if spine < spine_figure - GRID_SLACK:
+        trouble.append(f"spine {spine:.2f} um is narrower than {spine_figure:.2f}")
+    band = (core[0], south_top, core[2], north_bottom)
+    cuts = [b for b in design["hard_blockages"] if spine > 0 and overlap(b, band)]
+    if cuts:
+        trouble.append(f"{len(cuts)} placement blockages cut the spine, the first at "
+                       f"({cuts[0][0]:.2f}, {cuts[0][1]:.2f})")
+
     strip = min(t[0] for t in tiles.values()) - core[0]
     if strip < WEST_STRIP - GRID_SLACK:
-        trouble.append(f"west strip {strip:.2f} um, planned {WEST_STRIP:.0f}")
-    middle = columns // 2
-    channel = min(tiles[middle][0], tiles.get(middle + columns, tiles[middle])[0]) - \
-        max(tiles[middle - 1][2], tiles.get(middle - 1 + columns, tiles[middle - 1])[2])
-    if channel < LINE_CHANNEL - GRID_SLACK:
-        trouble.append(f"line channel {channel:.2f} um, planned {LINE_CHANNEL:.0f}")
+        trouble.append(f"west strip {strip:.2f} um is narrower than {WEST_STRIP:.0f}")
+    east_strip = core[2] - max(t[2] for t in tiles.values())
+    if east_strip < EAST_STRIP - GRID_SLACK:
+        trouble.append(f"east strip {east_strip:.2f} um is narrower than {EAST_STRIP:.0f}")
+    line = tiles[after][0] - tiles[after - 1][2]
+    if line < LINE_CHANNEL - GRID_SLACK:
+        trouble.append(f"line channel {line:.2f} um between banks {after - 1} and {after} is narrower than "
+                       f"{LINE_CHANNEL:.0f}")
     outside = [b for b, t in tiles.items() if not covers(core, t)]
     if outside:
         trouble.append(f"banks {outside} leave the core")
     report.line("macro tiles", not trouble,
-                f"{count} banks in a {columns} x 2 grid in bank order, spine {spine:.2f} um, west strip {strip:.2f} um, "
-                f"line channel {channel:.2f} um between columns {middle - 1} and {middle}"
-                + ("" if not trouble else "; " + "; ".join(trouble)))
+                f"{count} banks, {len(south)} in the south row and {len(north)} in the north row; spine y "
+                f"{south_top:.2f} to {north_bottom:.2f} across the core, {spine:.2f} um ({source} "
+                f"{spine_figure:.2f}); west strip {strip:.2f} um, east strip {east_strip:.2f} um, line channel "
+                f"{line:.2f} um between banks {after - 1} and {after}"
+                + ("" if not trouble else "; " + "; ".join(trouble[:6])))
     return macros
 
 
@@ -933,11 +1005,12 @@ def main():
         if args.stage != "floorplan" and unplaced:
             report.line("placement", False, f"{len(unplaced)} instances are not placed ({unplaced[0]})")
         core = core_area(design, sites)
+        site_width = sites[design["rows"][0][2]][0]
         print(f"INFO  {'design':<16} {' + '.join(os.path.basename(p) for p in args.def_files)} at stage {args.stage}: "
               f"{len(design['components'])} instances, {len(design['nets'])} nets, die "
               f"{design['die'][2] - design['die'][0]:.2f} x {design['die'][3] - design['die'][1]:.2f} um")
         check_pins(report, design)
-        macros = check_macros(report, design, masters, core, args.stage)
+        macros = check_macros(report, design, masters, core, site_width, args.stage)
         if macros is not None:
             check_halos(report, design, masters, macros, args.stage)
         else:

@@ -29,31 +29,37 @@ check-clock:
 	grep -E '^(clock_report|PASS|FAIL|  )' $(CHECKS_BUILD)/clock_report.log; \
 	exit $$status
 
-# Each bad case must fail the check named on its "# expect:" line, and the good case must pass
+# Each good case must pass. Each bad case, read over good.def or the case on its "# base:" line, must
+# fail the check named on its "# expect:" line, with the text of its "# message:" line in that report.
 check-selftest:
 	@mkdir -p $(CHECKS_BUILD)/selftest; \
 	lefs="$(CHECK_LEFS) $(CHECK_CASES)/area_fill.lef"; \
 	good=$(CHECK_CASES)/good.def; \
 	status=0; \
 	expect_fail() { \
-	  name=$$1; check=$$2; shift 2; \
+	  name=$$1; check=$$2; message=$$3; shift 3; \
 	  log=$(CHECKS_BUILD)/selftest/$$name.log; \
 	  if python3 scripts/check_floorplan.py --lef $$lefs --stage routed "$$@" > $$log 2>&1; then \
 	    echo "FAIL $$name: passed"; status=1; \
-	  elif grep -q "^FAIL  $$check " $$log; then \
-	    echo "PASS $$name: fails on $$check"; \
+	  elif grep "^FAIL  $$check " $$log | grep -qF -- "$$message"; then \
+	    echo "PASS $$name: fails on $$check$${message:+ ($$message)}"; \
 	  else \
-	    echo "FAIL $$name: failed, but not on $$check"; grep '^FAIL' $$log; status=1; \
+	    echo "FAIL $$name: failed, but not on $$check$${message:+ with '$$message'}"; grep '^FAIL' $$log; status=1; \
 	  fi; \
 	}; \
-	if python3 scripts/check_floorplan.py --lef $$lefs --stage routed --def $$good > $(CHECKS_BUILD)/selftest/good.log 2>&1; then \
-	  echo "PASS good: passes"; \
-	else \
-	  echo "FAIL good: fails"; grep '^FAIL' $(CHECKS_BUILD)/selftest/good.log; status=1; \
-	fi; \
-	for case in $(CHECK_CASES)/bad_*.def; do \
-	  expect_fail $$(basename $$case .def) "$$(sed -n 's/^# expect: //p' $$case)" --def $$good --def $$case; \
+	for case in $(CHECK_CASES)/good*.def; do \
+	  name=$$(basename $$case .def); \
+	  if python3 scripts/check_floorplan.py --lef $$lefs --stage routed --def $$case > $(CHECKS_BUILD)/selftest/$$name.log 2>&1; then \
+	    echo "PASS $$name: passes"; \
+	  else \
+	    echo "FAIL $$name: fails"; grep '^FAIL' $(CHECKS_BUILD)/selftest/$$name.log; status=1; \
+	  fi; \
 	done; \
-	expect_fail layer_settings "layer settings" --def $$good --flow $(CHECK_CASES)/flow_m8; \
-	expect_fail missing_def input --def $(CHECK_CASES)/missing.def; \
+	for case in $(CHECK_CASES)/bad_*.def; do \
+	  base=$$(sed -n 's/^# base: //p' $$case); \
+	  expect_fail $$(basename $$case .def) "$$(sed -n 's/^# expect: //p' $$case)" "$$(sed -n 's/^# message: //p' $$case)" \
+	    --def $(CHECK_CASES)/$${base:-good.def} --def $$case; \
+	done; \
+	expect_fail layer_settings "layer settings" "" --def $$good --flow $(CHECK_CASES)/flow_m8; \
+	expect_fail missing_def input "" --def $(CHECK_CASES)/missing.def; \
 	exit $$status

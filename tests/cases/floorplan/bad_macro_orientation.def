@@ -1,5 +1,7 @@
 # expect: macro orientation
-# A predictor of bank 3 mirrored like the west column, so its pins face the east edge of the tile
+# message: is FN, not N
+# A predictor of bank 0 mirrored like the west column, so its pins face the line channel
+# written by tests/cases/floorplan/make_good.py
 COMPONENTS 1 ;
-    - u_bank\[3\].u_tile.u_pred0.u_macro fakeram_256x64 + FIXED ( 273672 49776 ) FN ;
+    - u_bank\[0\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 79372 49530 ) FN + HALO 5000 5000 5000 5000 ;
 END COMPONENTS

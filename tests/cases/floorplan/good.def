@@ -4,50 +4,35 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN oarlock ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 297810 214110 ) ;
-ROW ROW_0 asap7sc7p5t 2160 2160 FS DO 5435 BY 1 STEP 54 0 ;
-ROW ROW_776 asap7sc7p5t 2160 211680 N DO 5435 BY 1 STEP 54 0 ;
-COMPONENTS 106 ;
-    - u_bank\[0\].u_tile.u_buffer.u_macro fakeram7_64x256 + FIXED ( 17118 44976 ) FN ;
-    - u_bank\[0\].u_tile.u_waiter.u_macro fakeregfile_128x64 + FIXED ( 41958 11376 ) FN ;
-    - u_bank\[0\].u_tile.u_filter.u_macro fakeram7_256x32 + FIXED ( 17118 2976 ) FN ;
-    - u_bank\[0\].u_tile.u_pred0.u_macro fakeram_256x64 + FIXED ( 66204 49776 ) N ;
-    - u_bank\[0\].u_tile.u_pred1.u_macro fakeram_256x64 + FIXED ( 66204 7776 ) N ;
-    - u_bank\[1\].u_tile.u_buffer.u_macro fakeram7_64x256 + FIXED ( 82944 44976 ) FN ;
-    - u_bank\[1\].u_tile.u_waiter.u_macro fakeregfile_128x64 + FIXED ( 107784 11376 ) FN ;
-    - u_bank\[1\].u_tile.u_filter.u_macro fakeram7_256x32 + FIXED ( 82944 2976 ) FN ;
-    - u_bank\[1\].u_tile.u_pred0.u_macro fakeram_256x64 + FIXED ( 132030 49776 ) N ;
-    - u_bank\[1\].u_tile.u_pred1.u_macro fakeram_256x64 + FIXED ( 132030 7776 ) N ;
-    - u_bank\[2\].u_tile.u_buffer.u_macro fakeram7_64x256 + FIXED ( 158760 44976 ) FN ;
-    - u_bank\[2\].u_tile.u_waiter.u_macro fakeregfile_128x64 + FIXED ( 183600 11376 ) FN ;
-    - u_bank\[2\].u_tile.u_filter.u_macro fakeram7_256x32 + FIXED ( 158760 2976 ) FN ;
-    - u_bank\[2\].u_tile.u_pred0.u_macro fakeram_256x64 + FIXED ( 207846 49776 ) N ;
-    - u_bank\[2\].u_tile.u_pred1.u_macro fakeram_256x64 + FIXED ( 207846 7776 ) N ;
-    - u_bank\[3\].u_tile.u_buffer.u_macro fakeram7_64x256 + FIXED ( 224586 44976 ) FN ;
-    - u_bank\[3\].u_tile.u_waiter.u_macro fakeregfile_128x64 + FIXED ( 249426 11376 ) FN ;
-    - u_bank\[3\].u_tile.u_filter.u_macro fakeram7_256x32 + FIXED ( 224586 2976 ) FN ;
-    - u_bank\[3\].u_tile.u_pred0.u_macro fakeram_256x64 + FIXED ( 273672 49776 ) N ;
-    - u_bank\[3\].u_tile.u_pred1.u_macro fakeram_256x64 + FIXED ( 273672 7776 ) N ;
-    - u_bank\[4\].u_tile.u_buffer.u_macro fakeram7_64x256 + FIXED ( 17118 122304 ) FN ;
-    - u_bank\[4\].u_tile.u_waiter.u_macro fakeregfile_128x64 + FIXED ( 41958 169104 ) FN ;
-    - u_bank\[4\].u_tile.u_filter.u_macro fakeram7_256x32 + FIXED ( 17118 169104 ) FN ;
-    - u_bank\[4\].u_tile.u_pred0.u_macro fakeram_256x64 + FIXED ( 66204 122304 ) N ;
-    - u_bank\[4\].u_tile.u_pred1.u_macro fakeram_256x64 + FIXED ( 66204 164304 ) N ;
-    - u_bank\[5\].u_tile.u_buffer.u_macro fakeram7_64x256 + FIXED ( 82944 122304 ) FN ;
-    - u_bank\[5\].u_tile.u_waiter.u_macro fakeregfile_128x64 + FIXED ( 107784 169104 ) FN ;
-    - u_bank\[5\].u_tile.u_filter.u_macro fakeram7_256x32 + FIXED ( 82944 169104 ) FN ;
-    - u_bank\[5\].u_tile.u_pred0.u_macro fakeram_256x64 + FIXED ( 132030 122304 ) N ;
-    - u_bank\[5\].u_tile.u_pred1.u_macro fakeram_256x64 + FIXED ( 132030 164304 ) N ;
-    - u_bank\[6\].u_tile.u_buffer.u_macro fakeram7_64x256 + FIXED ( 158760 122304 ) FN ;
-    - u_bank\[6\].u_tile.u_waiter.u_macro fakeregfile_128x64 + FIXED ( 183600 169104 ) FN ;
-    - u_bank\[6\].u_tile.u_filter.u_macro fakeram7_256x32 + FIXED ( 158760 169104 ) FN ;
-    - u_bank\[6\].u_tile.u_pred0.u_macro fakeram_256x64 + FIXED ( 207846 122304 ) N ;
-    - u_bank\[6\].u_tile.u_pred1.u_macro fakeram_256x64 + FIXED ( 207846 164304 ) N ;
-    - u_bank\[7\].u_tile.u_buffer.u_macro fakeram7_64x256 + FIXED ( 224586 122304 ) FN ;
-    - u_bank\[7\].u_tile.u_waiter.u_macro fakeregfile_128x64 + FIXED ( 249426 169104 ) FN ;
-    - u_bank\[7\].u_tile.u_filter.u_macro fakeram7_256x32 + FIXED ( 224586 169104 ) FN ;
-    - u_bank\[7\].u_tile.u_pred0.u_macro fakeram_256x64 + FIXED ( 273672 122304 ) N ;
-    - u_bank\[7\].u_tile.u_pred1.u_macro fakeram_256x64 + FIXED ( 273672 164304 ) N ;
+DIEAREA ( 0 0 ) ( 274374 197370 ) ;
+ROW ROW_0 asap7sc7p5t 2160 2160 FS DO 5001 BY 1 STEP 54 0 ;
+ROW ROW_714 asap7sc7p5t 2160 194940 N DO 5001 BY 1 STEP 54 0 ;
+COMPONENTS 97 ;
+    - u_bank\[0\].u_tile.u_buffer.u_array.u_macro fakeram7_64x256 + FIXED ( 17118 44730 ) FN ;
+    - u_bank\[0\].u_tile.u_filter.u_array.u_macro fakeram7_256x32 + FIXED ( 17118 2250 ) FN ;
+    - u_bank\[0\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 42008 10650 ) FN ;
+    - u_bank\[0\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 79372 49530 ) N ;
+    - u_bank\[0\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 79372 7050 ) N ;
+    - u_bank\[1\].u_tile.u_buffer.u_array.u_macro fakeram7_64x256 + FIXED ( 107082 44730 ) FN ;
+    - u_bank\[1\].u_tile.u_filter.u_array.u_macro fakeram7_256x32 + FIXED ( 107082 2250 ) FN ;
+    - u_bank\[1\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 131972 10650 ) FN ;
+    - u_bank\[1\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 169336 49530 ) N ;
+    - u_bank\[1\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 169336 7050 ) N ;
+    - u_bank\[2\].u_tile.u_buffer.u_array.u_macro fakeram7_64x256 + FIXED ( 187056 44730 ) FN ;
+    - u_bank\[2\].u_tile.u_filter.u_array.u_macro fakeram7_256x32 + FIXED ( 187056 2250 ) FN ;
+    - u_bank\[2\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 211946 10650 ) FN ;
+    - u_bank\[2\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 249310 49530 ) N ;
+    - u_bank\[2\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 249310 7050 ) N ;
+    - u_bank\[3\].u_tile.u_buffer.u_array.u_macro fakeram7_64x256 + FIXED ( 17118 105840 ) FN ;
+    - u_bank\[3\].u_tile.u_filter.u_array.u_macro fakeram7_256x32 + FIXED ( 17118 153120 ) FN ;
+    - u_bank\[3\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 42008 153120 ) FN ;
+    - u_bank\[3\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 79372 105840 ) N ;
+    - u_bank\[3\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 79372 148320 ) N ;
+    - u_bank\[4\].u_tile.u_buffer.u_array.u_macro fakeram7_64x256 + FIXED ( 107082 105840 ) FN ;
+    - u_bank\[4\].u_tile.u_filter.u_array.u_macro fakeram7_256x32 + FIXED ( 107082 153120 ) FN ;
+    - u_bank\[4\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 131972 153120 ) FN ;
+    - u_bank\[4\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 169336 105840 ) N ;
+    - u_bank\[4\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 169336 148320 ) N ;
     - u_chain_0_0 SDFHx1_ASAP7_75t_R + PLACED ( 3024 5130 ) N ;
     - u_chain_0_1 SDFHx1_ASAP7_75t_R + PLACED ( 4428 5130 ) N ;
     - u_chain_1_0 SDFHx1_ASAP7_75t_R + PLACED ( 5832 5130 ) N ;
@@ -112,8 +97,14 @@ COMPONENTS 106 ;
     - u_chain_30_1 SDFHx1_ASAP7_75t_R + PLACED ( 10044 7020 ) N ;
     - u_chain_31_0 SDFHx1_ASAP7_75t_R + PLACED ( 11448 7020 ) N ;
     - u_chain_31_1 SDFHx1_ASAP7_75t_R + PLACED ( 12852 7020 ) N ;
-    - u_area_spine AREA_FILL_SPINE + PLACED ( 16200 93150 ) N ;
-    - u_area_strip AREA_FILL_STRIP + PLACED ( 3240 40230 ) N ;
+    - u_area_0 AREA_FILL_14310_187110 + PLACED ( 2160 8100 ) N ;
+    - u_area_1 AREA_FILL_255096_12690 + PLACED ( 17118 92340 ) N ;
+    - u_area_2 AREA_FILL_17766_87750 + PLACED ( 55998 2970 ) N ;
+    - u_area_3 AREA_FILL_17766_87750 + PLACED ( 145962 2970 ) N ;
+    - u_area_4 AREA_FILL_17766_87750 + PLACED ( 225936 2970 ) N ;
+    - u_area_5 AREA_FILL_17766_87750 + PLACED ( 55998 106650 ) N ;
+    - u_area_6 AREA_FILL_17766_87750 + PLACED ( 145962 106650 ) N ;
+    - u_area_7 AREA_FILL_4374_184680 + PLACED ( 267840 2970 ) N ;
 END COMPONENTS
 PINS 75 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M4 ( -42 -12 ) ( 42 12 ) + FIXED ( 42 3180 ) N ;
@@ -189,147 +180,132 @@ PINS 75 ;
     - axi_awvalid + NET axi_awvalid + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M4 ( -42 -12 ) ( 42 12 ) + FIXED ( 42 36780 ) N ;
     - vrd_valid + NET vrd_valid + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER M4 ( -42 -12 ) ( 42 12 ) + FIXED ( 42 97260 ) N ;
     - req_valid + NET req_valid + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M4 ( -42 -12 ) ( 42 12 ) + FIXED ( 42 97740 ) N ;
-    - lin_valid + NET lin_valid + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M5 ( -12 -42 ) ( 12 42 ) + FIXED ( 153756 42 ) N ;
-    - rsp_valid + NET rsp_valid + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER M5 ( -12 -42 ) ( 12 42 ) + FIXED ( 244476 214068 ) N ;
+    - lin_valid + NET lin_valid + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M5 ( -12 -42 ) ( 12 42 ) + FIXED ( 102087 42 ) N ;
+    - rsp_valid + NET rsp_valid + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER M5 ( -12 -42 ) ( 12 42 ) + FIXED ( 227043 197328 ) N ;
 END PINS
-BLOCKAGES 40 ;
-    - PLACEMENT + SOFT RECT ( 50368 44976 ) ( 55368 91776 ) ;
-    - PLACEMENT + SOFT RECT ( 50318 11376 ) ( 55318 44976 ) ;
-    - PLACEMENT + SOFT RECT ( 25478 2976 ) ( 30478 44976 ) ;
-    - PLACEMENT + SOFT RECT ( 61204 49776 ) ( 66204 91776 ) ;
-    - PLACEMENT + SOFT RECT ( 61204 7776 ) ( 66204 49776 ) ;
-    - PLACEMENT + SOFT RECT ( 116194 44976 ) ( 121194 91776 ) ;
-    - PLACEMENT + SOFT RECT ( 116144 11376 ) ( 121144 44976 ) ;
-    - PLACEMENT + SOFT RECT ( 91304 2976 ) ( 96304 44976 ) ;
-    - PLACEMENT + SOFT RECT ( 127030 49776 ) ( 132030 91776 ) ;
-    - PLACEMENT + SOFT RECT ( 127030 7776 ) ( 132030 49776 ) ;
-    - PLACEMENT + SOFT RECT ( 192010 44976 ) ( 197010 91776 ) ;
-    - PLACEMENT + SOFT RECT ( 191960 11376 ) ( 196960 44976 ) ;
-    - PLACEMENT + SOFT RECT ( 167120 2976 ) ( 172120 44976 ) ;
-    - PLACEMENT + SOFT RECT ( 202846 49776 ) ( 207846 91776 ) ;
-    - PLACEMENT + SOFT RECT ( 202846 7776 ) ( 207846 49776 ) ;
-    - PLACEMENT + SOFT RECT ( 257836 44976 ) ( 262836 91776 ) ;
-    - PLACEMENT + SOFT RECT ( 257786 11376 ) ( 262786 44976 ) ;
-    - PLACEMENT + SOFT RECT ( 232946 2976 ) ( 237946 44976 ) ;
-    - PLACEMENT + SOFT RECT ( 268672 49776 ) ( 273672 91776 ) ;
-    - PLACEMENT + SOFT RECT ( 268672 7776 ) ( 273672 49776 ) ;
-    - PLACEMENT + SOFT RECT ( 50368 122304 ) ( 55368 169104 ) ;
-    - PLACEMENT + SOFT RECT ( 50318 169104 ) ( 55318 202704 ) ;
-    - PLACEMENT + SOFT RECT ( 25478 169104 ) ( 30478 211104 ) ;
-    - PLACEMENT + SOFT RECT ( 61204 122304 ) ( 66204 164304 ) ;
-    - PLACEMENT + SOFT RECT ( 61204 164304 ) ( 66204 206304 ) ;
-    - PLACEMENT + SOFT RECT ( 116194 122304 ) ( 121194 169104 ) ;
-    - PLACEMENT + SOFT RECT ( 116144 169104 ) ( 121144 202704 ) ;
-    - PLACEMENT + SOFT RECT ( 91304 169104 ) ( 96304 211104 ) ;
-    - PLACEMENT + SOFT RECT ( 127030 122304 ) ( 132030 164304 ) ;
-    - PLACEMENT + SOFT RECT ( 127030 164304 ) ( 132030 206304 ) ;
-    - PLACEMENT + SOFT RECT ( 192010 122304 ) ( 197010 169104 ) ;
-    - PLACEMENT + SOFT RECT ( 191960 169104 ) ( 196960 202704 ) ;
-    - PLACEMENT + SOFT RECT ( 167120 169104 ) ( 172120 211104 ) ;
-    - PLACEMENT + SOFT RECT ( 202846 122304 ) ( 207846 164304 ) ;
-    - PLACEMENT + SOFT RECT ( 202846 164304 ) ( 207846 206304 ) ;
-    - PLACEMENT + SOFT RECT ( 257836 122304 ) ( 262836 169104 ) ;
-    - PLACEMENT + SOFT RECT ( 257786 169104 ) ( 262786 202704 ) ;
-    - PLACEMENT + SOFT RECT ( 232946 169104 ) ( 237946 211104 ) ;
-    - PLACEMENT + SOFT RECT ( 268672 122304 ) ( 273672 164304 ) ;
-    - PLACEMENT + SOFT RECT ( 268672 164304 ) ( 273672 206304 ) ;
+BLOCKAGES 25 ;
+    - PLACEMENT + SOFT RECT ( 50368 44730 ) ( 55368 91530 ) ;
+    - PLACEMENT + SOFT RECT ( 25478 2250 ) ( 30478 44250 ) ;
+    - PLACEMENT + SOFT RECT ( 50368 10650 ) ( 55368 44250 ) ;
+    - PLACEMENT + SOFT RECT ( 74372 49530 ) ( 79372 91530 ) ;
+    - PLACEMENT + SOFT RECT ( 74372 7050 ) ( 79372 49050 ) ;
+    - PLACEMENT + SOFT RECT ( 140332 44730 ) ( 145332 91530 ) ;
+    - PLACEMENT + SOFT RECT ( 115442 2250 ) ( 120442 44250 ) ;
+    - PLACEMENT + SOFT RECT ( 140332 10650 ) ( 145332 44250 ) ;
+    - PLACEMENT + SOFT RECT ( 164336 49530 ) ( 169336 91530 ) ;
+    - PLACEMENT + SOFT RECT ( 164336 7050 ) ( 169336 49050 ) ;
+    - PLACEMENT + SOFT RECT ( 220306 44730 ) ( 225306 91530 ) ;
+    - PLACEMENT + SOFT RECT ( 195416 2250 ) ( 200416 44250 ) ;
+    - PLACEMENT + SOFT RECT ( 220306 10650 ) ( 225306 44250 ) ;
+    - PLACEMENT + SOFT RECT ( 244310 49530 ) ( 249310 91530 ) ;
+    - PLACEMENT + SOFT RECT ( 244310 7050 ) ( 249310 49050 ) ;
+    - PLACEMENT + SOFT RECT ( 50368 105840 ) ( 55368 152640 ) ;
+    - PLACEMENT + SOFT RECT ( 25478 153120 ) ( 30478 195120 ) ;
+    - PLACEMENT + SOFT RECT ( 50368 153120 ) ( 55368 186720 ) ;
+    - PLACEMENT + SOFT RECT ( 74372 105840 ) ( 79372 147840 ) ;
+    - PLACEMENT + SOFT RECT ( 74372 148320 ) ( 79372 190320 ) ;
+    - PLACEMENT + SOFT RECT ( 140332 105840 ) ( 145332 152640 ) ;
+    - PLACEMENT + SOFT RECT ( 115442 153120 ) ( 120442 195120 ) ;
+    - PLACEMENT + SOFT RECT ( 140332 153120 ) ( 145332 186720 ) ;
+    - PLACEMENT + SOFT RECT ( 164336 105840 ) ( 169336 147840 ) ;
+    - PLACEMENT + SOFT RECT ( 164336 148320 ) ( 169336 190320 ) ;
 END BLOCKAGES
 NETS 98 ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_chain_0_0 SI ) + USE SIGNAL ;
-    - chain_0_link ( u_chain_0_0 QN ) ( u_chain_0_1 SI ) + USE SIGNAL + ROUTED M2 ( 3624 5265 ) ( 5028 * ) VIA23 NEW M3 ( 5028 5265 ) ( * 5535 ) ;
+    - chain_0_link ( u_chain_0_0 QN ) ( u_chain_0_1 SI ) + USE SIGNAL + ROUTED M2 ( 3624 5265 ) RECT ( -9 -9 9 9 ) NEW M2 ( 3624 5265 ) ( 5028 * ) VIA23 NEW M3 ( 5028 5265 ) ( * 5535 ) NEW M3 ( 5028 5535 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[0] ( PIN scan_out[0] ) ( u_chain_0_1 QN ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( u_chain_1_0 SI ) + USE SIGNAL ;
-    - chain_1_link ( u_chain_1_0 QN ) ( u_chain_1_1 SI ) + USE SIGNAL + ROUTED M2 ( 6432 5265 ) ( 7836 * ) VIA23 NEW M3 ( 7836 5265 ) ( * 5535 ) ;
+    - chain_1_link ( u_chain_1_0 QN ) ( u_chain_1_1 SI ) + USE SIGNAL + ROUTED M2 ( 6432 5265 ) RECT ( -9 -9 9 9 ) NEW M2 ( 6432 5265 ) ( 7836 * ) VIA23 NEW M3 ( 7836 5265 ) ( * 5535 ) NEW M3 ( 7836 5535 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[1] ( PIN scan_out[1] ) ( u_chain_1_1 QN ) + USE SIGNAL ;
     - scan_in[2] ( PIN scan_in[2] ) ( u_chain_2_0 SI ) + USE SIGNAL ;
-    - chain_2_link ( u_chain_2_0 QN ) ( u_chain_2_1 SI ) + USE SIGNAL + ROUTED M2 ( 9240 5265 ) ( 10644 * ) VIA23 NEW M3 ( 10644 5265 ) ( * 5535 ) ;
+    - chain_2_link ( u_chain_2_0 QN ) ( u_chain_2_1 SI ) + USE SIGNAL + ROUTED M2 ( 9240 5265 ) RECT ( -9 -9 9 9 ) NEW M2 ( 9240 5265 ) ( 10644 * ) VIA23 NEW M3 ( 10644 5265 ) ( * 5535 ) NEW M3 ( 10644 5535 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[2] ( PIN scan_out[2] ) ( u_chain_2_1 QN ) + USE SIGNAL ;
     - scan_in[3] ( PIN scan_in[3] ) ( u_chain_3_0 SI ) + USE SIGNAL ;
-    - chain_3_link ( u_chain_3_0 QN ) ( u_chain_3_1 SI ) + USE SIGNAL + ROUTED M2 ( 12048 5265 ) ( 13452 * ) VIA23 NEW M3 ( 13452 5265 ) ( * 5535 ) ;
+    - chain_3_link ( u_chain_3_0 QN ) ( u_chain_3_1 SI ) + USE SIGNAL + ROUTED M2 ( 12048 5265 ) RECT ( -9 -9 9 9 ) NEW M2 ( 12048 5265 ) ( 13452 * ) VIA23 NEW M3 ( 13452 5265 ) ( * 5535 ) NEW M3 ( 13452 5535 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[3] ( PIN scan_out[3] ) ( u_chain_3_1 QN ) + USE SIGNAL ;
     - scan_in[4] ( PIN scan_in[4] ) ( u_chain_4_0 SI ) + USE SIGNAL ;
-    - chain_4_link ( u_chain_4_0 QN ) ( u_chain_4_1 SI ) + USE SIGNAL + ROUTED M2 ( 3624 5535 ) ( 5028 * ) VIA23 NEW M3 ( 5028 5535 ) ( * 5805 ) ;
+    - chain_4_link ( u_chain_4_0 QN ) ( u_chain_4_1 SI ) + USE SIGNAL + ROUTED M2 ( 3624 5535 ) RECT ( -9 -9 9 9 ) NEW M2 ( 3624 5535 ) ( 5028 * ) VIA23 NEW M3 ( 5028 5535 ) ( * 5805 ) NEW M3 ( 5028 5805 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[4] ( PIN scan_out[4] ) ( u_chain_4_1 QN ) + USE SIGNAL ;
     - scan_in[5] ( PIN scan_in[5] ) ( u_chain_5_0 SI ) + USE SIGNAL ;
-    - chain_5_link ( u_chain_5_0 QN ) ( u_chain_5_1 SI ) + USE SIGNAL + ROUTED M2 ( 6432 5535 ) ( 7836 * ) VIA23 NEW M3 ( 7836 5535 ) ( * 5805 ) ;
+    - chain_5_link ( u_chain_5_0 QN ) ( u_chain_5_1 SI ) + USE SIGNAL + ROUTED M2 ( 6432 5535 ) RECT ( -9 -9 9 9 ) NEW M2 ( 6432 5535 ) ( 7836 * ) VIA23 NEW M3 ( 7836 5535 ) ( * 5805 ) NEW M3 ( 7836 5805 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[5] ( PIN scan_out[5] ) ( u_chain_5_1 QN ) + USE SIGNAL ;
     - scan_in[6] ( PIN scan_in[6] ) ( u_chain_6_0 SI ) + USE SIGNAL ;
-    - chain_6_link ( u_chain_6_0 QN ) ( u_chain_6_1 SI ) + USE SIGNAL + ROUTED M2 ( 9240 5535 ) ( 10644 * ) VIA23 NEW M3 ( 10644 5535 ) ( * 5805 ) ;
+    - chain_6_link ( u_chain_6_0 QN ) ( u_chain_6_1 SI ) + USE SIGNAL + ROUTED M2 ( 9240 5535 ) RECT ( -9 -9 9 9 ) NEW M2 ( 9240 5535 ) ( 10644 * ) VIA23 NEW M3 ( 10644 5535 ) ( * 5805 ) NEW M3 ( 10644 5805 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[6] ( PIN scan_out[6] ) ( u_chain_6_1 QN ) + USE SIGNAL ;
     - scan_in[7] ( PIN scan_in[7] ) ( u_chain_7_0 SI ) + USE SIGNAL ;
-    - chain_7_link ( u_chain_7_0 QN ) ( u_chain_7_1 SI ) + USE SIGNAL + ROUTED M2 ( 12048 5535 ) ( 13452 * ) VIA23 NEW M3 ( 13452 5535 ) ( * 5805 ) ;
+    - chain_7_link ( u_chain_7_0 QN ) ( u_chain_7_1 SI ) + USE SIGNAL + ROUTED M2 ( 12048 5535 ) RECT ( -9 -9 9 9 ) NEW M2 ( 12048 5535 ) ( 13452 * ) VIA23 NEW M3 ( 13452 5535 ) ( * 5805 ) NEW M3 ( 13452 5805 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[7] ( PIN scan_out[7] ) ( u_chain_7_1 QN ) + USE SIGNAL ;
     - scan_in[8] ( PIN scan_in[8] ) ( u_chain_8_0 SI ) + USE SIGNAL ;
-    - chain_8_link ( u_chain_8_0 QN ) ( u_chain_8_1 SI ) + USE SIGNAL + ROUTED M2 ( 3624 5805 ) ( 5028 * ) VIA23 NEW M3 ( 5028 5805 ) ( * 6075 ) ;
+    - chain_8_link ( u_chain_8_0 QN ) ( u_chain_8_1 SI ) + USE SIGNAL + ROUTED M2 ( 3624 5805 ) RECT ( -9 -9 9 9 ) NEW M2 ( 3624 5805 ) ( 5028 * ) VIA23 NEW M3 ( 5028 5805 ) ( * 6075 ) NEW M3 ( 5028 6075 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[8] ( PIN scan_out[8] ) ( u_chain_8_1 QN ) + USE SIGNAL ;
     - scan_in[9] ( PIN scan_in[9] ) ( u_chain_9_0 SI ) + USE SIGNAL ;
-    - chain_9_link ( u_chain_9_0 QN ) ( u_chain_9_1 SI ) + USE SIGNAL + ROUTED M2 ( 6432 5805 ) ( 7836 * ) VIA23 NEW M3 ( 7836 5805 ) ( * 6075 ) ;
+    - chain_9_link ( u_chain_9_0 QN ) ( u_chain_9_1 SI ) + USE SIGNAL + ROUTED M2 ( 6432 5805 ) RECT ( -9 -9 9 9 ) NEW M2 ( 6432 5805 ) ( 7836 * ) VIA23 NEW M3 ( 7836 5805 ) ( * 6075 ) NEW M3 ( 7836 6075 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[9] ( PIN scan_out[9] ) ( u_chain_9_1 QN ) + USE SIGNAL ;
     - scan_in[10] ( PIN scan_in[10] ) ( u_chain_10_0 SI ) + USE SIGNAL ;
-    - chain_10_link ( u_chain_10_0 QN ) ( u_chain_10_1 SI ) + USE SIGNAL + ROUTED M2 ( 9240 5805 ) ( 10644 * ) VIA23 NEW M3 ( 10644 5805 ) ( * 6075 ) ;
+    - chain_10_link ( u_chain_10_0 QN ) ( u_chain_10_1 SI ) + USE SIGNAL + ROUTED M2 ( 9240 5805 ) RECT ( -9 -9 9 9 ) NEW M2 ( 9240 5805 ) ( 10644 * ) VIA23 NEW M3 ( 10644 5805 ) ( * 6075 ) NEW M3 ( 10644 6075 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[10] ( PIN scan_out[10] ) ( u_chain_10_1 QN ) + USE SIGNAL ;
     - scan_in[11] ( PIN scan_in[11] ) ( u_chain_11_0 SI ) + USE SIGNAL ;
-    - chain_11_link ( u_chain_11_0 QN ) ( u_chain_11_1 SI ) + USE SIGNAL + ROUTED M2 ( 12048 5805 ) ( 13452 * ) VIA23 NEW M3 ( 13452 5805 ) ( * 6075 ) ;
+    - chain_11_link ( u_chain_11_0 QN ) ( u_chain_11_1 SI ) + USE SIGNAL + ROUTED M2 ( 12048 5805 ) RECT ( -9 -9 9 9 ) NEW M2 ( 12048 5805 ) ( 13452 * ) VIA23 NEW M3 ( 13452 5805 ) ( * 6075 ) NEW M3 ( 13452 6075 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[11] ( PIN scan_out[11] ) ( u_chain_11_1 QN ) + USE SIGNAL ;
     - scan_in[12] ( PIN scan_in[12] ) ( u_chain_12_0 SI ) + USE SIGNAL ;
-    - chain_12_link ( u_chain_12_0 QN ) ( u_chain_12_1 SI ) + USE SIGNAL + ROUTED M2 ( 3624 6075 ) ( 5028 * ) VIA23 NEW M3 ( 5028 6075 ) ( * 6345 ) ;
+    - chain_12_link ( u_chain_12_0 QN ) ( u_chain_12_1 SI ) + USE SIGNAL + ROUTED M2 ( 3624 6075 ) RECT ( -9 -9 9 9 ) NEW M2 ( 3624 6075 ) ( 5028 * ) VIA23 NEW M3 ( 5028 6075 ) ( * 6345 ) NEW M3 ( 5028 6345 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[12] ( PIN scan_out[12] ) ( u_chain_12_1 QN ) + USE SIGNAL ;
     - scan_in[13] ( PIN scan_in[13] ) ( u_chain_13_0 SI ) + USE SIGNAL ;
-    - chain_13_link ( u_chain_13_0 QN ) ( u_chain_13_1 SI ) + USE SIGNAL + ROUTED M2 ( 6432 6075 ) ( 7836 * ) VIA23 NEW M3 ( 7836 6075 ) ( * 6345 ) ;
+    - chain_13_link ( u_chain_13_0 QN ) ( u_chain_13_1 SI ) + USE SIGNAL + ROUTED M2 ( 6432 6075 ) RECT ( -9 -9 9 9 ) NEW M2 ( 6432 6075 ) ( 7836 * ) VIA23 NEW M3 ( 7836 6075 ) ( * 6345 ) NEW M3 ( 7836 6345 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[13] ( PIN scan_out[13] ) ( u_chain_13_1 QN ) + USE SIGNAL ;
     - scan_in[14] ( PIN scan_in[14] ) ( u_chain_14_0 SI ) + USE SIGNAL ;
-    - chain_14_link ( u_chain_14_0 QN ) ( u_chain_14_1 SI ) + USE SIGNAL + ROUTED M2 ( 9240 6075 ) ( 10644 * ) VIA23 NEW M3 ( 10644 6075 ) ( * 6345 ) ;
+    - chain_14_link ( u_chain_14_0 QN ) ( u_chain_14_1 SI ) + USE SIGNAL + ROUTED M2 ( 9240 6075 ) RECT ( -9 -9 9 9 ) NEW M2 ( 9240 6075 ) ( 10644 * ) VIA23 NEW M3 ( 10644 6075 ) ( * 6345 ) NEW M3 ( 10644 6345 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[14] ( PIN scan_out[14] ) ( u_chain_14_1 QN ) + USE SIGNAL ;
     - scan_in[15] ( PIN scan_in[15] ) ( u_chain_15_0 SI ) + USE SIGNAL ;
-    - chain_15_link ( u_chain_15_0 QN ) ( u_chain_15_1 SI ) + USE SIGNAL + ROUTED M2 ( 12048 6075 ) ( 13452 * ) VIA23 NEW M3 ( 13452 6075 ) ( * 6345 ) ;
+    - chain_15_link ( u_chain_15_0 QN ) ( u_chain_15_1 SI ) + USE SIGNAL + ROUTED M2 ( 12048 6075 ) RECT ( -9 -9 9 9 ) NEW M2 ( 12048 6075 ) ( 13452 * ) VIA23 NEW M3 ( 13452 6075 ) ( * 6345 ) NEW M3 ( 13452 6345 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[15] ( PIN scan_out[15] ) ( u_chain_15_1 QN ) + USE SIGNAL ;
     - scan_in[16] ( PIN scan_in[16] ) ( u_chain_16_0 SI ) + USE SIGNAL ;
-    - chain_16_link ( u_chain_16_0 QN ) ( u_chain_16_1 SI ) + USE SIGNAL + ROUTED M2 ( 3624 6345 ) ( 5028 * ) VIA23 NEW M3 ( 5028 6345 ) ( * 6615 ) ;
+    - chain_16_link ( u_chain_16_0 QN ) ( u_chain_16_1 SI ) + USE SIGNAL + ROUTED M2 ( 3624 6345 ) RECT ( -9 -9 9 9 ) NEW M2 ( 3624 6345 ) ( 5028 * ) VIA23 NEW M3 ( 5028 6345 ) ( * 6615 ) NEW M3 ( 5028 6615 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[16] ( PIN scan_out[16] ) ( u_chain_16_1 QN ) + USE SIGNAL ;
     - scan_in[17] ( PIN scan_in[17] ) ( u_chain_17_0 SI ) + USE SIGNAL ;
-    - chain_17_link ( u_chain_17_0 QN ) ( u_chain_17_1 SI ) + USE SIGNAL + ROUTED M2 ( 6432 6345 ) ( 7836 * ) VIA23 NEW M3 ( 7836 6345 ) ( * 6615 ) ;
+    - chain_17_link ( u_chain_17_0 QN ) ( u_chain_17_1 SI ) + USE SIGNAL + ROUTED M2 ( 6432 6345 ) RECT ( -9 -9 9 9 ) NEW M2 ( 6432 6345 ) ( 7836 * ) VIA23 NEW M3 ( 7836 6345 ) ( * 6615 ) NEW M3 ( 7836 6615 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[17] ( PIN scan_out[17] ) ( u_chain_17_1 QN ) + USE SIGNAL ;
     - scan_in[18] ( PIN scan_in[18] ) ( u_chain_18_0 SI ) + USE SIGNAL ;
-    - chain_18_link ( u_chain_18_0 QN ) ( u_chain_18_1 SI ) + USE SIGNAL + ROUTED M2 ( 9240 6345 ) ( 10644 * ) VIA23 NEW M3 ( 10644 6345 ) ( * 6615 ) ;
+    - chain_18_link ( u_chain_18_0 QN ) ( u_chain_18_1 SI ) + USE SIGNAL + ROUTED M2 ( 9240 6345 ) RECT ( -9 -9 9 9 ) NEW M2 ( 9240 6345 ) ( 10644 * ) VIA23 NEW M3 ( 10644 6345 ) ( * 6615 ) NEW M3 ( 10644 6615 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[18] ( PIN scan_out[18] ) ( u_chain_18_1 QN ) + USE SIGNAL ;
     - scan_in[19] ( PIN scan_in[19] ) ( u_chain_19_0 SI ) + USE SIGNAL ;
-    - chain_19_link ( u_chain_19_0 QN ) ( u_chain_19_1 SI ) + USE SIGNAL + ROUTED M2 ( 12048 6345 ) ( 13452 * ) VIA23 NEW M3 ( 13452 6345 ) ( * 6615 ) ;
+    - chain_19_link ( u_chain_19_0 QN ) ( u_chain_19_1 SI ) + USE SIGNAL + ROUTED M2 ( 12048 6345 ) RECT ( -9 -9 9 9 ) NEW M2 ( 12048 6345 ) ( 13452 * ) VIA23 NEW M3 ( 13452 6345 ) ( * 6615 ) NEW M3 ( 13452 6615 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[19] ( PIN scan_out[19] ) ( u_chain_19_1 QN ) + USE SIGNAL ;
     - scan_in[20] ( PIN scan_in[20] ) ( u_chain_20_0 SI ) + USE SIGNAL ;
-    - chain_20_link ( u_chain_20_0 QN ) ( u_chain_20_1 SI ) + USE SIGNAL + ROUTED M2 ( 3624 6615 ) ( 5028 * ) VIA23 NEW M3 ( 5028 6615 ) ( * 6885 ) ;
+    - chain_20_link ( u_chain_20_0 QN ) ( u_chain_20_1 SI ) + USE SIGNAL + ROUTED M2 ( 3624 6615 ) RECT ( -9 -9 9 9 ) NEW M2 ( 3624 6615 ) ( 5028 * ) VIA23 NEW M3 ( 5028 6615 ) ( * 6885 ) NEW M3 ( 5028 6885 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[20] ( PIN scan_out[20] ) ( u_chain_20_1 QN ) + USE SIGNAL ;
     - scan_in[21] ( PIN scan_in[21] ) ( u_chain_21_0 SI ) + USE SIGNAL ;
-    - chain_21_link ( u_chain_21_0 QN ) ( u_chain_21_1 SI ) + USE SIGNAL + ROUTED M2 ( 6432 6615 ) ( 7836 * ) VIA23 NEW M3 ( 7836 6615 ) ( * 6885 ) ;
+    - chain_21_link ( u_chain_21_0 QN ) ( u_chain_21_1 SI ) + USE SIGNAL + ROUTED M2 ( 6432 6615 ) RECT ( -9 -9 9 9 ) NEW M2 ( 6432 6615 ) ( 7836 * ) VIA23 NEW M3 ( 7836 6615 ) ( * 6885 ) NEW M3 ( 7836 6885 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[21] ( PIN scan_out[21] ) ( u_chain_21_1 QN ) + USE SIGNAL ;
     - scan_in[22] ( PIN scan_in[22] ) ( u_chain_22_0 SI ) + USE SIGNAL ;
-    - chain_22_link ( u_chain_22_0 QN ) ( u_chain_22_1 SI ) + USE SIGNAL + ROUTED M2 ( 9240 6615 ) ( 10644 * ) VIA23 NEW M3 ( 10644 6615 ) ( * 6885 ) ;
+    - chain_22_link ( u_chain_22_0 QN ) ( u_chain_22_1 SI ) + USE SIGNAL + ROUTED M2 ( 9240 6615 ) RECT ( -9 -9 9 9 ) NEW M2 ( 9240 6615 ) ( 10644 * ) VIA23 NEW M3 ( 10644 6615 ) ( * 6885 ) NEW M3 ( 10644 6885 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[22] ( PIN scan_out[22] ) ( u_chain_22_1 QN ) + USE SIGNAL ;
     - scan_in[23] ( PIN scan_in[23] ) ( u_chain_23_0 SI ) + USE SIGNAL ;
-    - chain_23_link ( u_chain_23_0 QN ) ( u_chain_23_1 SI ) + USE SIGNAL + ROUTED M2 ( 12048 6615 ) ( 13452 * ) VIA23 NEW M3 ( 13452 6615 ) ( * 6885 ) ;
+    - chain_23_link ( u_chain_23_0 QN ) ( u_chain_23_1 SI ) + USE SIGNAL + ROUTED M2 ( 12048 6615 ) RECT ( -9 -9 9 9 ) NEW M2 ( 12048 6615 ) ( 13452 * ) VIA23 NEW M3 ( 13452 6615 ) ( * 6885 ) NEW M3 ( 13452 6885 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[23] ( PIN scan_out[23] ) ( u_chain_23_1 QN ) + USE SIGNAL ;
     - scan_in[24] ( PIN scan_in[24] ) ( u_chain_24_0 SI ) + USE SIGNAL ;
-    - chain_24_link ( u_chain_24_0 QN ) ( u_chain_24_1 SI ) + USE SIGNAL + ROUTED M2 ( 3624 6885 ) ( 5028 * ) VIA23 NEW M3 ( 5028 6885 ) ( * 7155 ) ;
+    - chain_24_link ( u_chain_24_0 QN ) ( u_chain_24_1 SI ) + USE SIGNAL + ROUTED M2 ( 3624 6885 ) RECT ( -9 -9 9 9 ) NEW M2 ( 3624 6885 ) ( 5028 * ) VIA23 NEW M3 ( 5028 6885 ) ( * 7155 ) NEW M3 ( 5028 7155 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[24] ( PIN scan_out[24] ) ( u_chain_24_1 QN ) + USE SIGNAL ;
     - scan_in[25] ( PIN scan_in[25] ) ( u_chain_25_0 SI ) + USE SIGNAL ;
-    - chain_25_link ( u_chain_25_0 QN ) ( u_chain_25_1 SI ) + USE SIGNAL + ROUTED M2 ( 6432 6885 ) ( 7836 * ) VIA23 NEW M3 ( 7836 6885 ) ( * 7155 ) ;
+    - chain_25_link ( u_chain_25_0 QN ) ( u_chain_25_1 SI ) + USE SIGNAL + ROUTED M2 ( 6432 6885 ) RECT ( -9 -9 9 9 ) NEW M2 ( 6432 6885 ) ( 7836 * ) VIA23 NEW M3 ( 7836 6885 ) ( * 7155 ) NEW M3 ( 7836 7155 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[25] ( PIN scan_out[25] ) ( u_chain_25_1 QN ) + USE SIGNAL ;
     - scan_in[26] ( PIN scan_in[26] ) ( u_chain_26_0 SI ) + USE SIGNAL ;
-    - chain_26_link ( u_chain_26_0 QN ) ( u_chain_26_1 SI ) + USE SIGNAL + ROUTED M2 ( 9240 6885 ) ( 10644 * ) VIA23 NEW M3 ( 10644 6885 ) ( * 7155 ) ;
+    - chain_26_link ( u_chain_26_0 QN ) ( u_chain_26_1 SI ) + USE SIGNAL + ROUTED M2 ( 9240 6885 ) RECT ( -9 -9 9 9 ) NEW M2 ( 9240 6885 ) ( 10644 * ) VIA23 NEW M3 ( 10644 6885 ) ( * 7155 ) NEW M3 ( 10644 7155 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[26] ( PIN scan_out[26] ) ( u_chain_26_1 QN ) + USE SIGNAL ;
     - scan_in[27] ( PIN scan_in[27] ) ( u_chain_27_0 SI ) + USE SIGNAL ;
-    - chain_27_link ( u_chain_27_0 QN ) ( u_chain_27_1 SI ) + USE SIGNAL + ROUTED M2 ( 12048 6885 ) ( 13452 * ) VIA23 NEW M3 ( 13452 6885 ) ( * 7155 ) ;
+    - chain_27_link ( u_chain_27_0 QN ) ( u_chain_27_1 SI ) + USE SIGNAL + ROUTED M2 ( 12048 6885 ) RECT ( -9 -9 9 9 ) NEW M2 ( 12048 6885 ) ( 13452 * ) VIA23 NEW M3 ( 13452 6885 ) ( * 7155 ) NEW M3 ( 13452 7155 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[27] ( PIN scan_out[27] ) ( u_chain_27_1 QN ) + USE SIGNAL ;
     - scan_in[28] ( PIN scan_in[28] ) ( u_chain_28_0 SI ) + USE SIGNAL ;
-    - chain_28_link ( u_chain_28_0 QN ) ( u_chain_28_1 SI ) + USE SIGNAL + ROUTED M2 ( 3624 7155 ) ( 5028 * ) VIA23 NEW M3 ( 5028 7155 ) ( * 7425 ) ;
+    - chain_28_link ( u_chain_28_0 QN ) ( u_chain_28_1 SI ) + USE SIGNAL + ROUTED M2 ( 3624 7155 ) RECT ( -9 -9 9 9 ) NEW M2 ( 3624 7155 ) ( 5028 * ) VIA23 NEW M3 ( 5028 7155 ) ( * 7425 ) NEW M3 ( 5028 7425 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[28] ( PIN scan_out[28] ) ( u_chain_28_1 QN ) + USE SIGNAL ;
     - scan_in[29] ( PIN scan_in[29] ) ( u_chain_29_0 SI ) + USE SIGNAL ;
-    - chain_29_link ( u_chain_29_0 QN ) ( u_chain_29_1 SI ) + USE SIGNAL + ROUTED M2 ( 6432 7155 ) ( 7836 * ) VIA23 NEW M3 ( 7836 7155 ) ( * 7425 ) ;
+    - chain_29_link ( u_chain_29_0 QN ) ( u_chain_29_1 SI ) + USE SIGNAL + ROUTED M2 ( 6432 7155 ) RECT ( -9 -9 9 9 ) NEW M2 ( 6432 7155 ) ( 7836 * ) VIA23 NEW M3 ( 7836 7155 ) ( * 7425 ) NEW M3 ( 7836 7425 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[29] ( PIN scan_out[29] ) ( u_chain_29_1 QN ) + USE SIGNAL ;
     - scan_in[30] ( PIN scan_in[30] ) ( u_chain_30_0 SI ) + USE SIGNAL ;
-    - chain_30_link ( u_chain_30_0 QN ) ( u_chain_30_1 SI ) + USE SIGNAL + ROUTED M2 ( 9240 7155 ) ( 10644 * ) VIA23 NEW M3 ( 10644 7155 ) ( * 7425 ) ;
+    - chain_30_link ( u_chain_30_0 QN ) ( u_chain_30_1 SI ) + USE SIGNAL + ROUTED M2 ( 9240 7155 ) RECT ( -9 -9 9 9 ) NEW M2 ( 9240 7155 ) ( 10644 * ) VIA23 NEW M3 ( 10644 7155 ) ( * 7425 ) NEW M3 ( 10644 7425 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[30] ( PIN scan_out[30] ) ( u_chain_30_1 QN ) + USE SIGNAL ;
     - scan_in[31] ( PIN scan_in[31] ) ( u_chain_31_0 SI ) + USE SIGNAL ;
-    - chain_31_link ( u_chain_31_0 QN ) ( u_chain_31_1 SI ) + USE SIGNAL + ROUTED M2 ( 12048 7155 ) ( 13452 * ) VIA23 NEW M3 ( 13452 7155 ) ( * 7425 ) ;
+    - chain_31_link ( u_chain_31_0 QN ) ( u_chain_31_1 SI ) + USE SIGNAL + ROUTED M2 ( 12048 7155 ) RECT ( -9 -9 9 9 ) NEW M2 ( 12048 7155 ) ( 13452 * ) VIA23 NEW M3 ( 13452 7155 ) ( * 7425 ) NEW M3 ( 13452 7425 ) RECT ( -9 -9 9 9 ) ;
     - scan_out[31] ( PIN scan_out[31] ) ( u_chain_31_1 QN ) + USE SIGNAL ;
     - core_clk ( PIN core_clk ) ( u_chain_0_0 CLK ) ( u_chain_0_1 CLK ) ( u_chain_1_0 CLK ) ( u_chain_1_1 CLK ) ( u_chain_2_0 CLK ) ( u_chain_2_1 CLK ) ( u_chain_3_0 CLK ) ( u_chain_3_1 CLK ) ( u_chain_4_0 CLK ) ( u_chain_4_1 CLK ) ( u_chain_5_0 CLK ) ( u_chain_5_1 CLK ) ( u_chain_6_0 CLK ) ( u_chain_6_1 CLK ) ( u_chain_7_0 CLK ) ( u_chain_7_1 CLK ) ( u_chain_8_0 CLK ) ( u_chain_8_1 CLK ) ( u_chain_9_0 CLK ) ( u_chain_9_1 CLK ) ( u_chain_10_0 CLK ) ( u_chain_10_1 CLK ) ( u_chain_11_0 CLK ) ( u_chain_11_1 CLK ) ( u_chain_12_0 CLK ) ( u_chain_12_1 CLK ) ( u_chain_13_0 CLK ) ( u_chain_13_1 CLK ) ( u_chain_14_0 CLK ) ( u_chain_14_1 CLK ) ( u_chain_15_0 CLK ) ( u_chain_15_1 CLK ) ( u_chain_16_0 CLK ) ( u_chain_16_1 CLK ) ( u_chain_17_0 CLK ) ( u_chain_17_1 CLK ) ( u_chain_18_0 CLK ) ( u_chain_18_1 CLK ) ( u_chain_19_0 CLK ) ( u_chain_19_1 CLK ) ( u_chain_20_0 CLK ) ( u_chain_20_1 CLK ) ( u_chain_21_0 CLK ) ( u_chain_21_1 CLK ) ( u_chain_22_0 CLK ) ( u_chain_22_1 CLK ) ( u_chain_23_0 CLK ) ( u_chain_23_1 CLK ) ( u_chain_24_0 CLK ) ( u_chain_24_1 CLK ) ( u_chain_25_0 CLK ) ( u_chain_25_1 CLK ) ( u_chain_26_0 CLK ) ( u_chain_26_1 CLK ) ( u_chain_27_0 CLK ) ( u_chain_27_1 CLK ) ( u_chain_28_0 CLK ) ( u_chain_28_1 CLK ) ( u_chain_29_0 CLK ) ( u_chain_29_1 CLK ) ( u_chain_30_0 CLK ) ( u_chain_30_1 CLK ) ( u_chain_31_0 CLK ) ( u_chain_31_1 CLK ) + USE CLOCK ;
     - scan_en ( PIN scan_en ) ( u_chain_0_0 SE ) ( u_chain_0_1 SE ) ( u_chain_1_0 SE ) ( u_chain_1_1 SE ) ( u_chain_2_0 SE ) ( u_chain_2_1 SE ) ( u_chain_3_0 SE ) ( u_chain_3_1 SE ) ( u_chain_4_0 SE ) ( u_chain_4_1 SE ) ( u_chain_5_0 SE ) ( u_chain_5_1 SE ) ( u_chain_6_0 SE ) ( u_chain_6_1 SE ) ( u_chain_7_0 SE ) ( u_chain_7_1 SE ) ( u_chain_8_0 SE ) ( u_chain_8_1 SE ) ( u_chain_9_0 SE ) ( u_chain_9_1 SE ) ( u_chain_10_0 SE ) ( u_chain_10_1 SE ) ( u_chain_11_0 SE ) ( u_chain_11_1 SE ) ( u_chain_12_0 SE ) ( u_chain_12_1 SE ) ( u_chain_13_0 SE ) ( u_chain_13_1 SE ) ( u_chain_14_0 SE ) ( u_chain_14_1 SE ) ( u_chain_15_0 SE ) ( u_chain_15_1 SE ) ( u_chain_16_0 SE ) ( u_chain_16_1 SE ) ( u_chain_17_0 SE ) ( u_chain_17_1 SE ) ( u_chain_18_0 SE ) ( u_chain_18_1 SE ) ( u_chain_19_0 SE ) ( u_chain_19_1 SE ) ( u_chain_20_0 SE ) ( u_chain_20_1 SE ) ( u_chain_21_0 SE ) ( u_chain_21_1 SE ) ( u_chain_22_0 SE ) ( u_chain_22_1 SE ) ( u_chain_23_0 SE ) ( u_chain_23_1 SE ) ( u_chain_24_0 SE ) ( u_chain_24_1 SE ) ( u_chain_25_0 SE ) ( u_chain_25_1 SE ) ( u_chain_26_0 SE ) ( u_chain_26_1 SE ) ( u_chain_27_0 SE ) ( u_chain_27_1 SE ) ( u_chain_28_0 SE ) ( u_chain_28_1 SE ) ( u_chain_29_0 SE ) ( u_chain_29_1 SE ) ( u_chain_30_0 SE ) ( u_chain_30_1 SE ) ( u_chain_31_0 SE ) ( u_chain_31_1 SE ) + USE SIGNAL ;
