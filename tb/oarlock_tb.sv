@@ -263,6 +263,7 @@ module oarlock_tb;
   int p_unobs [int];
   int p_head [int];
   longint p_j [int];
+  longint p_head_load [int];
   logic [255:0] p_data0 [int];
   logic [255:0] p_data1 [int];
   int p_last_copy [int];
@@ -285,6 +286,7 @@ module oarlock_tb;
   logic [255:0] l_data0 [int];
   logic [255:0] l_data1 [int];
   int l_forced [int];
+  int line_park [int];
   int line_count;
 
   // Observed outcomes waiting for the model to catch up
@@ -328,6 +330,11 @@ module oarlock_tb;
   bit req_taken;
   bit req_pause;
 
+  // Transaction ids spread over all 16 bits, one to one with sequence numbers
+  function automatic logic [15:0] txn_of(input int s);
+    return (16'(s) * 16'd40503) ^ 16'hB6D3;
+  endfunction
+
   function automatic int req_new(input logic [2:0] op, input logic [6:0] requester, input logic [6:0] owner,
                                  input logic [45:0] addr);
     int s;
@@ -345,7 +352,7 @@ module oarlock_tb;
     w_park[s] = -1;
     w_pos[s] = -1;
     w_out[s] = OUT_NONE;
-    txn_seq[s & 16'hFFFF] = s;
+    txn_seq[txn_of(s)] = s;
     return s;
   endfunction
 
@@ -366,7 +373,7 @@ module oarlock_tb;
     word[2:0] = r_op[s];
     word[9:3] = r_requester[s];
     word[16:10] = r_owner[s];
-    word[32:17] = 16'(s);
+    word[32:17] = txn_of(s);
     word[78:33] = r_addr[s];
     word[95:79] = 17'($urandom);
     return word;
@@ -519,6 +526,8 @@ module oarlock_tb;
   logic [95:0] vrd_prev_data;
   longint vrd_load;
   longint vrd_ready_low_edge;
+  longint vrd_last_xfer;
+  int verdict_exact_count;
   bit copy_open;
   logic [6:0] copy_requester;
   logic [15:0] copy_txn;
@@ -542,6 +551,13 @@ module oarlock_tb;
   logic [31:0] r_result_data [$];
   logic [1:0] r_result_resp [$];
   longint ctrl_edges;
+  int aw_open;
+  int w_open;
+  int ar_open;
+
+  // Copies in the order sent (sequence number and beat 0 load edge)
+  int copy_log_seq [$];
+  longint copy_log_load [$];
 
   // PARK_SNOOP verdicts for the traffic generators (sequence numbers)
   int snoop_q [$];
@@ -588,7 +604,7 @@ module oarlock_tb;
     vexp_q.push_back(s);
     cnt_requests++;
     stat_requests++;
-    trace_line($sformatf("REQ %0h %0h %0h %0h", r_op[s], r_requester[s], 16'(s), r_addr[s]));
+    trace_line($sformatf("REQ %0h %0h %0h %0h", r_op[s], r_requester[s], txn_of(s), r_addr[s]));
   endfunction
 
   // Verdict channel
@@ -598,6 +614,7 @@ module oarlock_tb;
     logic [15:0] txn;
     logic [9:0] tag;
     int latency;
+    longint clear_edge;
     if (!vrd_ready) vrd_ready_low_edge = cycle;
     if (vrd_valid) begin
       if (vrd_prev_valid && !vrd_prev_xfer && vrd_data !== vrd_prev_data)
@@ -608,6 +625,8 @@ module oarlock_tb;
     vrd_prev_xfer = vrd_valid && vrd_ready;
     vrd_prev_data = vrd_data;
     if (!(vrd_valid && vrd_ready)) return;
+    clear_edge = vrd_last_xfer;
+    vrd_last_xfer = cycle;
 
     code = int'(vrd_data[2:0]);
     txn = vrd_data[32:17];
@@ -648,9 +667,9 @@ module oarlock_tb;
       return;
     end
     s = vexp_q.pop_front();
-    if (txn != 16'(s) || vrd_data[9:3] != r_requester[s] || vrd_data[78:33] != r_addr[s]) begin
+    if (txn != txn_of(s) || vrd_data[9:3] != r_requester[s] || vrd_data[78:33] != r_addr[s]) begin
       fail($sformatf("verdict out of order or corrupt: got txn %h requester %h address %h, expected txn %h requester %h address %h",
-                     txn, vrd_data[9:3], vrd_data[78:33], 16'(s), r_requester[s], r_addr[s]));
+                     txn, vrd_data[9:3], vrd_data[78:33], txn_of(s), r_requester[s], r_addr[s]));
     end
     case (r_op[s])
       OP_MISS: if (code != FORWARD && code != PARK_SNOOP && code != PARK)
@@ -666,6 +685,13 @@ module oarlock_tb;
       snoop_q.push_back(s);
     end
     latency = int'(vrd_load - r_k[s]);
+    // The verdict before this one had left by k+6, so nothing was queued ahead of it
+    if (clear_edge <= r_k[s] + 6) begin
+      verdict_exact_count++;
+      if (latency != 6)
+        fail($sformatf("verdict latency %0d for txn %h taken at %0d, with the verdict port clear since %0d",
+                       latency, txn, trace_edge(r_k[s]), trace_edge(clear_edge)));
+    end
     if (latency_checked && vrd_ready_low_edge < r_k[s] - 16) begin
       if (latency > max_verdict_latency) max_verdict_latency = latency;
       if (latency > VERDICT_LIMIT)
@@ -780,6 +806,8 @@ module oarlock_tb;
             s = txn_seq[txn];
             if (r_requester[s] != copy_requester)
               fail($sformatf("response for txn %h carries requester %h, expected %h", txn, copy_requester, r_requester[s]));
+            copy_log_seq.push_back(s);
+            copy_log_load.push_back(copy_load);
             o_kind.push_back((copy_lost || !link) ? OUT_LOST : OUT_DATA);
             o_seq.push_back(s);
             o_edge.push_back(cycle);
@@ -815,7 +843,28 @@ module oarlock_tb;
     if (!ctrl_rst_n || (cycle >= ctrl_rst_fall && cycle <= ctrl_rst_fall + 12)) begin
       bvalid_prev = 1'b0;
       rvalid_prev = 1'b0;
+      aw_open = 0;
+      w_open = 0;
+      ar_open = 0;
       return;
+    end
+    // one write and one read at a time: the next address or data is taken only once the response has gone
+    if (axi_bvalid && axi_bready) begin
+      if (aw_open > 0) aw_open--;
+      if (w_open > 0) w_open--;
+    end
+    if (axi_rvalid && axi_rready && ar_open > 0) ar_open--;
+    if (axi_awvalid && axi_awready) begin
+      if (aw_open > 0) fail("write address taken while an earlier write had no response");
+      aw_open++;
+    end
+    if (axi_wvalid && axi_wready) begin
+      if (w_open > 0) fail("write data taken while an earlier write had no response");
+      w_open++;
+    end
+    if (axi_arvalid && axi_arready) begin
+      if (ar_open > 0) fail("read address taken while an earlier read had no response");
+      ar_open++;
     end
     if (axi_bvalid && axi_bready) begin
       if (b_exp_q.size() == 0) fail("AXI write response with no write outstanding");
@@ -1062,7 +1111,7 @@ module oarlock_tb;
 
     if (((allowed >> code) & 1) == 0) begin
       fail($sformatf("txn %h (op %0d, bank %0d, address %h, taken at %0d) got verdict %0d, allowed set %b",
-                     16'(s), r_op[s], b, addr, trace_edge(r_k[s]), code, allowed));
+                     txn_of(s), r_op[s], b, addr, trace_edge(r_k[s]), code, allowed));
     end
 
     if (r_op[s] == OP_MISS) begin
@@ -1081,12 +1130,12 @@ module oarlock_tb;
           if (e_state[b][te] == E_PARKED && in_timeout_window(e_park[b][te], t))
             entry_leaves(e_park[b][te], FATE_RETURN);
           if (e_state[b][te] == E_PARKED)
-            fail($sformatf("PARK_SNOOP txn %h allocated entry %0d of bank %0d, which holds a parked line", 16'(s), te, b));
+            fail($sformatf("PARK_SNOOP txn %h allocated entry %0d of bank %0d, which holds a parked line", txn_of(s), te, b));
           for (int x = 0; x < te; x++)
             if (e_state[b][x] == E_FREE)
-              fail($sformatf("PARK_SNOOP txn %h took entry %0d while entry %0d was free", 16'(s), te, x));
+              fail($sformatf("PARK_SNOOP txn %h took entry %0d while entry %0d was free", txn_of(s), te, x));
           if (e_gen[b][te] >= 0 && e_gen[b][te] == tg)
-            fail($sformatf("PARK_SNOOP txn %h: generation of entry %0d did not toggle", 16'(s), te));
+            fail($sformatf("PARK_SNOOP txn %h: generation of entry %0d did not toggle", txn_of(s), te));
           p = next_park;
           next_park++;
           p_bank[p] = b;
@@ -1099,6 +1148,7 @@ module oarlock_tb;
           p_unobs[p] = 0;
           p_head[p] = -1;
           p_j[p] = -1;
+          p_head_load[p] = -1;
           p_last_copy[p] = -1;
           p_last_ret[p] = -1;
           p_lx_cancel[p] = 1'b0;
@@ -1131,6 +1181,7 @@ module oarlock_tb;
     int low;
     int high;
     bit unsure;
+    line_park[li] = p;
     if (p < 0) begin
       cnt_dropped_sure++;
       return;
@@ -1181,19 +1232,38 @@ module oarlock_tb;
     end
   endfunction
 
+  // Start of the run of first copies that line p queued behind. Each line's first copy may wait for
+  // first copies of lines that came in before it and had not left yet, and those for older ones in turn.
+  // While lines come in every other cycle the response port has no spare cycle, so a delay from a credit
+  // outage passes down the whole run. The limit therefore applies where credits were available over it.
+  function automatic longint release_window_start(input int p);
+    longint start;
+    start = p_j[p];
+    for (int li = line_count - 1; li >= 0; li--) begin
+      int q;
+      if (!line_park.exists(li) || l_j[li] >= start) continue;
+      if (l_j[li] < p_j[p] - 60000) break;
+      q = line_park[li];
+      if (q < 0 || q == p) continue;
+      if ((p_head_load[q] < 0 && p_fate[q] != FATE_RETURN) || p_head_load[q] > start) start = l_j[li];
+    end
+    return start;
+  endfunction
+
   function automatic void model_observe(input int kind, input int s, input longint edge_number, input longint load,
                                         input logic [255:0] data0, input logic [255:0] data1);
     int p;
     int latency;
     p = w_park[s];
     if (p < 0) begin
-      fail($sformatf("outcome %0d for txn %h, which never parked", kind, 16'(s)));
+      fail($sformatf("outcome %0d for txn %h, which never parked", kind, txn_of(s)));
       return;
     end
     if (w_out[s] != OUT_NONE) begin
-      fail($sformatf("second outcome %0d for txn %h (first was %0d)", kind, 16'(s), w_out[s]));
+      fail($sformatf("second outcome %0d for txn %h (first was %0d)", kind, txn_of(s), w_out[s]));
       return;
     end
+    if (s == p_head[p]) p_head_load[p] = (kind == OUT_DATA) ? load : edge_number;
     if (kind == OUT_LOST) begin
       w_out[s] = OUT_LOST;
       p_unobs[p]--;
@@ -1201,24 +1271,26 @@ module oarlock_tb;
       return;
     end
     if (kind == OUT_DATA) begin
-      if (p_fate[p] == FATE_PARKED) fail($sformatf("response for txn %h before any line released it", 16'(s)));
-      else if (p_fate[p] == FATE_RETURN) fail($sformatf("response for txn %h, whose line was returned", 16'(s)));
+      if (p_fate[p] == FATE_PARKED) fail($sformatf("response for txn %h before any line released it", txn_of(s)));
+      else if (p_fate[p] == FATE_RETURN) fail($sformatf("response for txn %h, whose line was returned", txn_of(s)));
       else begin
         if (data0 != p_data0[p] || data1 != p_data1[p])
-          fail($sformatf("response data for txn %h is not its line's data", 16'(s)));
+          fail($sformatf("response data for txn %h is not its line's data", txn_of(s)));
         if (w_pos[s] < p_last_copy[p])
-          fail($sformatf("response for txn %h out of arrival order", 16'(s)));
+          fail($sformatf("response for txn %h out of arrival order", txn_of(s)));
         p_last_copy[p] = w_pos[s];
         p_fate[p] = FATE_DATA;
         if (s == p_head[p] && p_j[p] >= 0) begin
           latency = int'(load - p_j[p]);
-          // First copies held back by a credit outage keep the port busy for a while after credits
-          // return, so the limit is checked only where credits have been available for 256 cycles.
-          if (rcv_mode == 0 && load - p_j[p] < 60000 && credits_low(p_j[p] - 256, p_j[p] + RELEASE_LIMIT) >= 4) begin
+          // The limit holds while credits are available and the bank's first-copy register is free. A
+          // first copy still waiting from an earlier line can hold that register or the collector, so
+          // credits must have been available since the oldest such line came in, with two beats of margin
+          // for a copy under way and the credit pin register.
+          if (load - p_j[p] < 60000 && credits_low(release_window_start(p), p_j[p] + RELEASE_LIMIT) >= 4) begin
             release_checked_count++;
             if (latency > max_release_latency) max_release_latency = latency;
             if (latency > RELEASE_LIMIT)
-              fail($sformatf("release latency %0d for txn %h (line taken at %0d)", latency, 16'(s), trace_edge(p_j[p])));
+              fail($sformatf("release latency %0d for txn %h (line taken at %0d)", latency, txn_of(s), trace_edge(p_j[p])));
           end
         end
       end
@@ -1226,10 +1298,10 @@ module oarlock_tb;
     end else begin
       if (p_fate[p] == FATE_PARKED) begin
         if (in_timeout_window(p, edge_number)) entry_leaves(p, FATE_RETURN);
-        else fail($sformatf("RETURN for txn %h whose line was neither cancelled, dropped nor timed out", 16'(s)));
+        else fail($sformatf("RETURN for txn %h whose line was neither cancelled, dropped nor timed out", txn_of(s)));
       end
-      if (p_fate[p] == FATE_DATA) fail($sformatf("RETURN for txn %h, whose line was released with data", 16'(s)));
-      if (w_pos[s] < p_last_ret[p]) fail($sformatf("RETURN for txn %h out of arrival order", 16'(s)));
+      if (p_fate[p] == FATE_DATA) fail($sformatf("RETURN for txn %h, whose line was released with data", txn_of(s)));
+      if (w_pos[s] < p_last_ret[p]) fail($sformatf("RETURN for txn %h out of arrival order", txn_of(s)));
       p_last_ret[p] = w_pos[s];
       p_fate[p] = FATE_RETURN;
       w_out[s] = OUT_RETURN;
@@ -1947,8 +2019,103 @@ module oarlock_tb;
       release_all();
       drain();
     end
+
+    collector_order();
     check_line_credits_settled();
     check_counters();
+  endtask
+
+  // Copies of the waiters of parking p in the copy log from position from
+  function automatic void copies_of(input int p, input int from, output int positions [$]);
+    positions.delete();
+    for (int i = from; i < copy_log_seq.size(); i++)
+      if (w_park[copy_log_seq[i]] == p) positions.push_back(i);
+  endfunction
+
+  // Round-robin between banks at the collector, and one beat per cycle from a bank draining alone
+  task automatic collector_order();
+    int waiters;
+    waiters = 10;
+    for (int pair = 0; pair < 4; pair++) begin
+      int low_bank;
+      int high_bank;
+      int p_low;
+      int p_high;
+      int from;
+      int left_low;
+      int left_high;
+      int run;
+      int last;
+      low_bank = pair % 3;
+      high_bank = banks - 1 - pair % 3;
+      park_line(fresh_address(low_bank), waiters, p_low);
+      park_line(fresh_address(high_bank), waiters, p_high);
+      // a third bank keeps its own copies going in the last round
+      if (pair == 3) begin
+        int p_busy;
+        park_line(fresh_address(banks / 2), waiters, p_busy);
+        wait_verdicts();
+        if (p_busy >= 0) release_line(p_busy, 1'b1);
+      end
+      wait_verdicts();
+      steps(4);
+      if (p_low < 0 || p_high < 0) begin
+        fail("lines for the collector order did not park");
+        continue;
+      end
+      from = copy_log_seq.size();
+      if (pair % 2 == 0) begin
+        release_line(p_low, 1'b1);
+        release_line(p_high, 1'b0);
+      end else begin
+        release_line(p_high, 1'b1);
+        release_line(p_low, 1'b0);
+      end
+      drain();
+      // while both banks have copies left, neither sends more than two in a row
+      left_low = waiters;
+      left_high = waiters;
+      run = 0;
+      last = -1;
+      for (int i = from; i < copy_log_seq.size(); i++) begin
+        int p;
+        p = w_park[copy_log_seq[i]];
+        if (p != p_low && p != p_high) continue;
+        run = (p == last) ? run + 1 : 1;
+        last = p;
+        if (run > 2 && left_low > 0 && left_high > 0)
+          fail($sformatf("bank %0d sent %0d copies in a row while bank %0d had copies waiting",
+                         p_bank[p], run, p_bank[(p == p_low) ? p_high : p_low]));
+        if (p == p_low) left_low--;
+        else left_high--;
+      end
+      if (left_low != 0 || left_high != 0) fail("collector order: copies missing");
+    end
+  endtask
+
+  // A bank draining alone sends one beat per cycle, so N waiters take 2N response cycles
+  task automatic drain_rate();
+    int waiters;
+    waiters = 10;
+    for (int round = 0; round < 2; round++) begin
+      int p;
+      int positions [$];
+      park_line(fresh_address((round == 0) ? banks - 1 : 0), waiters, p);
+      wait_verdicts();
+      steps(4);
+      if (p < 0) begin
+        fail("line for the drain rate did not park");
+        continue;
+      end
+      release_line(p, round == 0);
+      drain();
+      copies_of(p, 0, positions);
+      if (positions.size() != waiters) fail($sformatf("drain rate: %0d copies of %0d", positions.size(), waiters));
+      for (int i = 1; i < positions.size(); i++)
+        if (copy_log_load[positions[i]] != copy_log_load[positions[i - 1]] + 2)
+          fail($sformatf("bank %0d draining alone: copy %0d loaded %0d edges after the one before",
+                         p_bank[p], i, copy_log_load[positions[i]] - copy_log_load[positions[i - 1]]));
+    end
   endtask
 
   task automatic park_line(input logic [45:0] addr, input int waiters, output int p);
@@ -2136,6 +2303,34 @@ module oarlock_tb;
       step();
     end
     vrd_ready_mode = 0;
+    drain();
+
+    // every entry of every bank parks under a two-tick timeout, and a miss to a line whose entry has
+    // gone free parks afresh
+    axi_write(REG_TIMEOUT, 32'h0000_0200, 4'hF);
+    steps(10);
+    parks.delete();
+    for (int n = 0; n < ENTRIES; n++)
+      for (int b = 0; b < banks; b++) s = req_push(OP_MISS, 7'($urandom), 7'(n), fresh_address(b));
+    wait_verdicts();
+    foreach (active_parks[i]) if (p_fate[active_parks[i]] == FATE_PARKED) parks.push_back(active_parks[i]);
+    if (parks.size() != ENTRIES * banks) fail($sformatf("%0d lines parked, expected %0d", parks.size(), ENTRIES * banks));
+    begin
+      int guard;
+      int left;
+      guard = 0;
+      left = 1;
+      while (left > 0 && guard < 1400) begin
+        step();
+        guard++;
+        left = 0;
+        foreach (parks[i]) if (p_unobs[parks[i]] != 0) left++;
+      end
+      if (left > 0) fail($sformatf("%0d parked lines did not time out within two ticks", left));
+    end
+    steps(20);
+    foreach (parks[i]) void'(req_push(OP_MISS, 7'($urandom), 7'(1), p_addr[parks[i]]));
+    wait_verdicts();
     drain();
     check_line_credits_settled();
     check_counters();
@@ -2438,6 +2633,109 @@ module oarlock_tb;
     check_counters();
   endtask
 
+  // Predictor image for one line alone on its index: filter row and the way that holds its tag
+  int pf_valid [int];
+  int pf_count [int];
+  int pw_valid [int];
+  int pw_confidence [int];
+  int pw_owner [int];
+  int predict_thresholds [4] = '{2, 0, 3, 1};
+
+  function automatic bit predictor_miss(input int n, input int owner, input int threshold);
+    bit predicted;
+    bit train;
+    predicted = pw_valid[n] && pw_confidence[n] >= threshold;
+    train = pf_valid[n] && pf_count[n] > 0;
+    if (pf_valid[n]) pf_count[n] = (pf_count[n] < 3) ? pf_count[n] + 1 : 3;
+    else begin
+      pf_valid[n] = 1;
+      pf_count[n] = 0;
+    end
+    if (train) begin
+      if (!pw_valid[n]) begin
+        pw_valid[n] = 1;
+        pw_confidence[n] = 0;
+      end else if (pw_owner[n] == owner) pw_confidence[n] = (pw_confidence[n] < 3) ? pw_confidence[n] + 1 : 3;
+      else pw_confidence[n] = (pw_confidence[n] > 0) ? pw_confidence[n] - 1 : 0;
+      pw_owner[n] = owner;
+    end
+    return predicted;
+  endfunction
+
+  // One line a bank on an index of its own. The lines of odd phases complement the tag and owner bits of
+  // the phase before. Spaced misses come about 16 cycles apart in each bank; close ones come in pairs two
+  // cycles apart, so that the second reads the first one's update from the write buffers. Every verdict
+  // must follow the predictor rule: PARK_SNOOP exactly when predicted, PARK when the first of a pair
+  // parked, else FORWARD.
+  logic [45:0] predict_lines [$];
+  logic [6:0] predict_owners [$];
+
+  task automatic predict_exact(input int threshold, input int phase);
+    int rounds;
+    int per;
+    bit close;
+    close = phase >= 2;
+    per = 256 / banks;
+    axi_write(REG_CTRL, 32'h01 | (threshold << 4), 4'hF);
+    steps(10);
+    for (int b = 0; b < banks; b++) begin
+      logic [45:0] a;
+      logic [7:0] low;
+      if (phase % 2 == 0) begin
+        a = {$urandom, $urandom};
+        low = 8'(b + banks * ($urandom % per));
+        predict_owners[b] = 7'($urandom) | 7'h40;
+      end else begin
+        a = ~predict_lines[b];
+        low = 8'(b + banks * (per - 1 - int'(predict_lines[b][7:0]) / banks));
+        predict_owners[b] = ~predict_owners[b];
+      end
+      a[7:0] = low;
+      a[15:8] = 8'(phase * 64 + b * 3 + 5) ^ low;
+      predict_lines[b] = a;
+      pf_valid[b] = 0;
+      pf_count[b] = 0;
+      pw_valid[b] = 0;
+      pw_confidence[b] = 0;
+      pw_owner[b] = 0;
+    end
+    rounds = 4 + threshold + 5;
+    for (int round = 0; round < rounds; round++) begin
+      int first;
+      int expected [$];
+      first = next_seq;
+      for (int b = 0; b < banks; b++) begin
+        logic [6:0] owner;
+        bit parked;
+        owner = predict_owners[b];
+        // owner changes after the line is predicted: one new owner, then a second held for three misses
+        if (round == rounds - 4) owner = predict_owners[b] ^ 7'h55;
+        if (round > rounds - 4) owner = predict_owners[b] ^ 7'h2A;
+        parked = predictor_miss(b, int'(owner), threshold);
+        expected.push_back(parked ? PARK_SNOOP : FORWARD);
+        void'(req_push(OP_MISS, 7'($urandom), owner, predict_lines[b]));
+        req_idle(1);
+        if (close) begin
+          if (predictor_miss(b, int'(owner), threshold) && !parked) expected.push_back(PARK_SNOOP);
+          else expected.push_back(parked ? PARK : FORWARD);
+          void'(req_push(OP_MISS, 7'($urandom), owner, predict_lines[b]));
+          req_idle(1);
+        end
+        req_idle(2);
+      end
+      wait_verdicts();
+      foreach (expected[i]) begin
+        int code;
+        code = r_code[first + i];
+        if (code != expected[i])
+          fail($sformatf("threshold %0d, round %0d, miss to line %h in bank %0d: verdict %0d, predictor rule gives %0d",
+                         threshold, round + 1, r_addr[first + i], r_bank[first + i], code, expected[i]));
+      end
+      release_all();
+      drain();
+    end
+  endtask
+
   task automatic test_predict();
     int parked_lines;
     logic [45:0] a;
@@ -2445,6 +2743,11 @@ module oarlock_tb;
     wait_link_up();
     setup_registers(32'h0000_0020, 32'h0000_0000);
     latency_checked = 1'b1;
+
+    // the exact training rule at each threshold, on lines of their own index
+    foreach (predict_thresholds[i]) predict_exact(predict_thresholds[i], i);
+    axi_write(REG_CTRL, 32'h20, 4'hF);
+    steps(10);
 
     // parking disabled: never a PARK_SNOOP
     for (int n = 0; n < 40; n++) begin
@@ -2481,6 +2784,16 @@ module oarlock_tb;
     check_counters();
   endtask
 
+  task automatic test_release();
+    power_up();
+    wait_link_up();
+    setup_registers(32'h0000_0023, 32'h0000_0000);
+    latency_checked = 1'b1;
+    drain_rate();
+    check_line_credits_settled();
+    check_counters();
+  endtask
+
   task automatic test_xcheck();
     power_up();
     wait_link_up();
@@ -2507,6 +2820,7 @@ module oarlock_tb;
       "reset_mixed": test_reset_mixed();
       "random": test_random();
       "predict": test_predict();
+      "release": test_release();
       "xcheck": test_xcheck();
       default: fail($sformatf("unknown test %s", name));
     endcase
@@ -2534,6 +2848,7 @@ module oarlock_tb;
     $display("traffic: %0d requests, %0d line beats, %0d response beats", stat_requests, stat_line_beats, stat_rsp_beats);
     $display("worst verdict latency %0d, worst release latency %0d over %0d checked releases, most verdicts outstanding %0d",
              max_verdict_latency, max_release_latency, release_checked_count, max_outstanding_verdicts);
+    $display("%0d verdicts held to a latency of exactly 6", verdict_exact_count);
   endfunction
 
   // Bench state at time zero. It is kept out of the run-control block, whose simulation
@@ -2612,6 +2927,8 @@ module oarlock_tb;
     vrd_prev_data = '0;
     vrd_load = 0;
     vrd_ready_low_edge = -100;
+    vrd_last_xfer = -100;
+    verdict_exact_count = 0;
     copy_open = 1'b0;
     copy_lost = 1'b0;
     copy_requester = '0;
@@ -2631,6 +2948,9 @@ module oarlock_tb;
     bresp_prev = '0;
     r_prev = '0;
     ctrl_edges = 0;
+    aw_open = 0;
+    w_open = 0;
+    ar_open = 0;
     csr_ctrl = CTRL_DEFAULT;
     csr_timeout = TIMEOUT_DEFAULT;
     ctrl_before = CTRL_DEFAULT;
