@@ -65,7 +65,8 @@
    "+test=reset_ctrl +seed=7",
    "+test=reset_mixed +seed=8",
    "+test=random +seed=9",
-   "+test=predict +seed=10"
+   "+test=predict +seed=10",
+   "+test=release +seed=11"
   ],
   "timescale": "1ns/1ps"
  },

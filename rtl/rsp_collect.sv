@@ -177,9 +177,12 @@ module rsp_collect
   assign start_next = receiver_up
                     & (taking ? (continuing & (credit_sum >= 4'd3)) : (credit_sum >= 4'd2));
 
-  // The bank whose copy ends at this edge is left out, because its next
-  // offer is not known yet. A bank whose copy starts at this edge needs no
-  // such care, since no copy starts at the next edge.
+  // The bank whose copy ends at this edge is left out of the round-robin,
+  // because its next offer is not known yet. When no other bank waits it is
+  // picked anyway, so a bank draining alone sends a beat every cycle. The
+  // take at the next edge is qualified by its offer then. A bank whose copy
+  // starts at this edge needs no such care, since no copy starts at the
+  // next edge.
   logic [BANKS-1:0] finishing;
   logic [BANKS-1:0] waiting_first;
   logic [BANKS-1:0] waiting_buffered;
@@ -193,7 +196,9 @@ module rsp_collect
   assign waiting_buffered = cp_valid & ~cp_first & ~finishing;
   assign candidates = (|waiting_first) ? waiting_first : waiting_buffered;
   assign upper_candidates = candidates & upper;
-  assign pick = (|upper_candidates) ? lowest(upper_candidates) : lowest(candidates);
+  assign pick = (|upper_candidates) ? lowest(upper_candidates)
+              : (|candidates) ? lowest(candidates)
+              : finishing;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -257,6 +257,18 @@ module verdict_merge
     assign store[i] = entry_word;
   end
 
+  // store read, by select so that the unused pointer value reads zero
+  logic [STORED_W-1:0] store_word;
+
+  always_comb begin
+    store_word = '0;
+    for (int i = 0; i < SLOTS_STORED; i++) begin
+      if (read_pointer == 3'(i)) begin
+        store_word = store[i];
+      end
+    end
+  end
+
   // output stage
   logic [STORED_W-1:0] out_word;
   logic out_clk;
@@ -271,7 +283,7 @@ module verdict_merge
   // The source depends on the stored count alone, to keep vrd_ready off
   // the data path.
   always_ff @(posedge out_clk) begin
-    out_word <= (stored != 3'd0) ? store[read_pointer] : stage_word;
+    out_word <= (stored != 3'd0) ? store_word : stage_word;
   end
 
   // port word
