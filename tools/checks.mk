@@ -2,7 +2,7 @@
 # Used from scripts/checks.mk.
 
 CHECKS_BUILD ?= build/checks
-SCAN_DEF ?= $(LAYOUT)/4_place.def
+SCAN_DEF ?= $(LAYOUT)/5_cts.def
 SCAN_BUILD = $(CHECKS_BUILD)/scan
 SCAN_THREADS ?= 4
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
