@@ -1,4 +1,4 @@
-# Clock tree in SLVT cells, SRAM clocks hung on the register tree, then timing repair at both corners
+# Clock tree in SLVT cells, SRAM clocks on buffers balanced by the tree, then timing repair at both corners
 set corners {ss ff}
 source flow/setup.tcl
 read_stage 4_place
@@ -9,74 +9,48 @@ bar_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# SRAM clock pins leave the tree builder, which would give them a tree of their own that
-# arrives well before the registers; they join the nearest register leaf once the tree stands.
-set macro_clocks {}
+# Clock gates in SLVT, as the rest of the tree
+set gates 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(ICGx\w+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> size]} continue
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+    incr gates
+}
+puts "cts: $gates clock gates swapped to SLVT"
+
+# Each SRAM clock pin gets a buffer of its own at the pin. A macro's 25 fF clock pin on a register
+# leaf slows that leaf and all its registers, while the builder balances a buffer's input as a sink
+# and counts the delay behind it.
+set sram_clock_cell BUFx6f_ASAP7_75t_SL
+set sram_buffers 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    set macro_box [$inst getBBox]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} continue
-        lappend macro_clocks $iterm [[$iterm getNet] getName]
-        $iterm disconnect
+        set pin_box [$iterm getBBox]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set x [$pin_box xMin]
+        if {$x - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+            set x [expr {[$macro_box xMin] - [ord::microns_to_dbu 1.0]}]
+        } else {
+            set x [expr {[$macro_box xMax] + [ord::microns_to_dbu 1.0]}]
+        }
+        insert_buffer -buffer_cell $sram_clock_cell -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_clock
+        incr sram_buffers
     }
 }
-puts "cts: [expr {[llength $macro_clocks] / 2}] SRAM clock pins taken off the tree"
+puts "cts: $sram_buffers SRAM clock pins on buffers of their own"
 
 # The tree takes SLVT cells only, since RVT misses the insertion budget from the southwest corner.
 set tree_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx16f_ASAP7_75t_SL -max_skew $::env(CLOCK_SKEW)
 set_propagated_clock [all_clocks]
 
-# Leaf nets of a clock: nets of the tree whose loads include a register clock pin
-proc clock_leaves {net} {
-    set leaves {}
-    set frontier [list $net]
-    while {[llength $frontier]} {
-        set frontier [lassign $frontier net]
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|CKINV|INV)} $master]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend frontier [$out getNet] }
-                }
-            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-                set leaf 1
-            }
-        }
-        if {$leaf} { lappend leaves $net }
-    }
-    return $leaves
-}
-
-proc net_driver_location {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
-    }
-    return ""
-}
-
-# SRAM clock pins onto the nearest leaf of their clock's register tree
-array set leaves_of {}
-foreach {iterm name} $macro_clocks {
-    if {![info exists leaves_of($name)]} { set leaves_of($name) [clock_leaves [$block findNet $name]] }
-    lassign [[$iterm getInst] getLocation] x y
-    set best ""
-    set nearest inf
-    foreach leaf $leaves_of($name) {
-        lassign [net_driver_location $leaf] lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$distance < $nearest} {
-            set nearest $distance
-            set best $leaf
-        }
-    }
-    if {$best eq ""} { error "no register leaf of $name for [[$iterm getInst] getName]" }
-    $iterm connect $best
-}
-puts "cts: SRAM clock pins joined [array size leaves_of] register trees"
+# Scan chains again, leaf by leaf
+source flow/scan.tcl
+scan_restitch
 
 # Port budgets now count from the built tree
 set ::clock_tree_built 1

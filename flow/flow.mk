@@ -106,7 +106,7 @@ $(LAYOUT)/4_place.odb: $(S)/place
 
 # Clock tree, timing repair at both corners, detailed placement
 $(S)/cts: $(LAYOUT)/4_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN) $(CLOCK_SKEW) $(HOLD_MARGIN) $(FAST_LIB_FILES))
+	$(call stamp,$< flow/cts.tcl flow/scan.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN) $(CLOCK_SKEW) $(HOLD_MARGIN) $(FAST_LIB_FILES))
 $(LAYOUT)/5_cts.odb: $(S)/cts
 	RESULTS=$(LAYOUT) $(ROUTER_RUN) -log $(LAYOUT)/5_cts.log flow/cts.tcl
 

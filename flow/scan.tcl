@@ -90,7 +90,6 @@ proc scan_output_net {inst} {
 # that at most one chain changes domain; a lockup latch on the leaving clock sits there.
 proc scan_stitch {} {
     set block [ord::get_db_block]
-    set db [ord::get_db]
     set column [ord::microns_to_dbu 10]
     set flops {}
     foreach inst [$block getInsts] {
@@ -103,7 +102,96 @@ proc scan_stitch {} {
         lappend flops [list [expr {$clock eq "core_clk"}] $band $key $inst $clock]
     }
     # lsort is stable, so the last sort is the first key: domain, then column, then place in it
-    set order [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $flops]]]
+    scan_link [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $flops]]]
+}
+
+# Once the tree stands, chains are stitched again leaf by leaf: neighbours in a chain then share a
+# leaf net and see almost no skew, so the shift paths need few hold buffers. Leaves follow a
+# serpentine over 10 um columns of their flops' centre, and inside a leaf each flop links to the
+# nearest one left, starting from the end of the leaf before.
+proc scan_restitch {} {
+    set block [ord::get_db_block]
+    set column [ord::microns_to_dbu 10]
+
+    # Old lockup latches go, with their nets
+    foreach inst [$block getInsts] {
+        if {![string match "scan_lockup_*" [$inst getName]]} continue
+        set net [[$inst findITerm Q] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { scan_drop_unloaded $net }
+    }
+
+    # Flops by leaf net
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match "SDFH*" [[$inst getMaster] getName]]} continue
+        set leaf [[$inst findITerm CLK] getNet]
+        lassign [$inst getLocation] x y
+        dict lappend members [$leaf getName] [list $x $y $inst]
+    }
+    set leaves {}
+    dict for {name flops} $members {
+        set clock [scan_clock_root [$block findNet $name]]
+        if {$clock eq ""} { error "scan: no clock port found for the leaf $name" }
+        set x [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 0 }]] / [llength $flops]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 1 }]] / [llength $flops]}]
+        set band [expr {$x / $column}]
+        lappend leaves [list [expr {$clock eq "core_clk"}] $band [expr {$band % 2 ? -$y : $y}] $name $clock]
+    }
+    set leaves [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $leaves]]]
+
+    set order {}
+    lassign {0 0} px py
+    foreach leaf $leaves {
+        lassign $leaf domain - - name clock
+        set left [dict get $members $name]
+        while {[llength $left]} {
+            set best 0
+            set nearest inf
+            set index 0
+            foreach flop $left {
+                set distance [expr {abs([lindex $flop 0] - $px) + abs([lindex $flop 1] - $py)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set best $index
+                }
+                incr index
+            }
+            lassign [lindex $left $best] px py inst
+            set left [lreplace $left $best $best]
+            lappend order [list $domain 0 0 $inst $clock]
+        }
+    }
+    scan_link $order
+}
+
+proc scan_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# A net left without loads loses its driving buffer, and so on upstream
+proc scan_drop_unloaded {net} {
+    while {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} return
+        }
+        if {[llength [$net getBTerms]]} return
+        set driver [scan_net_driver $net]
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} return
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+# Links flops into chains in the given order: {domain - - flop clock} for each
+proc scan_link {order} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
     set total [llength $order]
     set length [expr {($total + $::scan_chains - 1) / $::scan_chains}]
     puts "scan: $total flops in $::scan_chains chains of up to $length"
@@ -138,21 +226,28 @@ proc scan_stitch {} {
                 $latch setPlacementStatus PLACED
                 incr latches
             }
-            [$inst findITerm SI] connect $previous
+            set scan_in [$inst findITerm SI]
+            set old [$scan_in getNet]
+            $scan_in connect $previous
+            if {$old ne "NULL" && $old ne $previous} { scan_drop_unloaded $old }
             set previous [scan_output_net $inst]
             set previous_clock $clock
             set previous_inst $inst
         }
 
-        # The chain's last flop takes over the port from its tie cell
+        # The chain's last flop takes over the port, from its tie cell at the first stitch
         set port [$block findBTerm "scan_out\[$chain\]"]
-        set tie_net [$port getNet]
+        set old [$port getNet]
         $port disconnect
         $port connect $previous
-        if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
-            set tie [[lindex [$tie_net getITerms] 0] getInst]
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $tie_net
+        if {$old ne "NULL" && $old ne $previous} {
+            set driver [scan_net_driver $old]
+            if {$driver ne "" && [llength [$old getITerms]] == 1 && [string match "TIE*" [[$driver getMaster] getName]]} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $old
+            } else {
+                scan_drop_unloaded $old
+            }
         }
     }
     puts "scan: $latches lockup latches"
