@@ -6,5 +6,8 @@ foreach lef $::env(CELL_LEFS) { read_lef $lef }
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 read_def $results/$stage.def
 
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# um per pixel; the README's small picture uses a coarser one
+set resolution 0.25
+if {[info exists ::env(RESOLUTION)]} { set resolution $::env(RESOLUTION) }
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $results/$stage.png

@@ -18,6 +18,27 @@ global_connect
 
 # Timing-driven placement from the first spread
 global_placement -incremental -timing_driven -density $density -random_seed 1
+
+# Port buffers
+buffer_ports -inputs -outputs
+# An input that buffer_ports skips (it may pass over inputs under case analysis) gets its buffer
+# here. Repair removes port buffers again unless they are kept fixed.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$port getName] in {core_clk ctrl_clk}} continue
+    set pins [$net getITerms]
+    if {[llength $pins] == 0} continue
+    set first [[lindex $pins 0] getInst]
+    if {[llength $pins] == 1 && [string match BUF* [[$first getMaster] getName]]} {
+        $first setDoNotTouch 1
+    } elseif {[$port getIoType] eq "INPUT"} {
+        set buffer [insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [$net getName] -buffer_name port_buffer]
+        [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    } elseif {![string match TIE* [[$first getMaster] getName]]} {
+        puts "place: output [$port getName] has no buffer of its own"
+    }
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
