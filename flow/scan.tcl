@@ -181,6 +181,7 @@ proc scan_drop_unloaded {net} {
         if {[llength [$net getBTerms]]} return
         set driver [scan_net_driver $net]
         if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} return
+        if {[$driver isDoNotTouch]} return
         set upstream [[$driver findITerm A] getNet]
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
@@ -212,6 +213,15 @@ proc scan_link {order} {
             set previous [scan_net "scan_in_$chain"]
             [$block findBTerm "scan_in\[$chain\]"] connect $previous
         }
+
+        # A chain restitched after the port buffers starts behind its port buffer
+        foreach iterm [$previous getITerms] {
+            set buffer [$iterm getInst]
+            if {[$buffer isDoNotTouch] && [$iterm isInputSignal]} {
+                set previous [[$buffer findITerm Y] getNet]
+                break
+            }
+        }
         set previous_clock ""
         set previous_inst ""
         foreach member $members {
@@ -238,8 +248,21 @@ proc scan_link {order} {
         # The chain's last flop takes over the port, from its tie cell at the first stitch
         set port [$block findBTerm "scan_out\[$chain\]"]
         set old [$port getNet]
-        $port disconnect
-        $port connect $previous
+        set port_buffer ""
+        if {$old ne "NULL"} { set port_buffer [scan_net_driver $old] }
+
+        # Behind a port buffer the chain's last flop drives the buffer, not the port
+        if {$port_buffer ne "" && [$port_buffer isDoNotTouch]} {
+            set buffer_in [$port_buffer findITerm A]
+            set old [$buffer_in getNet]
+            $port_buffer setDoNotTouch 0
+            $buffer_in disconnect
+            $buffer_in connect $previous
+            $port_buffer setDoNotTouch 1
+        } else {
+            $port disconnect
+            $port connect $previous
+        }
         if {$old ne "NULL" && $old ne $previous} {
             set driver [scan_net_driver $old]
             if {$driver ne "" && [llength [$old getITerms]] == 1 && [string match "TIE*" [[$driver getMaster] getName]]} {

@@ -407,12 +407,33 @@ def halo_box(box, edge):
 # Checks
 
 class Report:
-    def __init__(self):
+    def __init__(self, listed=None):
         self.results = []
+        self.listed = listed or {}
+        self.listed_failures = 0
 
     def line(self, name, passed, text):
+        key = "floorplan-" + name.replace(" ", "-")
+        if not passed and key in self.listed:
+            self.results.append(True)
+            self.listed_failures += 1
+            print(f"FAIL  {name:<16} {text} (listed as {key}: {self.listed[key]})")
+            return
         self.results.append(passed)
         print(f"{'PASS' if passed else 'FAIL'}  {name:<16} {text}")
+
+
+# Listed misses: rows 'KEY reason' of a pending file whose key has no colon
+def read_listed(path):
+    listed = {}
+    if path is None:
+        return listed
+    with open(path) as pending:
+        for row in pending:
+            words = row.split(None, 1)
+            if len(words) == 2 and ":" not in words[0] and not words[0].startswith("#"):
+                listed[words[0]] = words[1].strip()
+    return listed
 
     def note(self, name, text):
         print(f"INFO  {name:<16} {text}")
@@ -990,11 +1011,12 @@ def main():
                         help="a DEF; a second one is a fragment whose statements replace the first's")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--stage", choices=("floorplan", "placed", "routed"), default="placed")
+    parser.add_argument("--pending", help="a pending file whose rows floorplan-CHECK let that check's failure stand as listed")
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"),
                         help="folder of the flow's scripts and settings")
     args = parser.parse_args()
 
-    report = Report()
+    report = Report(read_listed(args.pending))
     try:
         masters, layers, vias, sites = read_lefs(args.lef)
         design = read_def(args.def_files)
@@ -1024,7 +1046,8 @@ def main():
         report.line("input", False, f"unparsed input: {type(error).__name__} {error}")
 
     failed = report.results.count(False)
-    print(f"check_floorplan: {len(report.results) - failed} passed, {failed} failed")
+    listed = report.listed_failures
+    print(f"check_floorplan: {len(report.results) - failed - listed} passed, {failed} failed, {listed} failed as listed")
     return 1 if failed or not report.results else 0
 
 

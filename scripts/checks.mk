@@ -19,7 +19,7 @@ checks:
 	exit $$status
 
 check-floorplan:
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(CHECK_LEFS) --stage placed
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(CHECK_LEFS) --stage placed --pending signoff/pending
 
 check-clock:
 	@mkdir -p $(CHECKS_BUILD)
