@@ -39,8 +39,8 @@ define sim_run
 	seconds=$$(echo "$$end - $$start" | bc); \
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	  echo "PASS $${test} seed $${seed} ($${seconds} s)"; \
-	elif grep -q "^oarlock:bench:test=$${test},seed=$${seed} " tb/pending 2>/dev/null; then \
-	  echo "FAIL $${test} seed $${seed} ($${seconds} s), listed in tb/pending"; \
+	elif grep -q "^oarlock:bench:test=$${test},seed=$${seed} " signoff/pending 2>/dev/null; then \
+	  echo "FAIL $${test} seed $${seed} ($${seconds} s), listed in signoff/pending"; \
 	  grep -m 3 'BENCH FAIL' $$log; \
 	else \
 	  echo "FAIL $${test} seed $${seed} ($${seconds} s)"; \
