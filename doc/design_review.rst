@@ -64,8 +64,8 @@ each case.
    * - DR9
      - From the southwest corner to bank 7 the core clock would take about 490 ps with RVT clock cells at SS, against 380 ps.
      - moderate
-     - Trunk, H-tree, tile trees and clock gates in SLVT (under 2,000 cells), budgeted at 90, 100 and 150 ps.
-     - clock tree stage and the clock check script (insertion, skew, SLVT share). No trial tree is built at the floorplan.
+     - Clock cells and clock gates in SLVT, each SRAM clock pin on its own buffer. On the five-bank die the tree builder's SLVT tree meets the budget, so no trunk or H-tree was built.
+     - clock tree stage and the clock check script (insertion, skew, SLVT share): run R9 gives 321.5 ps at most and 34.5 ps of skew on the core clock. No trial tree is built at the floorplan.
    * - R2-1
      - Our core reset ends while the line sender is still in reset. The start-up credit pulses reach a sender that does not count them, and after it comes up neither side sends.
      - serious

@@ -459,26 +459,21 @@ Clock tree
 ==========
 
 Both clocks enter at the southwest corner, and the far corner of the
-collector region is about 460 um away by Manhattan distance. The core clock
-runs on a buffered trunk on M7 and M6 with double width and spacing to the
-die centre, then an H-tree to the five tile centres, the collector region and
-the west strip. The tree builder finishes below those taps, and the macro
-clock pins hang on the register tree.
+collector region is about 460 um away by Manhattan distance. The plan put
+the farthest bank of an eight-bank die at about 490 ps at SS with RVT clock
+cells, and budgeted a buffered trunk on M7 and M6, an H-tree to the tile
+centres and SLVT tile trees at 90, 100 and 150 ps.
 
-With RVT clock cells the plan put the farthest bank of an eight-bank die at
-about 490 ps at SS. So the trunk, the H-tree, the tile trees and the clock
-gates use SLVT cells.
-
-.. table:: Core clock budget at SS
-
-   ===========================  =============  ======================
-   Section                      Length         Budget
-   ===========================  =============  ======================
-   Trunk, corner to die centre  about 235 um   90 ps
-   H-tree to tile centre        about 140 um   100 ps
-   Tile tree and clock gates    within a tile  150 ps
-   Total                                       340 ps, against 380 ps
-   ===========================  =============  ======================
+The five-bank die is smaller, and the tree builder's own tree in SLVT cells
+meets the budget without a trunk. Its clock wires are estimated on M5 and
+M6, its skew is bounded at 40 ps, and the clock gates are SLVT cells. Each
+SRAM clock pin has its own SLVT buffer beside the macro, which the tree
+builder balances with the registers, so the macros (218 ps clock-to-output)
+are clocked with the logic around them. The scan chains are restitched
+after the tree in leaf order, to keep scan hold buffers off the branches.
+On the routed layout of run R9, with the parasitics of its sign-off run,
+core_clk arrives between 286.9 and 321.5 ps at SS and ctrl_clk between
+295.5 and 300.5 ps.
 
 The targets are 380 ps of insertion for core_clk and 450 ps for ctrl_clk,
 with 60 ps of skew, at SS. The control tree is short because ctrl_clk reaches
