@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something.
+Timing is at SS for setup and the worse of SS and FF for hold, in ps, from
+the router's timer with estimated wires up to the clock tree and extracted
+wires after routing. Overflow is the global router's count of tiles over
+the adjusted capacity. Cells are placed instances without fill and taps,
+or mapped cells at synthesis. Area includes the macros in every row.
+The records below give the cause and the fix for the runs that changed the design or the flow.
+
+====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
+Run   Change                      Stage          WNS       TNS      Hold    Overflow  DRC   Area um2   Cells
+====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
+R1    first synthesis, 8 banks    synthesis      n/a       n/a      n/a     n/a       n/a   50,325     156,235
+R2    first synthesis, 5 banks    synthesis      n/a       n/a      n/a     n/a       n/a   31,794     100,106
+R3    8 banks, first placement    placement      -103.1    -447     -8.9    n/a       n/a   57,684     214,029
+R4    5 banks, chains by height   placement      +28.7     0        -7.8    n/a       n/a   37,242     147,082
+R5    5 banks, chains by row      placement      +26.8     0        -8.3    n/a       n/a   34,788     109,450
+R5    (continued)                 routing        +27.4     0        +4.7    2,389     547   36,332     124,852
+R6    macro pin edges on straps   routing        +24.1     0        +4.1    6,289     0     36,752     130,227
+R7    SRAM clock buffers          routing        +42.1     0        +10.0   6,699     0     35,807     117,196
+R8    top mesh and port buffers   routing        +2.3      0        +7.4    6,687     0     36,538     128,086
+R9    integrated, commit ddcd227  placement      -15.9     -32      +5.1    n/a       n/a   34,860     110,257
+R9    (continued)                 routing        +32.5     0        +9.7    2,749     0     35,694     115,776
+====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
+
+Records
+-------
+
+- ``r1_bank_count.rst``: why BANKS is 5.
+- ``r3_first_placement.rst``: the bank's deep paths and their RTL fixes.
+- ``r5_scan_order.rst``: scan chains ordered by height across the die.
+- ``r6_macro_pins.rst``: router markers at the macros' pin vias, and the
+  routed clock tree against its targets.
+- ``r7_clock_tree.rst``: SRAM clock pins and clock gates in the tree.
+- ``r8_power_grid.rst``: static drop and port buffers.
+- ``r9_integrated.rst``: the integrated layout and its sign-off run.
