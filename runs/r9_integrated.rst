@@ -41,3 +41,27 @@ clock report (SS, SPEF     PASS: core 286.9 to 321.5 ps, skew 34.5 ps;
 of the sign-off run)       ctrl 295.5 to 300.5 ps; SLVT 8.5%
 floorplan check            8 passed, 2 failed as listed (macro columns, utilization)
 =========================  ===========================================
+
+The full sign-off run on this layout (``full2``, commit 531474d, with
+``--record``) ended in ``SIGNOFF PASS oarlock: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record``. Some of its figures:
+
+======================  ===================
+Figure                  full2
+======================  ===================
+setup slack             +40.4 ps (func, SS)
+hold slack              +9.6 ps (func, FF)
+clock latency, skew     282.5 ps, 30.9 ps
+port skew               14.9 ps
+clock slew (TT)         38.6 ps
+static drop             1.68% VDD, 1.96% VSS
+power                   149.1 mW
+placed cells            115,751
+synthesized cells       97,718
+router violations       0
+======================  ===================
+
+One mutant of the all-module draw still survives (a clock inverted at the
+CLK pin of a release-context tail gate). Reading the RTL, its only reader
+is the registered candidate, which never uses that slot in the cycle the
+gate's register loads, so no port shows it; this was not proved.
