@@ -14,7 +14,7 @@ five banks of five SRAM macros each.
 
 **Status: the sign-off command gives SIGNOFF PASS; the design is not yet signed off as a whole, because two of the project's own floorplan checks are listed misses.** The figures below come from run R9 (the layout of commit ddcd227, with
 the RTL frozen at commit 7c3427d) and its full sign-off run `full2` at
-commit 531474d, recorded in `runs/signoff.csv`. That run ended in SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable), at 149.1 mW on the workload (SRAMs taken at 1.2 mW each, so power and drop are estimates). Commits after 531474d change documents only. The project's own checks (route check, equivalence, scan flush, clock report, four-state run) pass on the same layout.
+commit 531474d, recorded in `runs/signoff.csv`. That run ended in SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable), at 149.1 mW on the workload (SRAMs taken at 1.2 mW each, so power and drop are estimates). Commits after 531474d change documents and bring the generated north pin order file up to the layout that full2 judged. The project's own checks (route check, equivalence, scan flush, clock report, four-state run) pass on the same layout.
 What is still open stands in `signoff/pending` with its figure: the
 floorplan check's macro columns (the filter pocket and central channel
 are 1.1 to 2.2 um narrower than the specification's figures, because the
