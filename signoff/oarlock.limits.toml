@@ -78,6 +78,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# Outline at the starting utilization of 62% on the netlist frozen at RTL freeze (1.4:1, about 274.3 x 197.4 um)
+[[goal]]
+figure = "die_area_um2"
+min = 54050
+max = 54215
+
 # Throughput and latency from the bench's workload
 [[goal]]
 figure = "bench_request_rate"
