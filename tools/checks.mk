@@ -11,6 +11,9 @@ MACRO_MODELS = $(wildcard rtl/macros/*.sv)
 
 .PHONY: scan-flush scan-flush-selftest
 
+# The clock report runs in the layout tool
+CLOCK_REPORT_RUN = laypnr -no_init -no_splash -threads 4 -exit
+
 # The kit models RVT cells only; LVT and SLVT cells get copies under their own names.
 # Its files each repeat the same primitives, so only the first of each is kept.
 $(SCAN_BUILD)/cells.v: $(CELL_MODELS)
