@@ -11,8 +11,8 @@ and registers are given in *Oarlock-SWP interface*.
 Pins
 ====
 
-The die is 274.37 x 197.37 um. The floorplan script computes it from the
-synthesized netlist, and the pin script writes the pin order file of each
+The die is 274.266 x 197.37 um, fixed at RTL freeze and held by the
+floorplan script as numbers, and the pin script writes the pin order file of each
 revision from the netlist and the floorplan. That file is the reference and
 is handed over with the revision, and the table below gives the base
 revision's pins as it places them.

@@ -396,15 +396,24 @@ Floorplan
 =========
 
 The die is a rectangle 1.4 times as wide as tall, sized so that the
-synthesized cells and the macros fill 62% of the core. The floorplan script
-computes it from the synthesized netlist and places the tiles and macros. The
-figures below come from its run on the five-bank netlist and are derived in
-section Derived sizes and margins.
+synthesized cells and the macros of the netlist frozen at RTL freeze fill 62%
+of the core. The outline was fixed then, and the floorplan script holds it as
+numbers, so the base and the ECO revision are built on the same outline
+whatever a later synthesis gives. The script places the tiles and macros, and
+the figures below are derived in section Derived sizes and margins.
+
+The starting utilization counts the synthesized standard cells and the
+macros of the frozen netlist over the core area, at the floorplan, before
+scan flops are swapped in and before taps, port buffers and placement repair.
+It is 61.92%, and the floorplan check holds it to 62% (61.5 to 63.5%) by
+reading the synthesized netlist against the core of the layout. The placed
+utilization, with scan flops, buffers, repair and taps, is reported as a
+figure without a bound.
 
 ================  ========================  ===================================
 Region            Place (um)                Contents
 ================  ========================  ===================================
-Die               274.37 x 197.37, core     core 270.05 x 193.05
+Die               274.27 x 197.37, core     core 269.95 x 193.05
                   inset 2.16
 West strip        x 2.16 to 17.16           req_front, verdict_merge,
                                             ctrl_regs, reset synchronizers
@@ -427,13 +436,14 @@ along the east edge. The spine runs between the two rows, and its buses may
 also cross macros on M5 to M7, which the fakerams leave free.
 
 Inside a tile the macros stand upright, because their M4 pins cannot be
-turned, in two columns whose pin edges face a central logic channel 29.0 um
-wide. The west column is mirrored (MY). It has the line buffer at the spine
-end, and below it the filter at the tile's west side and the waiter queue
-beside the channel, with a 16.53 um logic pocket between them that the
-filter's pins face. The east column (R0) holds the two predictor arrays.
-Macros of one column stand 0.48 um apart, because abutting macros break the
-M4 spacing between their supply pins. Every macro keeps a 5 um halo on its
+turned, in two columns whose pin edges face a central logic channel,
+nominally 29.0 um wide and at least 24.0 um. The west column is mirrored
+(MY). It has the line buffer at the spine end, and below it the filter at
+the tile's west side and the waiter queue beside the channel, with a logic
+pocket between them (nominally 16.53 um, at least 7.5 um) that the filter's
+pins face. The east column (R0) holds the two predictor arrays. Macros of
+one column stand 0.48 um apart, because abutting macros break the M4 spacing
+between their supply pins. Every macro keeps a 5 um halo on its
 pin edge, counted inside the channel and the pocket, for input buffers.
 
 ================  ==================  =====================================
@@ -498,9 +508,9 @@ integration assigns part of it to the levels above.
 Derived sizes and margins
 =========================
 
-The floorplan script recomputes the die and tile figures from the synthesized
-netlist, and the numbers below are from its run on the five-bank netlist
-(98,091 cells).
+The die and tile figures below come from the five-bank netlist frozen at RTL
+freeze (97,718 cells and 25 macros), and the floorplan script holds the
+outline as these numbers.
 
 **Banks.** The plan put a bank at about 9,500 cells and 3,000 flops and the
 rest of the block at 9,000 cells, or 85,000 placed cells for eight banks. The
@@ -515,21 +525,42 @@ about 6,600 + 6 x 18,700 = 118,800, so BANKS is 5, with 25 macros.
 **Macros.** One bank has 351 + 2 x 702 + 281 + 1,556 = 3,593 um2 of macros,
 so five banks give 17,963 um2.
 
-**Die.** With 14,325 um2 of cells and 17,963 um2 of macros at 62%
-utilization, the core is 32,288 / 0.62 = 52,080 um2. At 1.4:1 that is
-sqrt(52,080 x 1.4) = 270.0 um by 192.9 um, or 270.05 x 193.05 um on the site
-and row grid (61.9% utilization). A 2.16 um inset on each side makes the die
-274.37 x 197.37 um.
+**Die.** With 14,307 um2 of cells and 17,963 um2 of macros at 62%
+utilization, the core is 32,270 / 0.62 = 52,049 um2. At 1.4:1 that is
+sqrt(52,049 x 1.4) = 269.94 um by 192.82 um, or 269.946 x 193.05 um on the
+site and row grid (4,999 sites and 715 rows, 61.92% utilization). A 2.16 um
+inset on each side makes the die 274.266 x 197.37 um, or 54,132 um2.
 
 **Tiles.** Across the core the strip (15), the line channel (10), the free
-east strip (5) and three tile columns share 270.05 um, so a tile is
-(270.05 - 30) / 3 = 80.0 um wide, 79.97 um on the site grid. It holds the
+east strip (5) and three tile columns share 269.95 um, so a tile is
+(269.95 - 30) / 3 = 79.98 um wide, 79.97 um on the site grid. It holds the
 33.25 um line buffer, the 16.72 um predictor, 1 um to spare and the channel,
 which is 79.97 - 33.25 - 16.72 - 1 = 29.0 um. The west column is
 46.8 + 0.48 + 42 = 89.28 um tall and the east column 2 x 42 + 0.48 =
 84.48 um, so with one M4 pitch to spare a tile is 89.37 um on the row grid.
 The spine takes what the two rows leave, 193.05 - 2 x 89.37 = 14.31 um. The
 filter pocket is 33.25 - 2 x 8.36 = 16.53 um.
+
+**Channel and pocket.** The figures of 29.0 and 16.53 um are what the
+macro widths leave, not what the spaces need. The mirrored west column is
+moved onto the 2.16 um M5 strap grid, because the router only reaches the
+macros' M4 pins cleanly where a strap runs 0.3 um inside the pin edge (run
+R6). That moves each west-column macro east by up to 2.16 um, so the channel
+comes out 26.85 to 28.96 um and the pocket 15.40 or 17.56 um. The floorplan
+check holds each space to what it must hold instead:
+
+- The channel carries a 5 um halo on each pin edge. The west column and the
+  predictors have about 1,000 signal pins on it, and each has a register or
+  gate of about 0.73 um2 (a scan flop and as much logic) next to it. At the
+  placement density of 0.60 over the 89.28 um column that is
+  730 / (0.60 x 89.28) = 13.8 um of rows. The vertical tracks for those
+  wires on M3, M5 and M7, about 45 per um after the grid and the routing
+  reserve, take 22.4 um and lie over the halos and rows. The channel must be
+  at least 10 + 13.8 = 23.8 um, so 24.0 um.
+- The pocket carries the filter's 5 um halo and rows for the logic at its 75
+  signal pins, 55 um2 or 2.2 um over the 42 um macro. Their wires leave the
+  pocket over the macros on M5, 75 tracks or 5.6 um, over the halo and rows.
+  The pocket must be at least 7.2 um, so 7.5 um.
 
 **West strip.** The strip is 15 x 193.05 = 2,896 um2. The block has about
 22,333 - 5 x 4,050 = 2,100 flops outside the banks, and at 0.36 um2 a scan

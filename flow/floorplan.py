@@ -15,6 +15,9 @@ STRAP_OFFSET, STRAP_PITCH = 1.5, 2.16
 # pin edge 0.596 um past a strap pair's start: the pin centres sit 8 nm east of M5 tracks
 MIRRORED_EDGE_PHASE = 0.596
 CORE_MARGIN = 2.16
+# Core fixed at RTL freeze: 62% starting utilization of the frozen netlist at 1.4:1 on the site and row grid
+CORE_W = 269.946
+CORE_H = 193.05
 
 STRIP_W = 15.0
 LINE_CHANNEL_W = 10.0
@@ -95,8 +98,6 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="oarlock")
     parser.add_argument("--lefs", nargs="+", required=True)
-    parser.add_argument("--utilization", type=float, default=0.62)
-    parser.add_argument("--aspect", type=float, default=1.4)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -123,13 +124,10 @@ def main():
 
     area = lambda master: sizes[master][0] * sizes[master][1]
     macro_area = sum(area(m) for m, _ in cells if m in MACRO_USES)
-    # The synthesized cells set the size; scan flops, taps and repair come on top of the 62%
+    # Starting utilization counts the synthesized cells; scan flops, taps and repair come on top
     cell_area = sum(area(m) for m, _ in cells if m not in MACRO_USES)
 
-    # Core at the starting utilization and aspect
-    core_area = (cell_area + macro_area) / args.utilization
-    core_w = snap(math.sqrt(core_area * args.aspect), SITE_W, up=True)
-    core_h = snap(core_w / args.aspect, ROW_H, up=True)
+    core_w, core_h = CORE_W, CORE_H
     die_w = round(core_w + 2 * CORE_MARGIN, 4)
     die_h = round(core_h + 2 * CORE_MARGIN, 4)
     core_x = core_y = CORE_MARGIN

@@ -27,11 +27,6 @@ SDC_FILE := constraints/func.sdc
 SHIFT_SDC_FILE := constraints/shift.sdc
 export PLATFORM_DIR LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS SDC_FILE SHIFT_SDC_FILE
 
-# Floorplan
-UTILIZATION := 0.62
-ASPECT := 1.4
-export UTILIZATION ASPECT
-
 # Clock tree skew bound and the hold margin of repair at both corners (ps)
 CLOCK_SKEW := 40
 HOLD_MARGIN := 10
@@ -81,10 +76,10 @@ $(LAYOUT)/synth/synth.v: $(S)/synth
 
 # Floorplan: die, tiles and macros from the netlist, pin order files, then rows, pins, taps and scan flops
 $(S)/plan: $(LAYOUT)/synth/synth.v FORCE
-	$(call stamp,$< flow/floorplan.py flow/pins.py,$(UTILIZATION) $(ASPECT))
+	$(call stamp,$< flow/floorplan.py flow/pins.py,)
 $(LAYOUT)/floorplan/plan.tcl: $(S)/plan
 	python3 flow/floorplan.py --netlist $(LAYOUT)/synth/synth.v --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	  --utilization $(UTILIZATION) --aspect $(ASPECT) --out $(LAYOUT)/floorplan
+	  --out $(LAYOUT)/floorplan
 	python3 flow/pins.py --netlist $(LAYOUT)/synth/synth.v --plan $(LAYOUT)/floorplan/plan.json --out flow/pins
 
 $(S)/floorplan: $(LAYOUT)/floorplan/plan.tcl FORCE
@@ -100,7 +95,7 @@ $(LAYOUT)/3_pdn.odb: $(S)/pdn
 
 # Placement and scan stitching
 $(S)/place: $(LAYOUT)/3_pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/scan.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN))
+	$(call stamp,$< flow/place.tcl flow/scan.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN) $(ROUTE_ADJUSTMENTS))
 $(LAYOUT)/4_place.odb: $(S)/place
 	RESULTS=$(LAYOUT) $(ROUTER_RUN) -log $(LAYOUT)/4_place.log flow/place.tcl
 

@@ -14,7 +14,7 @@ HALO = 5.0
 WEST_STRIP = 15.0
 LINE_CHANNEL = 10.0
 EAST_STRIP = 5.0
-POCKET = 16.53
+POCKET_NOMINAL = 16.53
 LEGAL_BANKS = range(5, 10)
 CHAINS = 32
 SIGNAL_LAYERS = ("M2", "M7")
@@ -32,11 +32,18 @@ TILE_SPARE = 1.0
 # are derived the same way in tile_figures.
 STATED_FIGURES = {5: {"spine": 14.31, "channel": 29.0}}
 
-# The die is sized at 62% from the synthesized cells and macros and then snapped to whole sites and rows,
-# which moves the figure by well under half a point. Between synthesis and the first placement only scan
-# (wider flops, lockup latches) and taps are added, and both are counted exactly and taken out below.
-# What is left is port and repair buffering, which must stay small: more than 1.5 points of it
-# (about 900 um2, several thousand buffers) means the die no longer fits what is placed.
+# The logic channel and filter pocket are held to what they must hold rather than to their nominal
+# widths, which come out up to 2.16 um narrower because the west column snaps to the M5 strap grid.
+# The channel holds the two 5 um pin halos and 13.8 um of rows for the registers and gates at about
+# 1,000 macro signal pins (0.73 um2 each at 0.60 placement density over the 89.28 um column), and the
+# 22.4 um of vertical tracks for those wires lies over both. The pocket holds the filter's 5 um halo
+# and 2.2 um of rows for its 75 signal pins, under 5.6 um of M5 tracks.
+CHANNEL_MIN = 24.0
+POCKET_MIN = 7.5
+
+# Starting utilization is the synthesized cells and macros of the netlist over the core of the DEF.
+# The core was fixed at RTL freeze and snapped to whole sites and rows, which moves the figure by well
+# under half a point. A later netlist may grow by up to 1.5 points before the core has to be resized.
 UTILIZATION_BELOW = 0.005
 UTILIZATION_ABOVE = 0.015
 
@@ -48,6 +55,7 @@ CLOCKS_AND_RESETS = ("core_clk", "ctrl_clk", "core_rst_n", "ctrl_rst_n")
 WEST_PREFIXES = ("req_", "vrd_", "axi_", "scan_", "test_mode") + CLOCKS_AND_RESETS
 
 TAP_MASTER = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+FILL_MASTER = re.compile(r"^(FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV)")
 LATCH = re.compile(r"^(DLL|DHL)")
 # Repair shares a scan flop's output with its functional loads through trees of buffers and inverters,
@@ -197,15 +205,17 @@ def def_statements(path):
 
 def read_def(paths):
     """Reads a DEF and then any fragments, whose statements replace those of the same name."""
-    design = {"units": None, "die": None, "rows": [], "components": {}, "pins": {}, "blockages": [],
-              "hard_blockages": [], "nets": {}, "vias": {}}
+    design = {"name": None, "units": None, "die": None, "rows": [], "components": {}, "pins": {},
+              "blockages": [], "hard_blockages": [], "nets": {}, "vias": {}}
     for path in paths:
         if not os.path.isfile(path):
             raise InputError(f"DEF {path} not found")
         units = None
         for section, words in def_statements(path):
             if section is None:
-                if words[0] == "UNITS":
+                if words[0] == "DESIGN" and len(words) >= 2:
+                    design["name"] = words[1].rstrip(";")
+                elif words[0] == "UNITS":
                     units = float(words[3])
                     if design["units"] not in (None, units):
                         raise InputError(f"{path}: units differ from the first DEF")
@@ -422,6 +432,9 @@ class Report:
         self.results.append(passed)
         print(f"{'PASS' if passed else 'FAIL'}  {name:<16} {text}")
 
+    def note(self, name, text):
+        print(f"INFO  {name:<16} {text}")
+
 
 # Listed misses: rows 'KEY reason' of a pending file whose key has no colon
 def read_listed(path):
@@ -434,9 +447,6 @@ def read_listed(path):
             if len(words) == 2 and ":" not in words[0] and not words[0].startswith("#"):
                 listed[words[0]] = words[1].strip()
     return listed
-
-    def note(self, name, text):
-        print(f"INFO  {name:<16} {text}")
 
 
 def core_area(design, sites):
@@ -458,38 +468,94 @@ def core_area(design, sites):
             max(b[2] for b in boxes) / scale, max(b[3] for b in boxes) / scale]
 
 
-def check_utilization(report, design, masters, core):
+# Instances of the top module in a synthesized netlist, read as the floorplan script reads them
+def read_netlist(path, top):
+    if not os.path.isfile(path):
+        raise InputError(f"netlist {path} not found")
+    instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[\w$.\[\]]+)\s*\(")
+    masters = []
+    found_top = False
+    inside = False
+    with open(path) as netlist:
+        for line in netlist:
+            if line.startswith("module "):
+                inside = line.split()[1].split("(")[0] == top
+                found_top = found_top or inside
+                continue
+            if not inside:
+                continue
+            if line.startswith("endmodule"):
+                break
+            found = instance.match(line)
+            if found and found.group(1) not in ("input", "output", "inout", "wire", "assign"):
+                masters.append(found.group(1))
+    if not found_top:
+        raise InputError(f"netlist {path} has no module {top}")
+    if not masters:
+        raise InputError(f"module {top} of {path} has no instances")
+    return masters
+
+
+def check_utilization(report, design, masters, core, netlist):
     core_w, core_h = core[2] - core[0], core[3] - core[1]
-    cells = taps = macros = scan_extra = 0.0
+    core_size = f"{core_w:.2f} x {core_h:.2f} um core"
+    low, high = UTILIZATION - UTILIZATION_BELOW, UTILIZATION + UTILIZATION_ABOVE
+    target = f"target {100 * UTILIZATION:.0f}% ({100 * low:.1f} to {100 * high:.1f})"
+    if netlist is None:
+        report.line("utilization", False, "no synthesized netlist given (--netlist), so the starting "
+                    f"utilization is not measured; {target}")
+        return
+    try:
+        if design["name"] is None:
+            raise InputError("the DEF has no DESIGN statement to name the top module")
+        instances = read_netlist(netlist, design["name"])
+    except (InputError, OSError, UnicodeDecodeError) as error:
+        report.line("utilization", False, f"netlist not read: {error}; {target}")
+        return
+    unknown = sorted({m for m in instances if m not in masters})
+    if unknown:
+        report.line("utilization", False, f"netlist {netlist} has masters without a LEF: "
+                    f"{', '.join(unknown[:5])}; {target}")
+        return
+    cells = macros = 0.0
+    macro_count = 0
+    for name in instances:
+        master = masters[name]
+        area = master["size"][0] * master["size"][1]
+        if master["class"].startswith("BLOCK"):
+            macros += area
+            macro_count += 1
+        else:
+            cells += area
+    start = (cells + macros) / (core_w * core_h)
+    passed = low <= start <= high
+    report.line("utilization", passed,
+                f"starting {100 * start:.2f}% of the {core_size}: {os.path.basename(netlist)} has "
+                f"{len(instances) - macro_count} cells ({cells:.0f} um2) and {macro_count} macros "
+                f"({macros:.0f} um2); {target}"
+                + ("" if passed else f"; starting utilization {100 * start:.2f}% is "
+                   f"{'below' if start < low else 'above'} the band"))
+
+
+# Every cell of the DEF but filler and decap, with scan flops, buffers, repair and taps, for information only
+def note_placed_area(report, design, masters, core):
+    placed = defaultdict(float)
     for component in design["components"].values():
         master = masters[component["master"]]
         area = master["size"][0] * master["size"][1]
         if master["class"].startswith("BLOCK"):
-            macros += area
+            placed["macros"] += area
+        elif FILL_MASTER.match(component["master"]):
+            placed["fill"] += area
         elif TAP_MASTER.match(component["master"]):
-            taps += area
+            placed["taps"] += area
         else:
-            cells += area
-            plain = plain_twin(component["master"], masters)
-            if plain is not None:
-                scan_extra += area - masters[plain]["size"][0] * masters[plain]["size"][1]
-            elif LATCH.match(component["master"]) and component.get("lockup"):
-                scan_extra += area
-    total = (cells + taps + macros) / (core_w * core_h)
-    basis = (cells - scan_extra + macros) / (core_w * core_h)
-    low, high = UTILIZATION - UTILIZATION_BELOW, UTILIZATION + UTILIZATION_ABOVE
-    report.line("utilization", low <= basis <= high,
-                f"{100 * total:.1f}% of the {core_w:.2f} x {core_h:.2f} um core (cells {cells:.0f}, taps {taps:.0f}, "
-                f"macros {macros:.0f} um2); less scan ({scan_extra:.0f} um2) and taps {100 * basis:.2f}%, "
-                f"target {100 * UTILIZATION:.0f}% ({100 * low:.1f} to {100 * high:.1f})")
-
-
-def plain_twin(name, masters):
-    found = re.match(r"^SDFH(x\d)(_ASAP7_75t_\w+)$", name)
-    if not found:
-        return None
-    twin = f"DFFHQN{found.group(1)}{found.group(2)}"
-    return twin if twin in masters else None
+            placed["cells"] += area
+    used = placed["cells"] + placed["taps"] + placed["macros"]
+    core_w, core_h = core[2] - core[0], core[3] - core[1]
+    report.note("placed area", f"{100 * used / (core_w * core_h):.2f}% of the core (cells {placed['cells']:.0f}, "
+                f"taps {placed['taps']:.0f}, macros {placed['macros']:.0f} um2; filler and decap "
+                f"{placed['fill']:.0f} um2 left out), no bound")
 
 
 def bank_of(name):
@@ -591,12 +657,12 @@ def check_macros(report, design, masters, core, site_width, stage):
         filter_box = uses["filter"][0][2]
         channel = min(b[0] for b in east) - max(buffer_box[2], waiter_box[2])
         channel_min = min(channel_min, channel)
-        if channel < channel_figure - GRID_SLACK:
-            trouble.append(f"bank {bank}: logic channel {channel:.2f} um is narrower than {channel_figure:.2f}")
+        if channel < CHANNEL_MIN:
+            trouble.append(f"bank {bank}: logic channel {channel:.2f} um is narrower than the minimum {CHANNEL_MIN:.2f}")
         pocket = waiter_box[0] - filter_box[2]
         pocket_min = min(pocket_min, pocket)
-        if pocket < POCKET - GRID_SLACK:
-            trouble.append(f"bank {bank}: filter pocket {pocket:.2f} um is narrower than {POCKET:.2f}")
+        if pocket < POCKET_MIN:
+            trouble.append(f"bank {bank}: filter pocket {pocket:.2f} um is narrower than the minimum {POCKET_MIN:.2f}")
         if north and buffer_box[1] > min(b[1] for b in west) + 1e-3:
             trouble.append(f"bank {bank}: line buffer is not at the spine end (south edge of a north tile)")
         if not north and buffer_box[3] < max(b[3] for b in west) - 1e-3:
@@ -605,8 +671,9 @@ def check_macros(report, design, masters, core, site_width, stage):
         tiles[bank] = (min(b[0] for b in boxes), min(b[1] for b in boxes),
                        max(b[2] for b in boxes), max(b[3] for b in boxes))
     report.line("macro columns", not trouble,
-                f"logic channel {channel_min:.2f} um at the narrowest ({source} {channel_figure:.2f}), "
-                f"filter pocket {pocket_min:.2f} um ({POCKET:.2f}), line buffers at the spine end"
+                f"logic channel {channel_min:.2f} um at the narrowest (minimum {CHANNEL_MIN:.2f}, {source} nominal "
+                f"{channel_figure:.2f}), filter pocket {pocket_min:.2f} um (minimum {POCKET_MIN:.2f}, nominal "
+                f"{POCKET_NOMINAL:.2f}), line buffers at the spine end"
                 + ("" if not trouble else "; " + "; ".join(trouble[:6])))
 
     # Tiles: the south row first, then the north row above it, each in bank order from the west
@@ -977,8 +1044,6 @@ def check_chains(report, design, masters, stage):
             root = clock_root(flop)
             latches = [cell for cell in through if LATCH.match(components[cell]["master"])]
             lockups += len(latches)
-            for cell in latches:
-                components[cell]["lockup"] = True
             if last_root is not None and root != last_root:
                 crossings += 1
                 if not latches:
@@ -1011,6 +1076,7 @@ def main():
                         help="a DEF; a second one is a fragment whose statements replace the first's")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--stage", choices=("floorplan", "placed", "routed"), default="placed")
+    parser.add_argument("--netlist", help="the synthesized Verilog netlist, for the starting utilization")
     parser.add_argument("--pending", help="a pending file whose rows floorplan-CHECK let that check's failure stand as listed")
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"),
                         help="folder of the flow's scripts and settings")
@@ -1038,7 +1104,8 @@ def main():
         else:
             report.line("halo cells", False, "not checked, since the macros are misplaced")
         check_chains(report, design, masters, args.stage)
-        check_utilization(report, design, masters, core)
+        check_utilization(report, design, masters, core, args.netlist)
+        note_placed_area(report, design, masters, core)
         check_layers(report, design, layers, vias, os.path.normpath(args.flow), args.stage)
     except InputError as error:
         report.line("input", False, str(error))

@@ -1,7 +1,9 @@
 # Checks of our own on the layout: floorplan and scan targets, clock tree figures, scan shift
 CHECKS_BUILD ?= build/checks
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-PLACED_DEF ?= $(LAYOUT)/4_place.def
+# The floorplan check reads the routed layout; CI may point it at the placed one
+FLOORPLAN_DEF ?= $(LAYOUT)/6_final.def
+FLOORPLAN_STAGE ?= routed
 CTS_DEF ?= $(LAYOUT)/5_cts.def
 CTS_SPEF ?=
 CHECK_CASES := tests/cases/floorplan
@@ -19,18 +21,20 @@ checks:
 	exit $$status
 
 check-floorplan:
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(CHECK_LEFS) --stage placed --pending signoff/pending
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --lef $(CHECK_LEFS) --stage $(FLOORPLAN_STAGE) \
+	  --netlist $(LAYOUT)/synth/synth.v --pending signoff/pending
 
 check-clock:
 	@mkdir -p $(CHECKS_BUILD)
 	@CLOCK_DEF=$(CTS_DEF) CLOCK_SPEF=$(CTS_SPEF) CHECK_LEFS="$(CHECK_LEFS)" \
-	  openroad -no_init -no_splash -exit -threads 4 scripts/clock_report.tcl > $(CHECKS_BUILD)/clock_report.log 2>&1; \
+	  $(CLOCK_REPORT_RUN) scripts/clock_report.tcl > $(CHECKS_BUILD)/clock_report.log 2>&1; \
 	status=$$?; \
 	grep -E '^(clock_report|PASS|FAIL|  )' $(CHECKS_BUILD)/clock_report.log; \
 	exit $$status
 
-# Each good case must pass. Each bad case, read over good.def or the case on its "# base:" line, must
-# fail the check named on its "# expect:" line, with the text of its "# message:" line in that report.
+# Each good case must pass with the netlist of its own name. Each bad case, read over good.def or the
+# case on its "# base:" line, with that case's netlist or the one on its "# netlist:" line, must fail
+# the check named on its "# expect:" line, with the text of its "# message:" line in that report.
 check-selftest:
 	@mkdir -p $(CHECKS_BUILD)/selftest; \
 	lefs="$(CHECK_LEFS) $(CHECK_CASES)/area_fill.lef"; \
@@ -49,7 +53,8 @@ check-selftest:
 	}; \
 	for case in $(CHECK_CASES)/good*.def; do \
 	  name=$$(basename $$case .def); \
-	  if python3 scripts/check_floorplan.py --lef $$lefs --stage routed --def $$case > $(CHECKS_BUILD)/selftest/$$name.log 2>&1; then \
+	  if python3 scripts/check_floorplan.py --lef $$lefs --stage routed --def $$case --netlist $(CHECK_CASES)/$$name.v \
+	    > $(CHECKS_BUILD)/selftest/$$name.log 2>&1; then \
 	    echo "PASS $$name: passes"; \
 	  else \
 	    echo "FAIL $$name: fails"; grep '^FAIL' $(CHECKS_BUILD)/selftest/$$name.log; status=1; \
@@ -57,9 +62,13 @@ check-selftest:
 	done; \
 	for case in $(CHECK_CASES)/bad_*.def; do \
 	  base=$$(sed -n 's/^# base: //p' $$case); \
+	  base=$${base:-good.def}; \
+	  netlist=$$(sed -n 's/^# netlist: //p' $$case); \
 	  expect_fail $$(basename $$case .def) "$$(sed -n 's/^# expect: //p' $$case)" "$$(sed -n 's/^# message: //p' $$case)" \
-	    --def $(CHECK_CASES)/$${base:-good.def} --def $$case; \
+	    --def $(CHECK_CASES)/$$base --def $$case --netlist $(CHECK_CASES)/$${netlist:-$${base%.def}.v}; \
 	done; \
-	expect_fail layer_settings "layer settings" "" --def $$good --flow $(CHECK_CASES)/flow_m8; \
-	expect_fail missing_def input "" --def $(CHECK_CASES)/missing.def; \
+	expect_fail layer_settings "layer settings" "" --def $$good --netlist $(CHECK_CASES)/good.v --flow $(CHECK_CASES)/flow_m8; \
+	expect_fail missing_netlist utilization "no synthesized netlist given" --def $$good; \
+	expect_fail unread_netlist utilization "netlist not read" --def $$good --netlist $(CHECK_CASES)/missing.v; \
+	expect_fail missing_def input "" --def $(CHECK_CASES)/missing.def --netlist $(CHECK_CASES)/good.v; \
 	exit $$status

@@ -1,5 +1,5 @@
 # expect: utilization
-# Another channel's worth of logic in the free north-east slot, about three points of the core more than the die was sized for
-COMPONENTS 1 ;
-    - u_area_extra AREA_FILL_17766_87750 + PLACED ( 190000 106650 ) N ;
-END COMPONENTS
+# message: starting utilization 65.44% is above the band
+# netlist: bad_utilization.v
+# The good floorplan over a netlist that grew past the core fixed at RTL freeze
+# written by tests/cases/floorplan/make_good.py

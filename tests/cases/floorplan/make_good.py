@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the floorplan check's good cases, their area cells and the bad cases that move macros."""
+"""Writes the floorplan check's good cases, their area cells and netlists, and the bad cases that move macros."""
 import os
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -16,6 +16,12 @@ TILE_HEIGHT = 89370
 TILE_SPARE = 1000
 WEST_STRIP, LINE_CHANNEL, EAST_STRIP = 15000, 10000, 5000
 UTILIZATION = 0.623
+# Plain flops of the netlist, which stand where the DEF has scan flops
+FLOP_MASTER, FLOP_SIZE = "DFFHQNx1_ASAP7_75t_R", (1080, 270)
+CHAINS = 32
+FLOPS_PER_CHAIN = 2
+# The bad netlist takes area cells until its starting utilization passes this
+BAD_UTILIZATION = 0.65
 
 # Core sizes in sites and rows: the five-bank die of the floorplan, and a larger one at the same aspect
 CASES = {"good.def": (5, 5001, 715), "good_6.def": (6, 6112, 873), "good_7.def": (7, 6112, 873)}
@@ -130,9 +136,9 @@ def write_def(name, plan, fill_cells):
 
     # Scan flops in the west strip, and area cells for the rest of the logic
     flops = []
-    for chain in range(32):
-        for position in range(2):
-            index = 2 * chain + position
+    for chain in range(CHAINS):
+        for position in range(FLOPS_PER_CHAIN):
+            index = FLOPS_PER_CHAIN * chain + position
             flop = f"u_chain_{chain}_{position}"
             x = 3024 + 1404 * (index % 8)
             y = 5130 + ROW_HEIGHT * (index // 8)
@@ -195,8 +201,39 @@ def write_lef(sizes):
         out.write("\n".join(lines) + "\n")
 
 
-def write_fragment(name, expect, message, comment, components=(), blockages=(), base=None):
+def netlist_cells(plan, fill_cells):
+    """Master, instance, clock pin and area of each cell that synthesis would give for a case."""
+    cells = []
+    for macro in plan["macros"]:
+        width, height = SIZES[macro["use"]]
+        name = "\\" + macro_name(macro["bank"], macro["use"], macro["index"]).replace("\\", "") + " "
+        cells.append((MASTERS[macro["use"]], name, "clk", width * height))
+    for chain in range(CHAINS):
+        for position in range(FLOPS_PER_CHAIN):
+            cells.append((FLOP_MASTER, f"u_chain_{chain}_{position}", "CLK", FLOP_SIZE[0] * FLOP_SIZE[1]))
+    for index, (_, _, width, height) in enumerate(fill_cells):
+        cells.append((f"AREA_FILL_{width}_{height}", f"u_area_{index}", None, width * height))
+    return cells
+
+
+def utilization(plan, cells):
+    core = plan["core"]
+    return sum(cell[3] for cell in cells) / ((core[2] - core[0]) * (core[3] - core[1]))
+
+
+def write_netlist(name, comment, cells):
+    lines = ["// written by tests/cases/floorplan/make_good.py", f"// {comment}",
+             "module oarlock(core_clk);", "  input core_clk;"]
+    for master, instance, clock, _ in cells:
+        lines.append(f"  {master} {instance} ({f'.{clock}(core_clk)' if clock else ''});")
+    lines.append("endmodule")
+    with open(os.path.join(HERE, name), "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+def write_fragment(name, expect, message, comment, components=(), blockages=(), base=None, netlist=None):
     lines = [f"# expect: {expect}", f"# message: {message}"] + ([f"# base: {base}"] if base else [])
+    lines += [f"# netlist: {netlist}"] if netlist else []
     lines += [f"# {comment}", "# written by tests/cases/floorplan/make_good.py"]
     for title, body in (("COMPONENTS", components), ("BLOCKAGES", blockages)):
         if body:
@@ -205,6 +242,21 @@ def write_fragment(name, expect, message, comment, components=(), blockages=(), 
             lines.append(f"END {title}")
     with open(os.path.join(HERE, name), "w") as out:
         out.write("\n".join(lines) + "\n")
+
+
+def bad_netlist(plan, fill_cells):
+    cells = netlist_cells(plan, fill_cells)
+    width, height = min(((w, h) for _, _, w, h in fill_cells), key=lambda size: size[0] * size[1])
+    extra = 0
+    while utilization(plan, cells) <= BAD_UTILIZATION:
+        cells.append((f"AREA_FILL_{width}_{height}", f"u_area_extra_{extra}", None, width * height))
+        extra += 1
+    figure = 100 * utilization(plan, cells)
+    write_netlist("bad_utilization.v", f"The netlist of good.def with {extra} more area cells, "
+                  f"{figure:.2f}% of its core", cells)
+    write_fragment("bad_utilization.def", "utilization", f"starting utilization {figure:.2f}% is above the band",
+                   "The good floorplan over a netlist that grew past the core fixed at RTL freeze",
+                   netlist="bad_utilization.v")
 
 
 def bad_cases(plan):
@@ -223,13 +275,13 @@ def bad_cases(plan):
                    "A buffer inside the pin-edge halo of bank 4's waiter queue",
                    [f"- u_stray_buffer BUFx2_ASAP7_75t_R + PLACED ( {x} {y} ) N ;"])
 
-    write_fragment("bad_pocket.def", "macro columns", "filter pocket 14.53 um is narrower",
-                   "Bank 1's waiter queue 2 um west, which narrows the filter pocket to 14.53 um",
-                   [component(macros[1, "waiter", 0], dx=-2000, halo=True)])
+    write_fragment("bad_pocket.def", "macro columns", "filter pocket 7.00 um is narrower",
+                   "Bank 1's waiter queue 9.53 um west, which narrows the filter pocket to 7.00 um",
+                   [component(macros[1, "waiter", 0], dx=-9530, halo=True)])
 
-    write_fragment("bad_logic_channel.def", "macro columns", "logic channel 28.50 um is narrower",
-                   "Bank 2's predictors 0.5 um west, which narrows its logic channel to 28.50 um",
-                   [component(macros[2, "predictor", i], dx=-500, halo=True) for i in range(2)])
+    write_fragment("bad_logic_channel.def", "macro columns", "logic channel 23.50 um is narrower",
+                   "Bank 2's predictors 5.5 um west, which narrows its logic channel to 23.50 um",
+                   [component(macros[2, "predictor", i], dx=-5500, halo=True) for i in range(2)])
 
     write_fragment("bad_spine.def", "macro tiles", "spine 14.04 um is narrower",
                    "A predictor of bank 4 one row lower, into the spine",
@@ -294,8 +346,12 @@ def main():
         cells = fills(plan)
         sizes.update((width, height) for _, _, width, height in cells)
         write_def(name, plan, cells)
+        netlist = netlist_cells(plan, cells)
+        write_netlist(name.replace(".def", ".v"), f"Cells and macros that stand for the synthesized netlist of "
+                      f"{name}, {100 * utilization(plan, netlist):.2f}% of its core", netlist)
         if name == "good.def":
             bad_cases(plan)
+            bad_netlist(plan, cells)
         if name == "good_7.def":
             bad_cases_7(plan)
     write_lef(sizes)
