@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Fails a routed layout on an open or unrouted net, a DRC marker of the router, or negative slack,
-unless signoff/pending lists the miss. Reads laypnr's log and reports of the route stage."""
+"""Fails a routed layout on global routing overflow, an open or unrouted net, a DRC marker of the
+router, or negative slack, unless signoff/pending lists the miss. Reads laypnr's log and reports of
+the route stage."""
 import argparse
 import os
 import re
 import sys
 
 # Keys of signoff/pending rows that stand for these misses
-KEYS = {"drc": "route_drc", "wiring": "route_wiring", "setup": "route_setup", "hold": "route_hold"}
+KEYS = {"overflow": "route_overflow", "drc": "route_drc", "wiring": "route_wiring", "setup": "route_setup", "hold": "route_hold"}
 
 
 def read_pending(path):
@@ -43,11 +44,26 @@ def main():
             sys.exit(1)
 
     # The router's messages: check_wiring's count, and any net it left unrouted
+    # and the total of the last global routing congestion table before detailed routing starts
     wiring = None
     unrouted = []
     finished = False
+    overflow = None
+    in_table = detailed = False
     with open(log_path) as log:
         for line in log:
+            if "[INFO GRT-0096] Final congestion report" in line:
+                in_table = True
+            elif in_table and line.startswith("Total"):
+                found = re.match(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$", line)
+                if not found:
+                    print(f"FAIL  input: unread congestion total in {log_path}: {line.strip()}")
+                    sys.exit(1)
+                if not detailed:
+                    overflow = int(found.group(1))
+                in_table = False
+            if "[INFO DRT-0194]" in line:
+                detailed = True
             found = re.search(r"\[INFO DRT-9905\] check_wiring: (\d+) faults?", line)
             if found:
                 wiring = int(found.group(1))
@@ -58,6 +74,30 @@ def main():
     if wiring is None or not finished:
         print(f"FAIL  input: {log_path} has no check_wiring count or no check_drc run")
         sys.exit(1)
+    if overflow is None:
+        print(f"FAIL  input: {log_path} has no global routing congestion table before detailed routing")
+        sys.exit(1)
+
+    # Repair on the global routes reroutes incrementally and prints no table, so its count, which the
+    # route stage records, stands where that step is newer than the first global route.
+    figures = {}
+    for step in ("groute", "groute_repair"):
+        path = os.path.join(args.results, f"{step}_figures.txt")
+        if os.path.exists(path):
+            with open(path) as record:
+                values = dict(line.split(None, 1) for line in record if line.strip())
+            if "overflow" not in values:
+                print(f"FAIL  input: {path} has no overflow figure")
+                sys.exit(1)
+            figures[step] = (os.path.getmtime(path), int(values["overflow"]))
+    if "groute" not in figures:
+        print(f"FAIL  input: {os.path.join(args.results, 'groute_figures.txt')} is missing")
+        sys.exit(1)
+    if figures["groute"][1] != overflow:
+        print(f"FAIL  input: groute_figures.txt gives {figures['groute'][1]} tracks of overflow, the log {overflow}")
+        sys.exit(1)
+    if "groute_repair" in figures and figures["groute_repair"][0] >= figures["groute"][0]:
+        overflow = figures["groute_repair"][1]
 
     # Slack by corner, as the route stage wrote it after extraction
     slack = {}
@@ -74,6 +114,7 @@ def main():
 
     drc = markers(drc_path)
     misses = {
+        "overflow": (overflow > 0, f"{overflow} tracks over the adjusted capacity at the end of global routing"),
         "drc": (drc > 0, f"{drc} markers by the router's checker ({os.path.basename(drc_path)})"),
         "wiring": (wiring > 0 or bool(unrouted),
                    f"{wiring} wiring faults, {len(unrouted)} unrouted messages" +
