@@ -27,9 +27,9 @@ West              y 36.78 to 87.18    AXI ports
 West              y 89.63 to 183.23   verdict ports, then request ports, from
                                       the spine between the bank rows
                                       northwards
-South             x 71.00 to 133.02   line ports, centred on the line channel
-                                      between the first and second bank
-                                      columns
+South             x 44.89 to 106.91   line ports, ending at the east side of
+                                      the line channel between the first and
+                                      second bank columns
 North, east part  x 208.00 to 270.01  response ports (base revision)
 East                                  response ports (ECO revision), beside
                                       the collector region

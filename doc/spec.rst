@@ -455,7 +455,8 @@ West, south end   y 3.18 to 36.30     core_clk, ctrl_clk, core_rst_n,
 West              y 36.78 to 87.18    axi ports
 West              y 89.63 to 183.23   vrd ports, then req ports, from the
                                       spine northwards
-South             x 71.00 to 133.02   lin ports, centred on the line channel
+South             x 44.89 to 106.91   lin ports, ending at the line channel's
+                                      east side
 North, east part  x 208.00 to 270.01  rsp ports (base revision), above the
                                       collector region
 East                                  rsp ports (ECO revision)

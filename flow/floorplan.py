@@ -238,6 +238,9 @@ def main():
         out.write(f"set bank_count {banks}\n")
         for use, master in plan["masters"].items():
             out.write(f"set macro_master({use}) {master}\n")
+        # Spine between the line channel and the collector, which carries the buses across the middle column
+        through = [plan["line_channel"][0], plan["spine"][1], plan["collector"][0], plan["spine"][3]]
+        out.write(f"set spine_through {{{' '.join(str(round(v, 4)) for v in through)}}}\n")
         for macro in macros:
             key = f"{macro['bank']},{macro['use']},{macro['index']}"
             out.write(f"set macro_site({key}) {{{macro['x']} {macro['y']} {macro['orient']}}}\n")

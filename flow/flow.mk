@@ -37,11 +37,11 @@ GDS_ALLOW_EMPTY := fake.*
 GDS_RUN := klayout -zz
 
 # Global route capacity adjustments, layer and share of tracks withheld (FastRoute global router
-# README, "Modify tile size, global and region capacities"). Without them the global route had no
-# overflow, but 6.5% of the gcells, at the macros' pin edges, held more than detailed routing fills.
-# M2 keeps half its tracks for pin access between the rails, the other layers a quarter; with these
-# 0.3 to 1.6% of the gcells stay above it. Runs without them on the final floorplan were not made.
-ROUTE_ADJUSTMENTS := M2 0.5 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# README, "Modify tile size, global and region capacities"). The share stands for the tracks that
+# detailed routing loses to pin access and via landings, so it falls with height. M2 keeps half its
+# tracks for pins between the rails, M3 and M4 a quarter for the cells' and macros' pin vias, and M5
+# to M7, which carry no pins, 0.15. The placer reads them too (run R12).
+ROUTE_ADJUSTMENTS := M2 0.5 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 export ROUTE_ADJUSTMENTS
 
 # A stage reruns when the content of its inputs or settings changes, never for a date alone.

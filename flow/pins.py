@@ -81,10 +81,10 @@ def main():
         west.append((name, WEST_LAYER, die_x0, on_track(y)))
         y += WEST_PITCH
 
-    # South edge, centred on the line channel between the south tiles
+    # South edge, ending at the line channel's east side. Pins further east would sit under the next
+    # tile's filter and pocket, and draw the line pin registers and their readers in there (run R12).
     line = take("lin_valid", "lin_credit", "lin_tx_up", "lin_rx_up", "lin_hdr", "lin_data")
-    middle = (plan["line_channel"][0] + plan["line_channel"][2]) / 2
-    x = middle - len(line) * EDGE_PITCH / 2
+    x = plan["line_channel"][2] - len(line) * EDGE_PITCH
     south = []
     for name in line:
         south.append((name, EDGE_LAYER, on_track(x), die_y0))

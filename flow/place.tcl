@@ -8,6 +8,17 @@ load_wire_values
 bar_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The placer reads the router's capacity adjustments, so it swells cells where the routes will crowd
+foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# The spine across the middle column carries the line distribution and the west banks' buses to
+# the collector, and its own cells took the horizontal tracks that those need (run R12). Its
+# density is capped while the cells spread; repair and legalization may fill it later.
+source $results/floorplan/plan.tcl
+set spine_cap [create_blockage -region $spine_through -max_density 45]
+
 # First spread, by wire length alone, for the chain order
 set density 0.60
 global_placement -density $density -random_seed 1
@@ -17,7 +28,9 @@ scan_stitch
 global_connect
 
 # Timing-driven placement from the first spread
-global_placement -incremental -timing_driven -density $density -random_seed 1
+global_placement -incremental -timing_driven -routability_driven -density $density -random_seed 1
+
+odb::dbBlockage_destroy $spine_cap
 
 # Port buffers
 buffer_ports -inputs -outputs
@@ -56,6 +69,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
 report_design_area > $results/4_place_area.txt
 report_cell_usage >> $results/4_place_area.txt
 report_vt_share $results/4_place_vt.txt
-record_run place
+set routable [check_routability -report_file $results/4_place_congestion.rpt]
+record_run place routable $routable
 
 save_stage 4_place

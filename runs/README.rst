@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow or of sign-off that decided something.
 Timing is at SS for setup and the worse of SS and FF for hold, in ps, from
 the router's timer with estimated wires up to the clock tree and extracted
-wires after routing. Overflow is the global router's count of tiles over
-the adjusted capacity. Cells are placed instances without fill and taps,
+wires after routing. Overflow is the number of tracks by which gcell edges
+exceed the adjusted capacity at the end of global routing. Cells are placed instances without fill and taps,
 or mapped cells at synthesis. Area includes the macros in every row.
 The records below give the cause and the fix for the runs that changed the design or the flow.
 
@@ -23,6 +23,9 @@ R7    SRAM clock buffers          routing        +42.1     0        +10.0   6,69
 R8    top mesh and port buffers   routing        +2.3      0        +7.4    6,687     0     36,538     128,086
 R9    integrated, commit ddcd227  placement      -15.9     -32      +5.1    n/a       n/a   34,860     110,257
 R9    (continued)                 routing        +32.5     0        +9.7    2,749     0     35,694     115,776
+R10   fixed outline, routability  routing        +6.8      0        +9.5    1,356     0     35,763     117,237
+R11   R10, upper layers 0.15      routing        +27.5     0        +10.5   199       0     35,728     116,564
+R12   R11, spine cap, line pins   routing        +12.3     0        +9.3    130       0     35,770     117,263
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
 Records
@@ -36,3 +39,5 @@ Records
 - ``r7_clock_tree.rst``: SRAM clock pins and clock gates in the tree.
 - ``r8_power_grid.rst``: static drop and port buffers.
 - ``r9_integrated.rst``: the integrated layout and its sign-off run.
+- ``r12_global_route.rst``: global routing overflow at the middle tile
+  column, and what took it from 2,749 to 130 tracks.
