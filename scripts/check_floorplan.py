@@ -795,7 +795,7 @@ def pin_edge(pin, die):
     return edge if gaps[edge] <= 1.0 else None
 
 
-def check_pins(report, design):
+def check_pins(report, design, revision):
     die = design["die"]
     problems = []
     west = []
@@ -811,6 +811,8 @@ def check_pins(report, design):
             wanted = "W"
         elif name.startswith("lin_"):
             wanted = "S"
+        elif name.startswith("rsp_") and revision == "eco":
+            wanted = "E"
         elif name.startswith("rsp_"):
             wanted = "N"
             if pin["at"][0] < (die[0] + die[2]) / 2:
@@ -1076,6 +1078,8 @@ def main():
                         help="a DEF; a second one is a fragment whose statements replace the first's")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--stage", choices=("floorplan", "placed", "routed"), default="placed")
+    parser.add_argument("--revision", choices=("base", "eco"), default="base",
+                        help="the base has the response pins on the north edge, the ECO revision on the east edge")
     parser.add_argument("--netlist", help="the synthesized Verilog netlist, for the starting utilization")
     parser.add_argument("--pending", help="a pending file whose rows floorplan-CHECK let that check's failure stand as listed")
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"),
@@ -1097,7 +1101,7 @@ def main():
         print(f"INFO  {'design':<16} {' + '.join(os.path.basename(p) for p in args.def_files)} at stage {args.stage}: "
               f"{len(design['components'])} instances, {len(design['nets'])} nets, die "
               f"{design['die'][2] - design['die'][0]:.2f} x {design['die'][3] - design['die'][1]:.2f} um")
-        check_pins(report, design)
+        check_pins(report, design, args.revision)
         macros = check_macros(report, design, masters, core, site_width, args.stage)
         if macros is not None:
             check_halos(report, design, masters, macros, args.stage)

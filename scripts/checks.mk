@@ -4,6 +4,7 @@ CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 # The floorplan check reads the routed layout; CI may point it at the placed one
 FLOORPLAN_DEF ?= $(LAYOUT)/6_final.def
 FLOORPLAN_STAGE ?= routed
+FLOORPLAN_REVISION ?= base
 CTS_DEF ?= $(LAYOUT)/5_cts.def
 CTS_SPEF ?=
 CHECK_CASES := tests/cases/floorplan
@@ -22,7 +23,7 @@ checks:
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --lef $(CHECK_LEFS) --stage $(FLOORPLAN_STAGE) \
-	  --netlist $(LAYOUT)/synth/synth.v --pending signoff/pending
+	  --revision $(FLOORPLAN_REVISION) --netlist $(LAYOUT)/synth/synth.v --pending signoff/pending
 
 check-clock:
 	@mkdir -p $(CHECKS_BUILD)
@@ -68,6 +69,7 @@ check-selftest:
 	    --def $(CHECK_CASES)/$$base --def $$case --netlist $(CHECK_CASES)/$${netlist:-$${base%.def}.v}; \
 	done; \
 	expect_fail layer_settings "layer settings" "" --def $$good --netlist $(CHECK_CASES)/good.v --flow $(CHECK_CASES)/flow_m8; \
+	expect_fail eco_pin_sides "pin sides" "on edge N, not E" --def $$good --netlist $(CHECK_CASES)/good.v --revision eco; \
 	expect_fail missing_netlist utilization "no synthesized netlist given" --def $$good; \
 	expect_fail unread_netlist utilization "netlist not read" --def $$good --netlist $(CHECK_CASES)/missing.v; \
 	expect_fail missing_def input "" --def $(CHECK_CASES)/missing.def --netlist $(CHECK_CASES)/good.v; \
