@@ -7,6 +7,8 @@ work, by working concrete cases through it and recomputing its budgets. Rows
 DR1 to DR9 come from that review and rows R2-1 to R2-5 from a second review
 of the settled interface. Row AC1 records a later change of the architecture,
 with its failing case and the consequences worked through at the new size.
+Rows R3-1 to R3-5 come from a review of the first full layout and its
+sign-off run (run R9).
 Every finding has been fixed in *Oarlock-SWP specification* and
 *Oarlock-SWP interface*. The last column names the bench run (*Oarlock-SWP
 specification*, section Verification), script or flow stage that contains
@@ -96,3 +98,28 @@ each case.
      - serious
      - BANKS = 5 (100,106 cells, 22,333 registers), the only legal size under the capacity, with 25 macros instead of 40. Checked at 5: the bank hash line_address[7:0] mod 5 sends 52 of 256 values to bank 0 and 51 to each other bank, the per-bank throughput rules are unchanged, and the floorplan is redrawn for 5 tiles.
      - first synthesis at BANKS = 8 and 5, the floorplan script at 5 banks, every bench run (the bench reads BANKS from the ID register)
+   * - R3-1
+     - The floorplan script sized the die from each synthesis, so any later synthesis would move the outline of a design whose outline is fixed at RTL freeze.
+     - moderate
+     - The core (269.946 x 193.05 um) and die (274.266 x 197.37 um) are derived once from the frozen netlist in the specification and written into the floorplan script as numbers. The locked limits hold die_area_um2 between 54,050 and 54,215 um2.
+     - the sign-off command's goals check on die_area_um2, the floorplan check's tile and strip figures
+   * - R3-2
+     - The starting utilization was measured at first placement, with port buffers and repair in it (63.63%), while the requirement counts the netlist at the floorplan.
+     - moderate
+     - The floorplan check reads the synthesized netlist against the layout's core: 61.92% against 62% (61.5 to 63.5%). The placed utilization is reported without a bound.
+     - make check-floorplan, and its self-test cases bad_utilization, missing_netlist and unread_netlist
+   * - R3-3
+     - Global routing of R9 ended 2,749 tracks over the adjusted capacity before detailed routing.
+     - moderate
+     - Routability-driven placement that reads the route adjustments, 0.15 withheld on M5 to M7, a density cap on the spine across the middle column and the line pins moved to end at the line channel. 130 tracks remain, listed in signoff/pending (runs/r12_global_route.rst).
+     - the route check (make route-check) reads the last global route of every run
+   * - R3-4
+     - One mutant survives (a clock inverted at a release-context tail gate), with an argument and no test; the predictor's training paths are checked at four thresholds only.
+     - moderate
+     - No port can show the mutant: its register loads half a cycle early with the same value, and a candidate that picks the slot at the edge that writes it takes the tail from line_tail by a bypass. The testbench check release_tail_check, bound into every release engine in the runs of make bench, fails a run if the candidate picks that slot and takes another tail; it held over the eleven runs (the case arose 10 times) and fired with the bypass removed from a scratch copy. The mutant stays a listed survivor under that check. The predict run gained directed training cases checked against the rule in the specification's section Predictor.
+     - release_tail_check in make bench (it reaches inside the design, so it is not part of the sign-off bench), test=predict
+   * - R3-5
+     - The clock report ran in stock OpenROAD rather than the layout tool, and Python byte-code folders were committed.
+     - minor
+     - The clock report runs in the layout tool (tools/checks.mk), and __pycache__ folders are ignored.
+     - make check-clock

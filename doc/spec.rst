@@ -367,7 +367,7 @@ trains from its third miss and is predicted from miss number 4 plus the
 threshold (its sixth at the default threshold of 2). Neither reset clears the
 arrays, because a stale way can only turn a FORWARD into a correct parking.
 The behavioural models start unknown in simulation, so a test that enables
-parking without park_all first loads the arrays with zeros.
+parking without park_all must allow for any start content.
 
 Memories
 ========
@@ -770,7 +770,13 @@ test=xcheck, which ``make xcheck`` runs as a four-state simulation.
    test=random       random traffic with every opcode, SNOOP_NODATA and
                      stale snoop answers, vrd_ready at 70% then 90%, response
                      credits returned slowly for the first half
-   test=predict      parking disabled, then the predictor with park_all off
+   test=predict      parking disabled, the predictor with park_all off at
+                     four thresholds, then directed training cases in three
+                     sets of every bank: allocation into a free way,
+                     replacement of the lowest confidence (lowest way on a
+                     tie), confidence up and down and saturating at 3 and 0,
+                     a change of owner, and two lines meeting in one filter
+                     row or sharing a predictor tag
    test=xcheck       short traffic in which no control output may be unknown
                      after reset
    ================  ==========================================================
@@ -779,7 +785,12 @@ The workload and latency runs give the figures held to the limits (request,
 line and response rates of at least 0.99, verdict latency at most 7, release
 latency at most 6). test=predict asserts a prediction within 12 misses of a
 line missed every 10 cycles by one owner, which is looser than the rule in
-section Predictor. No run yet sends a snoop answer whose tag names another
+section Predictor, and its directed cases check each verdict against the
+rule exactly. The arrays start unknown, so those cases keep every start
+content that the verdicts seen so far allow. From zeros or ones every verdict
+is exact. From a random start about 380 of 410 are. The direction of the tie
+rule cannot be seen at the ports (the mirrored rule evicts the same lines),
+and the write buffer's merge and drop are not among the cases. No run yet sends a snoop answer whose tag names another
 bank or an unaligned AXI address. Short scripts of our own add a scan shift simulation
 through every chain, a clock measurement of insertion, skew and SLVT share,
 and a floorplan check of the placed design.

@@ -2736,6 +2736,320 @@ module oarlock_tb;
     end
   endtask
 
+  // Predictor sets. Every bank gets three sets of its own: one line alone (S), six lines and an alias of
+  // the first (A to F, and A2 with address bit 30 flipped), and two lines that take turns (P, Q). The
+  // arrays keep whatever they held before, so the four ways of a set start as one of 625 contents, each
+  // way invalid or valid with some confidence and a tag that none of these lines has. The image keeps
+  // every start that agrees with the verdicts seen so far. With a known start only one is kept, and every
+  // verdict has exactly one allowed outcome.
+  localparam int WAY_STARTS = 625;
+  localparam int SET_LIMIT = 3 * MAX_BANKS;
+  localparam int LINE_S = 0;
+  localparam int LINE_A = 1;
+  localparam int LINE_B = 2;
+  localparam int LINE_C = 3;
+  localparam int LINE_D = 4;
+  localparam int LINE_E = 5;
+  localparam int LINE_F = 6;
+  localparam int LINE_A2 = 7;
+  localparam int LINE_P = 8;
+  localparam int LINE_Q = 9;
+  localparam int SET_LINES = 10;
+
+  typedef struct packed {
+    logic valid;
+    logic own;
+    logic [1:0] confidence;
+    logic [6:0] owner;
+    logic [21:0] tag;
+  } way_image_t;
+
+  // Nothing resets the arrays, and the simulator starts them like any variable without an initial
+  // value. This one never gets a value, so it shows whether they start at zeros, at ones or at random.
+  logic [63:0] start_probe;
+
+  way_image_t set_way [SET_LIMIT][WAY_STARTS][4];
+  bit set_alive [SET_LIMIT][WAY_STARTS];
+  bit set_filter_valid [SET_LIMIT];
+  logic [28:0] set_filter_tag [SET_LIMIT];
+  int set_filter_count [SET_LIMIT];
+  int set_of_index [int];
+  int set_checked;
+  int set_exact;
+  int set_parked;
+  string set_line_names [SET_LINES] = '{"S", "A", "B", "C", "D", "E", "F", "A2", "P", "Q"};
+
+  // start 0: zeros, 1: ones, 2: unknown
+  function automatic void set_clear(input int g, input int start);
+    for (int h = 0; h < WAY_STARTS; h++) begin
+      int digits;
+      digits = h;
+      for (int w = 0; w < 4; w++) begin
+        int d;
+        d = digits % 5;
+        digits = digits / 5;
+        set_way[g][h][w].valid = d != 0;
+        set_way[g][h][w].own = 1'b0;
+        set_way[g][h][w].confidence = 2'((d == 0) ? 0 : d - 1);
+        set_way[g][h][w].owner = '0;
+        set_way[g][h][w].tag = '0;
+      end
+      set_alive[g][h] = start == 2 || (start == 0 && h == 0) || (start == 1 && h == WAY_STARTS - 1);
+    end
+    // the first miss rewrites a row that holds none of our tags
+    set_filter_valid[g] = 1'b0;
+    set_filter_tag[g] = '0;
+    set_filter_count[g] = 0;
+  endfunction
+
+  function automatic bit set_predicts(input int g, input int h, input logic [21:0] tag, input int threshold);
+    for (int w = 0; w < 4; w++)
+      if (set_way[g][h][w].valid && set_way[g][h][w].own && set_way[g][h][w].tag == tag
+          && int'(set_way[g][h][w].confidence) >= threshold) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int way_rank(input way_image_t way);
+    return way.valid ? 4 + int'(way.confidence) : 0;
+  endfunction
+
+  function automatic void set_train(input int g, input int h, input logic [21:0] tag, input logic [6:0] owner);
+    int hit;
+    int victim;
+    hit = -1;
+    for (int w = 3; w >= 0; w--)
+      if (set_way[g][h][w].valid && set_way[g][h][w].own && set_way[g][h][w].tag == tag) hit = w;
+    if (hit >= 0) begin
+      if (set_way[g][h][hit].owner == owner)
+        set_way[g][h][hit].confidence = (set_way[g][h][hit].confidence == 2'd3) ? 2'd3 : set_way[g][h][hit].confidence + 2'd1;
+      else
+        set_way[g][h][hit].confidence = (set_way[g][h][hit].confidence == 2'd0) ? 2'd0 : set_way[g][h][hit].confidence - 2'd1;
+      set_way[g][h][hit].owner = owner;
+      return;
+    end
+    // an invalid way, else the lowest confidence, the lowest number on a tie
+    victim = 0;
+    for (int w = 1; w < 4; w++) if (way_rank(set_way[g][h][w]) < way_rank(set_way[g][h][victim])) victim = w;
+    set_way[g][h][victim].valid = 1'b1;
+    set_way[g][h][victim].own = 1'b1;
+    set_way[g][h][victim].confidence = 2'd0;
+    set_way[g][h][victim].owner = owner;
+    set_way[g][h][victim].tag = tag;
+  endfunction
+
+  // One miss, in the set's order: the verdict against the rule, then the filter and the training
+  function automatic void set_miss(input int s, input int threshold, input string what);
+    int g;
+    logic [45:0] addr;
+    logic [21:0] tag;
+    logic [28:0] filter_tag;
+    bit filter_hit;
+    bit train;
+    bit any_predicted;
+    bit any_forward;
+    bit predicted;
+    addr = r_addr[s];
+    g = set_of_index[r_bank[s] * 256 + int'(addr[15:8] ^ addr[7:0])];
+    tag = {addr[29:16], addr[7:0]};
+    filter_tag = {addr[36:16], addr[7:0]};
+    filter_hit = set_filter_valid[g] && set_filter_tag[g] == filter_tag;
+    train = filter_hit && set_filter_count[g] > 0;
+    if (filter_hit) set_filter_count[g] = (set_filter_count[g] < 3) ? set_filter_count[g] + 1 : 3;
+    else begin
+      set_filter_valid[g] = 1'b1;
+      set_filter_tag[g] = filter_tag;
+      set_filter_count[g] = 0;
+    end
+
+    any_predicted = 1'b0;
+    any_forward = 1'b0;
+    for (int h = 0; h < WAY_STARTS; h++) begin
+      if (!set_alive[g][h]) continue;
+      if (set_predicts(g, h, tag, threshold)) any_predicted = 1'b1;
+      else any_forward = 1'b1;
+    end
+    set_checked++;
+    if (any_predicted != any_forward) set_exact++;
+    predicted = r_code[s] == PARK_SNOOP;
+    if (r_code[s] != PARK_SNOOP && r_code[s] != FORWARD)
+      fail($sformatf("%s: miss to line %h got verdict %0d", what, addr, r_code[s]));
+    else if (predicted ? !any_predicted : !any_forward)
+      fail($sformatf("%s: miss to line %h in bank %0d, threshold %0d, got verdict %0d, the predictor rule gives %0d",
+                     what, addr, r_bank[s], threshold, r_code[s], predicted ? FORWARD : PARK_SNOOP));
+    else
+      for (int h = 0; h < WAY_STARTS; h++)
+        if (set_alive[g][h] && set_predicts(g, h, tag, threshold) != predicted) set_alive[g][h] = 1'b0;
+    if (predicted) set_parked++;
+
+    if (train)
+      for (int h = 0; h < WAY_STARTS; h++)
+        if (set_alive[g][h]) set_train(g, h, tag, r_owner[s]);
+  endfunction
+
+  int script_line [$];
+  int script_value [$];
+
+  function automatic void script_add(input int line, input int owner, input int count = 1);
+    repeat (count) begin
+      script_line.push_back(line);
+      script_value.push_back(owner);
+    end
+  endfunction
+
+  function automatic void script_threshold(input int threshold);
+    script_line.push_back(-1);
+    script_value.push_back(threshold);
+  endfunction
+
+  function automatic void script_build();
+    script_line.delete();
+    script_value.delete();
+
+    // one line: up to 3 and held there, an owner change down and up again with the new owner, down to 0
+    // and held there by two more changes, then up from 0
+    script_threshold(2);
+    script_add(LINE_S, 0, 8);
+    script_add(LINE_S, 1, 2);
+    script_add(LINE_S, 0);
+    script_add(LINE_S, 1);
+    script_add(LINE_S, 0);
+    script_add(LINE_S, 1);
+    script_add(LINE_S, 0, 4);
+
+    // At threshold 0 a miss is predicted exactly when a way holds its tag. A single miss after another
+    // line's rewrites the filter row and trains nothing, so it only looks.
+    script_threshold(0);
+
+    // two lines in one set take turns in the filter row, so neither trains
+    for (int i = 0; i < 4; i++) begin
+      script_add(LINE_P, 0);
+      script_add(LINE_Q, 0);
+    end
+
+    // four lines into free ways while the earlier ones sit at confidence 0, then look at all of them
+    // and at the alias of A, which shares its predictor tag but not its filter tag
+    script_add(LINE_A, 0, 3);
+    script_add(LINE_B, 0, 3);
+    script_add(LINE_A, 0);
+    script_add(LINE_A2, 0);
+    script_add(LINE_C, 0, 3);
+    script_add(LINE_D, 0, 3);
+    script_add(LINE_A, 0);
+    script_add(LINE_B, 0);
+    script_add(LINE_C, 0);
+    script_add(LINE_D, 0);
+
+    // confidences 3, 1, 2 and 0 for A, B, C and D, then E replaces the lowest (D in the last way)
+    script_add(LINE_A, 0, 5);
+    script_add(LINE_C, 0, 4);
+    script_add(LINE_B, 0, 3);
+    script_add(LINE_E, 0, 3);
+    script_add(LINE_A, 0);
+    script_add(LINE_B, 0);
+    script_add(LINE_C, 0);
+    script_add(LINE_D, 0);
+    script_add(LINE_E, 0);
+
+    // E up to 1 ties with B, and F replaces the lower-numbered way of the two (B)
+    script_add(LINE_E, 0, 2);
+    script_add(LINE_F, 0, 3);
+    script_add(LINE_A, 0);
+    script_add(LINE_B, 0);
+    script_add(LINE_C, 0);
+    script_add(LINE_E, 0);
+    script_add(LINE_F, 0);
+
+    // the two lines that took turns, now trained one after the other
+    script_add(LINE_P, 0, 3);
+    script_add(LINE_Q, 0, 3);
+    script_add(LINE_P, 0);
+    script_add(LINE_Q, 0);
+  endfunction
+
+  function automatic logic [45:0] set_address(input int b, input int index, input int low_step, input logic [13:0] high,
+                                              input logic [6:0] upper, input logic [8:0] top);
+    logic [7:0] low;
+    low = 8'(b + banks * low_step);
+    return {top, upper, high, 8'(index) ^ low, low};
+  endfunction
+
+  task automatic predict_sets();
+    int start;
+    int threshold;
+    logic [6:0] owners [MAX_BANKS][2];
+    logic [45:0] lines [MAX_BANKS][SET_LINES];
+    string start_name;
+
+    if ($isunknown(start_probe)) start = 2;
+    else if (start_probe == '0) start = 0;
+    else if (start_probe == '1) start = 1;
+    else start = 2;
+    start_name = (start == 0) ? "zeros" : (start == 1) ? "ones" : "unknown";
+
+    // Sets 36 to 62, which the cases before this one do not use. Tags differ in bits 29:16, except B,
+    // which differs from A only in its low byte. No tag is all ones, so none meets a way left by a
+    // start at ones.
+    set_of_index.delete();
+    for (int b = 0; b < banks; b++) begin
+      logic [8:0] top;
+      logic [6:0] upper;
+      logic [13:0] high;
+      top = 9'($urandom);
+      upper = 7'($urandom);
+      high = 14'(16'h0400 + 32 * (seed % 64));
+      lines[b][LINE_S] = set_address(b, 37 + 3 * b, 1, high, upper, top);
+      lines[b][LINE_A] = set_address(b, 36 + 3 * b, 2, high + 14'd1, upper, top);
+      lines[b][LINE_B] = set_address(b, 36 + 3 * b, 3, high + 14'd1, upper, top);
+      lines[b][LINE_C] = set_address(b, 36 + 3 * b, 2, high + 14'd2, upper, top);
+      lines[b][LINE_D] = set_address(b, 36 + 3 * b, 2, high + 14'd3, upper, top);
+      lines[b][LINE_E] = set_address(b, 36 + 3 * b, 2, high + 14'd4, upper, top);
+      lines[b][LINE_F] = set_address(b, 36 + 3 * b, 2, high + 14'd5, upper, top);
+      lines[b][LINE_A2] = lines[b][LINE_A] ^ (46'd1 << 30);
+      lines[b][LINE_P] = set_address(b, 38 + 3 * b, 4, high + 14'd6, upper, top);
+      lines[b][LINE_Q] = set_address(b, 38 + 3 * b, 4, high + 14'd7, upper, top);
+      owners[b][0] = 7'($urandom);
+      owners[b][1] = owners[b][0] ^ 7'h2B;
+      for (int k = 0; k < 3; k++) begin
+        set_of_index[b * 256 + 36 + 3 * b + k] = 3 * b + k;
+        set_clear(3 * b + k, start);
+      end
+    end
+    set_checked = 0;
+    set_exact = 0;
+    set_parked = 0;
+    script_build();
+
+    threshold = 2;
+    foreach (script_line[i]) begin
+      int first;
+      bit parked;
+      if (script_line[i] < 0) begin
+        threshold = script_value[i];
+        axi_write(REG_CTRL, 32'h01 | (threshold << 4), 4'hF);
+        steps(10);
+        continue;
+      end
+      first = next_seq;
+      for (int b = 0; b < banks; b++) begin
+        void'(req_push(OP_MISS, 7'($urandom), owners[b][script_value[i]], lines[b][script_line[i]]));
+        req_idle(3);
+      end
+      wait_verdicts();
+      parked = 1'b0;
+      for (int b = 0; b < banks; b++) begin
+        set_miss(first + b, threshold, $sformatf("predictor sets, step %0d, line %s", i, set_line_names[script_line[i]]));
+        if (r_code[first + b] == PARK_SNOOP) parked = 1'b1;
+      end
+      if (parked) begin
+        release_all();
+        drain();
+      end
+    end
+    $display("predictor sets: arrays start at %s, %0d misses checked, %0d with one allowed verdict, %0d predicted",
+             start_name, set_checked, set_exact, set_parked);
+    if (start != 2 && set_exact != set_checked) fail("predictor sets: a known start left a verdict open");
+  endtask
+
   task automatic test_predict();
     int parked_lines;
     logic [45:0] a;
@@ -2746,6 +3060,9 @@ module oarlock_tb;
 
     // the exact training rule at each threshold, on lines of their own index
     foreach (predict_thresholds[i]) predict_exact(predict_thresholds[i], i);
+
+    // every training path on sets of their own
+    predict_sets();
     axi_write(REG_CTRL, 32'h20, 4'hF);
     steps(10);
 
