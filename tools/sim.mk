@@ -7,7 +7,8 @@ SIM_THREADS ?= 4
 
 SIM_RTL = rtl/oarlock_pkg.sv $(filter-out rtl/oarlock_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/macros/*.sv)
 SIM_MODELS = $(wildcard tb/models/*.sv)
-SIM_BENCH = tb/oarlock_tb.sv
+# The release tail check binds into the RTL, which the sign-off bench may not do, so only these runs have it
+SIM_BENCH = tb/oarlock_tb.sv tb/release_tail_check.sv
 SIM_SOURCES = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 
 # run name (test:seed), the same list as the bench's plusargs in design.json
