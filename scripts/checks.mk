@@ -5,13 +5,17 @@ CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 FLOORPLAN_DEF ?= $(LAYOUT)/6_final.def
 FLOORPLAN_STAGE ?= routed
 FLOORPLAN_REVISION ?= base
-CTS_DEF ?= $(LAYOUT)/5_cts.def
+CTS_DEF ?= $(LAYOUT)/6_final.def
 CTS_SPEF ?=
 CHECK_CASES := tests/cases/floorplan
 
 include tools/checks.mk
 
-.PHONY: checks check-floorplan check-clock check-selftest
+# Port budgets of the revision's functional SDC, by interface prefix (ps)
+BUDGET_SDC ?= $(SDC_FILE)
+BUDGETS ?= req_=333 vrd_=381 lin_=381 rsp_=400 axi_=860
+
+.PHONY: checks check-floorplan check-clock check-budgets check-selftest
 
 # Every check runs even when an earlier one fails
 checks:
@@ -19,6 +23,7 @@ checks:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
+	$(MAKE) --no-print-directory check-budgets || status=1; \
 	exit $$status
 
 check-floorplan:
@@ -32,6 +37,13 @@ check-clock:
 	status=$$?; \
 	grep -E '^(clock_report|PASS|FAIL|  )' $(CHECKS_BUILD)/clock_report.log; \
 	exit $$status
+
+check-budgets:
+	@mkdir -p $(CHECKS_BUILD)
+	@BUDGET_DEF=$(FLOORPLAN_DEF) BUDGET_SDC=$(BUDGET_SDC) BUDGET_OUT=$(CHECKS_BUILD)/budgets.sdc CHECK_LEFS="$(CHECK_LEFS)" \
+	  $(CLOCK_REPORT_RUN) scripts/port_budgets.tcl > $(CHECKS_BUILD)/budgets.log 2>&1 \
+	  || { tail -5 $(CHECKS_BUILD)/budgets.log; echo "port_budgets: FAIL"; exit 1; }
+	python3 scripts/check_port_budgets.py --sdc $(CHECKS_BUILD)/budgets.sdc $(addprefix --budget ,$(BUDGETS))
 
 # Each good case must pass with the netlist of its own name. Each bad case, read over good.def or the
 # case on its "# base:" line, with that case's netlist or the one on its "# netlist:" line, must fail
