@@ -14,14 +14,14 @@ MACRO_MODELS = $(wildcard rtl/macros/*.sv)
 # The clock report runs in the layout tool
 CLOCK_REPORT_RUN = laypnr -no_init -no_splash -threads 4 -exit
 
-# The kit models RVT cells only; LVT and SLVT cells get copies under their own names.
+# The kit models RVT cells only; LVT and SLVT cells, fill and decap among them, get copies under their own names.
 # Its files each repeat the same primitives, so only the first of each is kept.
 $(SCAN_BUILD)/cells.v: $(CELL_MODELS)
 	@mkdir -p $(SCAN_BUILD)
 	awk '/^primitive/ { skip = ($$2 in seen); seen[$$2] = 1 } !skip { print } /^endprimitive/ { skip = 0 }' \
 	  $(CELL_MODELS) > $@.tmp
 	awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' \
-	  $(filter-out %/empty.v,$(CELL_MODELS)) > $@.modules
+	  $(CELL_MODELS) > $@.modules
 	for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $@.modules >> $@.tmp; done
 	mv $@.tmp $@
 	rm $@.modules
