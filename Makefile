@@ -12,6 +12,8 @@ export BUILD LAYOUT
 include tools/sim.mk
 include tools/flow.mk
 include flow/flow.mk
+include flow/views.mk
+include eco/eco.mk
 include model/model.mk
 -include tools/equiv.mk
 include scripts/checks.mk
@@ -22,16 +24,53 @@ help:
 	@echo "make bench      every testbench run in the simulator"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make flow       synthesis to routed layout and GDS"
-	@echo "make signoff    a clean rebuild of every level, then sign-off"
+	@echo "make views      hand-off views of the base (views-eco: of the ECO revision)"
+	@echo "make eco        the ECO revision from the base's routed database"
+	@echo "make signoff    a clean rebuild of both revisions, our own checks and both sign-off runs"
 	@echo "make ci         what CI runs on every landing"
 
 bench: sim
 
+# Our own checks on the ECO revision, with its pin sides, budgets and netlist
+ECO_CHECKS = FLOORPLAN_DEF=$(ECO_LAYOUT)/6_final.def FLOORPLAN_REVISION=eco CTS_DEF=$(ECO_LAYOUT)/6_final.def \
+  SCAN_DEF=$(ECO_LAYOUT)/6_final.def CHECKS_BUILD=$(BUILD)/checks-eco BUDGET_SDC=eco/func.sdc \
+  BUDGETS="req_=333 vrd_=381 lin_=476 rsp_=495 axi_=860"
+
+.PHONY: own-checks own-checks-eco views-eco
+
+# Views of the ECO revision, with its own constraints
+views-eco:
+	$(MAKE) views LAYOUT=$(ECO_LAYOUT) VIEW_SDC_FILES="eco/func.sdc eco/shift.sdc"
+
+# Every check of our own on the base layout; each runs even when an earlier one fails
+own-checks:
+	@status=0; \
+	for target in checks route-check equiv xcheck; do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+own-checks-eco:
+	@status=0; \
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || { echo "FAIL checks (ECO)"; status=1; }; \
+	$(MAKE) --no-print-directory equiv NETLIST=$(ECO_LAYOUT)/6_final.v EQUIV_BUILD=$(EQUIV_BUILD)-eco \
+	  || { echo "FAIL equiv (ECO)"; status=1; }; \
+	exit $$status
+
+# From a clean build: the base to GDS, the ECO revision from its database, the views of both, our own
+# checks on both layouts and both sign-off runs. Every step runs, and the target fails if any did.
 signoff:
-	rm -rf $(LAYOUT)
+	rm -rf $(LAYOUT) $(ECO_LAYOUT) $(BUILD)/checks $(BUILD)/checks-eco $(BUILD)/signoff/$(DESIGN) $(BUILD)/signoff/$(DESIGN)_eco
 	$(MAKE) flow
-	$(MAKE) checks
-	signoff run signoff/$(DESIGN).toml
+	$(MAKE) eco
+	@status=0; \
+	$(MAKE) views || status=1; \
+	$(MAKE) views-eco || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
+	signoff run signoff/$(DESIGN).toml --record || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml --record || status=1; \
+	exit $$status
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
