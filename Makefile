@@ -78,3 +78,5 @@ ci:
 	$(MAKE) flow
 	$(MAKE) route-check equiv checks
 	signoff run signoff/$(DESIGN).toml --early $(LAYOUT)/4_place.def
+	$(MAKE) eco
+	$(MAKE) own-checks-eco

@@ -2,86 +2,142 @@
 Oarlock-SWP integration notes
 ==============================
 
-Oarlock-SWP is the spin-wait coherence predictor of one home slice, placed
-once at each of the 96 mesh stops beside the home agent. It is delivered as
-one flat hard block (``oarlock``) in two revisions that differ only in the
-side of the response pins and in two port budgets. The ports, words, handshakes
-and registers are given in *Oarlock-SWP interface*.
+Oarlock-SWP is the spin-wait coherence predictor of one home slice. One copy
+sits at each of the 96 mesh stops beside the home agent. It takes the home's
+read misses to lines that another core holds exclusive, tells the home to
+forward or park each one, and sends shared copies to the parked requesters
+when the line comes back. It is delivered as one flat hard block
+(``oarlock``, ASAP7, 274.266 x 197.37 um, 5 banks and 25 SRAM macros) in two
+revisions. The base revision has the response port on the north edge. The
+ECO revision, which is made from the base's routed database, has it on the
+east edge and meets tighter budgets on the line and response ports. Nothing
+else differs between them. The ports, words, handshakes and registers are
+given in *Oarlock-SWP interface*.
 
 Pins
 ====
 
-The die is 274.266 x 197.37 um, fixed at RTL freeze and held by the
-floorplan script as numbers, and the pin script writes the pin order file of each
-revision from the netlist and the floorplan. That file is the reference and
-is handed over with the revision, and the table below gives the base
-revision's pins as it places them.
+The outline was fixed at RTL freeze and is the same in both revisions. The
+pin order files below are the reference for pin places and are handed over
+with the block. Each line gives a port bit, its layer and the x and y of its
+pin in um.
 
-================  ==================  ========================================
-Edge              Place (um)          Pins, in order
-================  ==================  ========================================
-West, south end   y 3.18 to 36.30     core_clk, ctrl_clk, core_rst_n,
-                                      ctrl_rst_n, scan_en, test_mode, scan_in,
-                                      scan_out
-West              y 36.78 to 87.18    AXI ports
-West              y 89.63 to 183.23   verdict ports, then request ports, from
-                                      the spine between the bank rows
-                                      northwards
-South             x 44.89 to 106.91   line ports, ending at the east side of
-                                      the line channel between the first and
-                                      second bank columns
-North, east part  x 208.00 to 270.01  response ports (base revision)
-East                                  response ports (ECO revision), beside
-                                      the collector region
-================  ==================  ========================================
+========================  ========  ==========================================
+File                      Revision  Edge
+========================  ========  ==========================================
+``flow/pins/west.pins``   both      west, written by ``flow/pins.py`` from the
+                                    netlist and the floorplan
+``flow/pins/south.pins``  both      south, written by ``flow/pins.py``
+``flow/pins/north.pins``  base      north, written by ``flow/pins.py``
+``flow/pins/east.pins``   ECO       east, written by ``eco/pins.py`` from the
+                                    base layout's placement of the response
+                                    pin registers
+========================  ========  ==========================================
 
-West pins are on M4 at a 0.48 um pitch, and north and south pins on M5 at a
-0.192 um pitch. Buses run in ascending bit order from south to north on the
-west edge and from west to east on the north and south edges.
+They place the pins as follows.
+
+================  ========  ==================  ====  ==========================
+Edge              Revision  Place (um)          Pins  Ports, in order
+================  ========  ==================  ====  ==========================
+West, south end   both      y 3.18 to 36.30     70    core_clk, ctrl_clk,
+                                                      core_rst_n, ctrl_rst_n,
+                                                      scan_en, test_mode,
+                                                      scan_in, scan_out
+West              both      y 36.78 to 87.18    106   AXI channels AW, W, B, AR
+                                                      and R, each with valid
+                                                      and ready ahead of its
+                                                      fields
+West              both      y 89.63 to 183.23   196   vrd_valid, vrd_ready,
+                                                      vrd_data, req_valid,
+                                                      req_ready, req_data
+South             both      x 44.89 to 106.91   324   lin_valid, lin_credit,
+                                                      lin_tx_up, lin_rx_up,
+                                                      lin_hdr, lin_data
+North             base      x 207.90 to 269.92  324   rsp_valid, rsp_credit,
+                                                      rsp_tx_up, rsp_rx_up,
+                                                      rsp_hdr, rsp_data
+East              ECO       y 132.20 to 194.22  324   rsp ports, in the order
+                                                      of their registers
+================  ========  ==================  ====  ==========================
+
+West pins are on M4 at a 0.48 um pitch, north and south pins on M5 at a
+0.192 um pitch, and the east pins of the ECO revision on M4 at a 0.192 um
+pitch. On the west, south and north edges buses run in ascending bit order,
+from south to north on the west edge and from west to east on the others.
+The east edge follows the places of the response pin registers, so rsp_data
+and rsp_hdr bits are interleaved there, and only ``flow/pins/east.pins``
+gives the order. In the ECO revision the north edge has no pins.
 
 Clocks
 ======
 
-core_clk runs at 952 ps and ctrl_clk at 1904 ps. The mesh stop divides
-ctrl_clk from core_clk, so the two are synchronous and rise together on every
-other core edge, and the block times paths between them as ordinary
-synchronous paths. Both must arrive at the southwest corner with that phase
-relation. Inside, the core tree has an insertion of at most 380 ps and the
-control tree at most 450 ps, with 60 ps of skew, at SS. The control tree is
-balanced to the core tree at the west strip. The core tree is balanced with
-the neighbouring slices and is frozen in the ECO revision.
+core_clk runs at 952 ps (1.05 GHz) and ctrl_clk at 1904 ps (525 MHz). The
+mesh stop divides ctrl_clk from core_clk, so the two are synchronous and rise
+together on every other core edge, and the block times paths between them as
+ordinary synchronous paths. Both clocks enter at the southwest corner, where
+the mesh stop taps its clock (core_clk at y 3.18 um and ctrl_clk at
+y 3.66 um on the west edge), and they must arrive there with that phase
+relation.
 
-Resets
-======
+Inside, the targets are 380 ps of insertion for the core tree and 450 ps for
+the control tree, with 60 ps of skew, at SS. The control tree is delayed to
+match the core tree at the west strip. The core tree is balanced with the
+neighbouring slices, which is why it is frozen in the ECO revision
+(section Revisions). The timing models give the insertion delay of both
+trees.
 
-Each domain has an active-low reset pin, and both of its edges may be
-asynchronous to the clocks. Inside, each goes through two flops on its own
-clock, so the clocks must run for the whole reset. The rules are:
+Port budgets
+============
 
-* Either reset must stay low for at least 32 core cycles (16 control cycles).
-* core_rst_n may be asserted only while the home agent is reset with it,
-  because a core reset discards every parked waiter and every line in
-  release. The home may stay in reset longer.
-* ctrl_rst_n may be asserted alone at any time. Parking turns off, the core
-  domain goes on, and an AXI access in progress gets no response, so the AXI
-  master should be reset with it or abandon its access.
-* The credit partners may be reset at any time, apart from us, and the up
-  levels restart the links.
-* In test mode the reset synchronizers are bypassed, and the reset pins act
-  directly.
+Each budget is the delay outside the block, counted from the mean arrival of
+the block's clock at its port registers. For an input it is the time that
+the top may take from that edge to the pin. For an output it is the time
+that the top needs from the pin to the next edge.
 
-A transfer accepted at the edge at which a reset takes effect inside the
-block is lost with the rest of that domain's work.
+=========  =========  ========  =========  ========
+Interface  Direction  Clock     Base (ps)  ECO (ps)
+=========  =========  ========  =========  ========
+request    in         core_clk  333        333
+verdict    out        core_clk  381        381
+line       in         core_clk  381        476
+response   out        core_clk  400        495
+AXI        both       ctrl_clk  860        860
+scan       both       shift     2,000      2,000
+=========  =========  ========  =========  ========
 
-After core_rst_n rises, req_ready, lin_rx_up and rsp_tx_up rise within 8 core
-cycles. After ctrl_rst_n rises, the AXI ready signals rise within 8 control
-cycles.
+The signals that run against an interface's direction share its budget.
+These are req_ready, vrd_ready, lin_credit and lin_rx_up, and rsp_credit and
+rsp_rx_up. The up levels in the direction of their interface (lin_tx_up and
+rsp_tx_up) have its budget too. In shift mode every port has 2,000 ps. In
+functional mode scan_in and scan_out are idle but still timed, at 476 ps
+against core_clk.
 
-Credit partners
-===============
+The setup uncertainty is 30 ps and the hold uncertainty 8 ps. Inputs are
+taken as driven by a BUFx4_ASAP7_75t_R cell and outputs as loaded with 5 fF.
+Every port except the clocks and resets goes straight into a flop or comes
+straight from one. The exceptions are vrd_ready, axi_bready and axi_rready,
+which drive the advance enable of their output stage, and the other AXI
+inputs, which may pass through logic before their flop.
 
-The line sender and the response receiver at the mesh stop must behave as
-follows.
+Credit links and start-up
+=========================
+
+Line data and responses are credit-based, and each side shows with an up
+level that it is out of reset. lin_rx_up and rsp_tx_up are the block's levels
+and rise when its core domain leaves reset. lin_tx_up and rsp_rx_up come from
+the line sender and the response receiver at the mesh stop. Credit counts are
+zero on both sides after any reset, including power-up, and credits are
+granted only when both levels of a link are high.
+
+* On the line link, each time lin_rx_up and lin_tx_up become both high the
+  block grants LINE_CREDITS (4) as lin_credit pulses. It then returns one
+  pulse for every beat that it takes. While lin_tx_up is low it ignores
+  lin_valid and clears the credits that it still owes.
+* On the response link, the receiver grants its slots (RSP_CREDITS, 8) when
+  both rsp_tx_up and rsp_rx_up are high. The block's count starts at zero and
+  is cleared while rsp_rx_up is low, and no copy starts then.
+
+The partners must behave as follows.
 
 =================  ============================================================
 Partner            Behaviour
@@ -93,13 +149,16 @@ Line sender        Drives lin_tx_up high while out of reset. Clears its credits
                    one beat per cycle if it registers lin_credit and launches a
                    beat on the following edge.
 Response receiver  Drives rsp_rx_up high while out of reset. Grants its slots
-                   (RSP_CREDITS, 8) as rsp_credit pulses when rsp_tx_up rises,
-                   or when it comes out of reset while rsp_tx_up is high.
-                   Forgets what it granted while rsp_tx_up is low. Returns one
-                   pulse for each beat it frees, and never has more than 15
-                   outstanding. Drops the beats that still arrive, up to 4
-                   edges after the block samples rsp_rx_up low.
+                   as rsp_credit pulses when rsp_tx_up rises, or when it comes
+                   out of reset while rsp_tx_up is high. Forgets what it
+                   granted while rsp_tx_up is low. Returns one pulse for each
+                   beat it frees, and never has more than 15 outstanding.
+                   Drops the beats that still arrive, up to 4 edges after the
+                   block samples rsp_rx_up low.
 =================  ============================================================
+
+The order in which the block and its partners leave reset does not matter.
+Either link starts when its second level rises.
 
 Home agent
 ==========
@@ -108,70 +167,177 @@ The block's correctness rests on these rules for the home. The first two came
 out of counterexamples of the protocol model (*Oarlock-SWP specification*,
 section Protocol models).
 
-* A miss never overtakes an earlier line message of its own line. A line
-  message that the home sent before a miss must have its beat 0 taken at
-  the line pins no later than 2 edges after the miss is taken at the request
-  pins (j <= k+2). Otherwise an old writeback can release a new parking with
-  stale data while the owner holds the line.
+* A miss must not overtake an earlier line message of its own line. A line
+  message that the home sent before a miss must have its beat 0 taken at the
+  line pins no later than 2 edges after the miss is taken at the request pins
+  (j <= k+2). Otherwise an old writeback can release a new parking with stale
+  data while the owner holds the line.
 * A miss counts as a pending shared grant from the moment the home sends it,
   not from its PARK or PARK_SNOOP verdict. A verdict held back by vrd_ready
   must not let the home give the line to the owner again as if no grant were
   pending.
 * The snoop tag of a PARK_SNOOP verdict is copied into the header of the
   snoop answer.
-* At most one snoop is outstanding for a line, and its answer never arrives
+* At most one snoop is outstanding for a line, and its answer does not arrive
   after the same entry has parked that line twice more.
-* core_rst_n is asserted only with the home's own reset (section Resets).
+* core_rst_n is asserted only with the home's reset (section Resets).
 
-Port budgets
-============
+Resets
+======
 
-Budgets count from the mean clock arrival at the block's port registers. The
-signal that runs against an interface's direction shares its budget. In shift
-mode every port has 2,000 ps.
+Each domain has an active-low reset pin, core_rst_n and ctrl_rst_n, and both
+edges of each may be asynchronous to the clocks. Inside, each pin goes
+through two plain flops on its own clock, so the clocks must run during
+reset. A reset takes effect at the ports within 4 cycles of its pin.
 
-=========  ========  =========  =================
-Interface  Clock     Base (ps)  ECO revision (ps)
-=========  ========  =========  =================
-request    core_clk  333        333
-verdict    core_clk  381        381
-line       core_clk  381        476
-response   core_clk  400        495
-AXI        ctrl_clk  860        860
-=========  ========  =========  =================
+Either reset must stay low for at least 32 core cycles (16 control cycles).
+That covers the block's own pipelines and the credit links, whose partners
+must see the up level fall, clear their credits and let the beats in flight
+arrive.
 
-The setup uncertainty is 30 ps and the hold uncertainty 8 ps. Inputs are
-taken as driven by a BUFx4_ASAP7_75t_R cell and outputs as loaded with 5 fF.
+A reset of one domain alone does the following.
 
-IR drop
-=======
+* A core reset discards every parked waiter, every line in release, the
+  verdict FIFO and the counters. It is allowed only while the home agent is
+  reset with it, because the home would otherwise wait for verdicts and
+  copies that never come. The credit partners need not be reset with it, and
+  the up levels restart the links.
+* A control reset returns CTRL and TIMEOUT to their defaults, so parking is
+  off while the core domain goes on. Parked lines still release or time out,
+  with the default timeout. An AXI access in progress gets no response, so the
+  AXI master should be reset with it or abandon the access.
+* Both together return the whole block to its reset state.
 
-The block's grid is fed from an assumed bump array on M9, 50 um apart for each
-rail, and its limit is a static drop of 3% per rail at SS (18.9 mV at 0.63 V).
-Because the drops of the levels of a hierarchy add, the chip must share its
-limit between them. We have taken this block as one flat level that owns the
-whole 3%. If integration assigns part of it to the levels above, the block's
-limit becomes the rest. Each SRAM macro is taken at 1.2 mW (30 mW for the
-25), and since their views are typical-only, the power and IR figures are
-estimates.
+While a domain is in reset its ports accept nothing. A transfer accepted at
+the edge at which a reset takes effect inside the block is lost with the
+rest of that domain's work. After core_rst_n rises, req_ready, lin_rx_up and
+rsp_tx_up rise within 8 core cycles. After ctrl_rst_n rises, the AXI ready
+signals rise within 8 control cycles.
 
-Hand-off views
-==============
+Scan and test mode
+==================
 
-``make handoff`` builds, from a clean checkout, the views of each revision:
-GDS, LEF, Liberty, the netlist, SPEF and the SDC for each mode (func and
-shift). The RTL, the scripts, both sign-off configurations and both pin orders
-are in the repository with them.
+Sign-off times two modes. In functional mode scan_en and test_mode must be
+held at 0. In shift mode both are at 1 and both clock pins run at 10 ns
+(100 MHz) in phase. The clock gates take their test enable from scan_en, so
+they are open during shift. test_mode bypasses the reset synchronizers, so
+the reset pins act directly on the registers, and the tester must hold them
+still through the shift.
+
+Full scan uses 32 chains from scan_in[31:0] to scan_out[31:0]. The chains
+are stitched after placement and stitched again after the clock tree, leaf
+by leaf, so their order comes from the layout and is given only by the
+routed netlist. A chain segment holds the flops of one clock domain. The
+control domain's flops come first, so at most one chain passes from
+ctrl_clk to core_clk, and a lockup latch (``scan_lockup_*``) on the control
+clock sits at that point.
+
+Power and static drop
+=====================
+
+The sign-off run of the base in run S1 (recorded in ``runs/signoff.csv``)
+gives 149.3 mW at SS on the activity of the testbench's sustained workload,
+and a static drop of 10.6 mV (1.68%) on VDD and 12.4 mV (1.96%) on VSS,
+against a limit of 18.9 mV (3%). These figures are estimates,
+because the SRAM views are typical-only and each macro is taken at 1.2 mW
+(30 mW for the 25).
+
+The grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8
+and M9, with the VDD and VSS pins on M9. For the drop analysis it is fed from
+an assumed bump array on M9, with the bumps of each rail 50 um apart and
+those of VDD and VSS offset by half that in both directions. The array is
+listed in ``signoff/oarlock.bumps.toml``. If the chip feeds the block less
+densely, the drop figures do not hold.
+
+The limit is a static drop of 3% per rail at SS, which is 18.9 mV at
+0.63 V. Because the drops of the levels of a hierarchy add, the chip must
+share its limit between them. We have taken this block as one flat level
+that owns the whole 3%. If integration assigns part of it to the levels
+above, the block's limit becomes the rest.
 
 Revisions
 =========
 
-The base revision has the rsp ports on the east part of the north edge. The
-ECO revision is made from the routed base database by the ECO script, after
-the top level moves our mesh stop. It moves the rsp ports to the east edge
-and meets the 476 ps line budget and the 495 ps response budget. Its clock
-tree, SRAM placement, RTL and every other pin are those of the base, and at
-most 2,500 cells are added, resized or moved. Its netlist is proved
-equivalent to the unchanged RTL, and its count of touched cells is reported
-against that limit. Both revisions are delivered, and the chip picks the one
-that matches the placement of the mesh stop.
+The base revision ships first, without the move of the mesh stop. The ECO
+revision applies once the neighbour's floorplan is approved and the top level
+moves our mesh stop. Both revisions are delivered, and the chip takes the one
+that matches the place of the mesh stop.
+
+The ECO revision is made by ``eco/eco.tcl`` from the routed base database. It
+moves the rsp ports from the north edge to the east edge, moves their port
+buffers with them, and repairs timing for the 476 ps line budget and the
+495 ps response budget. Its sign-off configuration is
+``signoff/oarlock_eco.toml``, with the same limits as the base's
+``signoff/oarlock.toml``, its own budgets and a table of what is frozen.
+
+The following stay as in the base:
+
+* the clock tree,
+* the SRAM placement,
+* the RTL,
+* the outline,
+* every pin other than the rsp ports, with its order.
+
+At most 2,500 cells may be added, resized or moved, and the ECO touches
+476 cells in run S1 (192 added, 284 moved, none resized). The clock tree of the ECO revision is the base's,
+unchanged, as the clock_tree item of the sign-off command's frozen check shows by
+comparing its cells, places and sinks with the base database. Its insertion
+delay and its balance with the neighbouring slices are therefore those of
+the base. The ECO script does not restitch the scan chains. The ECO netlist
+is proved equivalent to the unchanged RTL, with scan_en and test_mode at 0,
+as the base netlist is.
+
+Hand-off views
+==============
+
+``make views`` writes the views of a routed layout into its ``views`` folder,
+and ``make views-eco`` those of the ECO revision, with its constraints.
+The whole set takes about half a minute.
+
+=====================  =========================================================
+File                   Contents
+=====================  =========================================================
+``oarlock.gds``        the merged layout, with the cells' GDS
+``oarlock.lef``        abstract: the pins (signals on M4 and M5, VDD and VSS on
+                       M9) and an obstruction over the whole die on every layer
+                       that the block uses, M1 to M9
+``oarlock_ss.lib``     timing model at SS, 0.63 V, 100 C
+``oarlock_ff.lib``     timing model at FF
+``oarlock.v``          routed netlist, without taps and fill
+``oarlock_ss.spef``    parasitics for the SS model
+``oarlock_ff.spef``    parasitics for the FF model
+``oarlock_func.sdc``   constraints of the functional mode
+``oarlock_shift.sdc``  constraints of scan shift
+=====================  =========================================================
+
+Each timing model is written from the routed layout by the router's
+``write_timing_model``, in a session that loads only its own corner's
+Liberty, so that the fast model keeps the fast clock-to-output. Parasitics are
+extracted first with the platform's rules. The models come from the
+functional constraints without ``set_driving_cell``, so no input driver is
+counted into the arcs. They give each output's clock-to-output, each input's
+setup and hold against its clock, and the insertion delay of both clock trees.
+
+The SDC files are the ones that sign-off reads, with any file that they
+source from the repository written in place.
+
+Note the following before relying on the views:
+
+* The SRAM macros have a single typical Liberty view, which is used at both
+  corners. Figures on paths through SRAM pins are therefore estimates.
+* The kit's extraction rules hold one RC model. Both SPEF files come from that
+  one extraction, so neither has a maximum or minimum RC.
+  The extraction leaves out via resistance, which sign-off adds.
+* The input setup and hold checks include the block's own 5% derate (10% on
+  the SRAMs). The delays of the outputs and of the clock trees do not, and
+  the top's derate applies to them.
+* The models describe the functional mode only. The scan ports carry only
+  their functional arcs, and scan_en and test_mode none. Shift timing at the
+  top needs the netlist and SPEF.
+* The SDC files source the sign-off command's ``/opt/signoff/sdc.tcl`` for
+  the port budgets, which count from the mean clock arrival.
+* The top cannot route across the block on any layer, because the power mesh
+  takes M8 and M9.
+
+The RTL, the scripts, both sign-off configurations and the pin order files
+are in the repository with the views.

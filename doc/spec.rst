@@ -457,7 +457,7 @@ West              y 89.63 to 183.23   vrd ports, then req ports, from the
                                       spine northwards
 South             x 44.89 to 106.91   lin ports, ending at the line channel's
                                       east side
-North, east part  x 208.00 to 270.01  rsp ports (base revision), above the
+North, east part  x 207.90 to 269.92  rsp ports (base revision), above the
                                       collector region
 East                                  rsp ports (ECO revision)
 ================  ==================  =====================================
