@@ -26,6 +26,8 @@ R9    (continued)                 routing        +32.5     0        +9.7    2,74
 R10   fixed outline, routability  routing        +6.8      0        +9.5    1,356     0     35,763     117,237
 R11   R10, upper layers 0.15      routing        +27.5     0        +10.5   199       0     35,728     116,564
 R12   R11, spine cap, line pins   routing        +12.3     0        +9.3    130       0     35,770     117,263
+S1    clean make signoff, base    sign-off       +18.7     0        +6.0    130       0     35,770     117,238
+S1    ECO revision from S1 base   sign-off       +25.6     0        +5.2    n/a       0     35,790     117,430
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
 Records
@@ -41,3 +43,5 @@ Records
 - ``r9_integrated.rst``: the integrated layout and its sign-off run.
 - ``r12_global_route.rst``: global routing overflow at the middle tile
   column, and what took it from 2,749 to 130 tracks.
+- ``s1_signoff.rst``: the clean rebuild and sign-off of both revisions at
+  commit a22fbbd, and the ECO's touched cells and port paths.
