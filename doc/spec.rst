@@ -633,11 +633,20 @@ outputs and 952 - 495 - 30 - 40 = 387 ps on rsp_credit and rsp_rx_up.
 
 The rsp pin registers sit in the collector region, which ends 5 um from the
 east edge, so the move is a pin edit, rerouting and buffering on the routed
-database. Where the east pins reach below the collector region, their wires
-use the free east strip or M6 over bank 2's predictor column. The ECO
-netlist must be proved equivalent to the unchanged RTL, its clock cells and
-their placement must match the base, and its count of touched cells is
-reported against the limit.
+database. The east pin order follows the heights of the collector's pin
+registers, so the pins run from y 132.20 to 194.22 um, beside the collector
+region, and no wire has to pass below it. The ECO netlist must be proved
+equivalent to the unchanged RTL, its clock cells and their placement must
+match the base, and its count of touched cells is reported against the limit.
+
+The ECO script (``make eco``) reads the base's final database, marks every
+clock net, clock cell and sink as untouchable, moves the rsp pins and their
+port buffers to the east edge, and repairs timing under the revision's
+constraints with every other cell locked in place, so that repair can only
+add buffers and swap sizes. It then reroutes the touched nets incrementally
+and writes the revision's database, DEF, netlist and GDS. In run S1 it added
+192 buffers and moved the 284 port buffers, 476 cells in all, and the worst
+response output went from -124 ps with the pins moved to +60 ps at sign-off.
 
 Protocol models
 ===============

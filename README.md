@@ -19,7 +19,9 @@ the response port to the east edge under tighter line and response budgets.
 **Both revisions end in SIGNOFF PASS, and every check of our own passes on
 both layouts, from one clean `make signoff` at commit a22fbbd** (run S1,
 recorded in `runs/signoff.csv`, see `runs/s1_signoff.rst`). The RTL was
-frozen at commit 7c3427d. Release 1.0 is not marked yet: the sign-off command's release runs on both configurations follow.
+frozen at commit 7c3427d. Commits after a22fbbd change documents, add the ECO
+stage to CI and commit the files that S1 generated (the east pin order file,
+the placed picture and `runs/signoff.csv`). Release 1.0 is not marked yet: the sign-off command's release runs on both configurations follow.
 
 What stays open is listed in `signoff/pending`:
 
