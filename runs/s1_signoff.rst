@@ -17,6 +17,15 @@ Sign-off
    SIGNOFF PASS oarlock: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS oarlock_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
+The release runs, ``signoff run --release`` on the same build for each
+configuration, then gave::
+
+   SIGNOFF PASS oarlock: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS oarlock_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with the record check passing against the figures that S1 wrote. These mark
+release 1.0.
+
 The lock check reads N/A because a fresh clone has no locked folder beside
 it; the locked limits file in ``signoff/`` equals the locked copy.
 

@@ -21,7 +21,10 @@ both layouts, from one clean `make signoff` at commit a22fbbd** (run S1,
 recorded in `runs/signoff.csv`, see `runs/s1_signoff.rst`). The RTL was
 frozen at commit 7c3427d. Commits after a22fbbd change documents, add the ECO
 stage to CI and commit the files that S1 generated (the east pin order file,
-the placed picture and `runs/signoff.csv`). Release 1.0 is not marked yet: the sign-off command's release runs on both configurations follow.
+the placed picture and `runs/signoff.csv`). **Release 1.0** is the design of commit a22fbbd as built by run S1: `signoff
+run --release` on the same build gave SIGNOFF PASS for `oarlock` (28 passed)
+and for `oarlock_eco` (29 passed). The two listed items above stand in the
+release with their figures.
 
 What stays open is listed in `signoff/pending`:
 
