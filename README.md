@@ -23,8 +23,8 @@ frozen at commit 7c3427d. Commits after a22fbbd change documents, add the ECO
 stage to CI and commit the files that S1 generated (the east pin order file,
 the placed picture and `runs/signoff.csv`). **Release 1.0** is the design of commit a22fbbd as built by run S1: `signoff
 run --release` on the same build gave SIGNOFF PASS for `oarlock` (28 passed)
-and for `oarlock_eco` (29 passed). The two listed items above stand in the
-release with their figures.
+and for `oarlock_eco` (29 passed). The two items listed below stand in the
+release with their figures, and the global routing overflow is not closed.
 
 What stays open is listed in `signoff/pending`:
 
