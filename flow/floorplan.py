@@ -27,6 +27,9 @@ HALO = 5.0
 STACK_GAP = 0.48
 TILE_GAP = 1.0
 MIN_SPINE_H = 12.0
+# A pocket keeps rows for the filter's logic in a band this wide beside the filter's halo. The rest of
+# it, beside the waiter queue, has no rows: cells placed there reach everything else over macros.
+POCKET_BAND = 4.0
 
 MACRO_USES = {"fakeram7_256x32": "filter", "fakeram_256x64": "predictor",
               "fakeregfile_128x64": "waiter", "fakeram7_64x256": "buffer"}
@@ -43,12 +46,22 @@ def snap(value, grid, up=False):
 # 1.5 um from the core) ran 0.3 um inside a mirrored macro's pin edge and the M5 track nearest each
 # pin lay 8 nm toward the supply pins; elsewhere its vias onto the pins broke M4 spacing to them.
 # So the mirrored macros move east to that place, and the others onto M5 tracks, moving west.
-def on_m5_track(x, width, orient, core_x):
+# The register file's pins stand at 0.144 um, twice as dense as the other macros'. Turned R0, on an M5
+# track, it left router markers on M4 at every pin (run R13, 577 markers); with the mirror image of the
+# rule above, a strap pair of the grid starting 0.284 um inside its pin edge, it routed clean.
+R0_DENSE_EDGE_PHASE = -0.284
+
+
+def on_m5_track(x, width, orient, core_x, dense=False):
     if orient == "MY":
         edge = x + width
         phase = core_x + STRAP_OFFSET + MIRRORED_EDGE_PHASE
         steps = math.ceil((edge - phase) / STRAP_PITCH - 1e-9)
         return round(phase + steps * STRAP_PITCH - width, 4)
+    if dense:
+        phase = core_x + STRAP_OFFSET + R0_DENSE_EDGE_PHASE
+        steps = math.floor((x - phase) / STRAP_PITCH + 1e-9)
+        return round(phase + steps * STRAP_PITCH, 4)
     pin_centre = x + M5_PIN / 2
     steps = math.floor((pin_centre - M5_OFFSET) / M5_PITCH + 1e-9)
     return round(x + M5_OFFSET + steps * M5_PITCH - pin_centre, 4)
@@ -188,8 +201,18 @@ def main():
             ("predictor", 0, east_x, at_spine(predictor_h), "R0", predictor_w, predictor_h),
             ("predictor", 1, east_x, at_spine(predictor_h, predictor_h + STACK_GAP), "R0", predictor_w, predictor_h),
         ]
+        # The tiles of the column east of the line channel are mirrored as a whole. Their predictor
+        # columns then stand beside the line channel and its spine mouth, and the two logic channels
+        # meet across the spine, with the line buffers' pins facing them. Unmirrored, the south tile's
+        # filter pocket lay beside the line channel, walled off by the filter and the waiter queue, and
+        # drew line logic of every bank, whose wires then crossed those macros on M6 alone; and the
+        # north tile's line buffer faced away from the release logic under it in the spine (run R13).
+        mirrored = column == channel_after
         for use, index, x, y, orient, w, h in places:
-            x = on_m5_track(x, w, orient, core_x)
+            if mirrored:
+                x = round(x0 + (x0 + tile_w) - (x + w), 4)
+                orient = "R0" if orient == "MY" else "MY"
+            x = on_m5_track(x, w, orient, core_x, dense=use == "waiter")
             y = snap(y, M4_PITCH, up=north)
             pin_x = x + w if orient == "MY" else x - HALO
             macros.append({"bank": bank, "use": use, "index": index, "x": x, "y": y, "orient": orient,
@@ -211,6 +234,19 @@ def main():
             if a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6:
                 raise SystemExit(f"macro box {a} overlaps the halo {b}")
 
+    # Pocket keep-outs beside each waiter queue, from the filter's band to the waiter queue
+    keepouts = []
+    for bank in range(banks):
+        f = next(m for m in macros if m["bank"] == bank and m["use"] == "filter")
+        w = next(m for m in macros if m["bank"] == bank and m["use"] == "waiter")
+        if f["orient"] == "MY":
+            x0, x1 = round(f["x"] + f["size"][0] + HALO + POCKET_BAND, 4), w["x"]
+        else:
+            x0, x1 = round(w["x"] + w["size"][0], 4), round(f["x"] - HALO - POCKET_BAND, 4)
+        if x1 - x0 < 1.0:
+            raise SystemExit(f"bank {bank}: the pocket leaves no room beside its band")
+        keepouts.append([x0, w["y"], x1, round(w["y"] + w["size"][1], 4)])
+
     collectors = [tile_box(column, row) for column, row in collector_slots]
     line_x0 = tile_box(channel_after - 1, 0)[2]
     line_x1 = tile_box(channel_after, 0)[0]
@@ -224,7 +260,7 @@ def main():
         "line_channel": [line_x0, core_y, line_x1, spine_y],
         "collector": collectors[-1],
         "tile": [tile_w, tile_h], "channel_w": round(channel_w, 3), "pocket_w": round(pocket_w, 3),
-        "tiles": tiles, "macros": macros,
+        "tiles": tiles, "macros": macros, "pocket_keepouts": keepouts,
         "masters": {use: master for master, use in MACRO_USES.items()},
     }
     os.makedirs(args.out, exist_ok=True)
@@ -241,6 +277,8 @@ def main():
         # Spine between the line channel and the collector, which carries the buses across the middle column
         through = [plan["line_channel"][0], plan["spine"][1], plan["collector"][0], plan["spine"][3]]
         out.write(f"set spine_through {{{' '.join(str(round(v, 4)) for v in through)}}}\n")
+        for bank, box in enumerate(keepouts):
+            out.write(f"set pocket_keepout({bank}) {{{' '.join(map(str, box))}}}\n")
         for macro in macros:
             key = f"{macro['bank']},{macro['use']},{macro['index']}"
             out.write(f"set macro_site({key}) {{{macro['x']} {macro['y']} {macro['orient']}}}\n")

@@ -90,6 +90,13 @@ foreach {orient halo} $halos {
     [odb::dbBlockage_create $block {*}$box] setSoft
 }
 
+# Pockets beside the waiter queues, past the band for the filter's logic, have no rows and a hard blockage
+foreach bank [array names pocket_keepout] {
+    set box [lmap value $pocket_keepout($bank) { ord::microns_to_dbu $value }]
+    cut_rows {*}$box
+    odb::dbBlockage_create $block {*}$box
+}
+
 # Taps; the 1 um row halo keeps the 16.5 um pocket beside the filter wide enough for its taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 1 -halo_width_y 1

@@ -12,7 +12,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+# M6 is the only east-west signal layer over the macros, so its straps are the narrowest that the
+# kit's M6 width grid allows above the minimum (0.16 um; 0.288 before run R13).
+add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4
 # M8 and M9 carry no signals, so their straps stand at minimum spacing. The kit's M9 is thin, and a
 # 16 um bump pad then lands on two or three straps of its rail.

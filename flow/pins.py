@@ -8,6 +8,8 @@ import re
 WEST_LAYER, WEST_PITCH = "M4", 0.48
 EDGE_LAYER, EDGE_PITCH = "M5", 0.192
 TRACK_OFFSET, TRACK_PITCH = 0.012, 0.048
+# South pins keep this far from the sides of the predictor columns
+PREDICTOR_CLEARANCE = 0.2
 
 
 def read_ports(path, top):
@@ -81,12 +83,18 @@ def main():
         west.append((name, WEST_LAYER, die_x0, on_track(y)))
         y += WEST_PITCH
 
-    # South edge, ending at the line channel's east side. Pins further east would sit under the next
-    # tile's filter and pocket, and draw the line pin registers and their readers in there (run R12).
+    # South edge, from where a row of pins at the pitch would end at the line channel's east side,
+    # running east. No pin stands under a predictor column of the south row: the corridor under those
+    # macros is 4.8 um tall, and pin registers squeezed into it reach the line logic over the macro on M6
+    # alone (run R13). So the row steps over each predictor column and goes on east of it.
     line = take("lin_valid", "lin_credit", "lin_tx_up", "lin_rx_up", "lin_hdr", "lin_data")
+    south_row = [(m["x"], m["x"] + m["size"][0]) for m in plan["macros"]
+                 if m["use"] == "predictor" and m["y"] < plan["spine"][1]]
     x = plan["line_channel"][2] - len(line) * EDGE_PITCH
     south = []
     for name in line:
+        while any(x0 - PREDICTOR_CLEARANCE <= x <= x1 + PREDICTOR_CLEARANCE for x0, x1 in south_row):
+            x += EDGE_PITCH
         south.append((name, EDGE_LAYER, on_track(x), die_y0))
         x += EDGE_PITCH
 
