@@ -619,20 +619,30 @@ def check_macros(report, design, masters, core, site_width, stage):
                 problems.append(f"bank {bank} has {len(uses[use])} {use} macros, not {wanted}")
     complete = not problems
 
+    # The tiles of the column east of the line channel are mirrored as a whole: their predictors stand
+    # on the line channel's side, and the line buffer, waiter queue and filter on the tile's east side.
+    mirrored = set()
+    if count in LEGAL_BANKS:
+        columns, after = tile_figures(count, core, masters, site_width)[:2]
+        mirrored = {bank for bank in (after, after + columns) if bank < count}
+
     # Orientation and pin edges
     for bank, uses in sorted(banks.items()):
+        flip = bank in mirrored
         for use, entries in uses.items():
             for name, component, box in entries:
-                orient = "FN" if use in WEST_COLUMN else "N"
+                orient = "FN" if (use in WEST_COLUMN) != flip else "N"
                 if component["orient"] != orient:
                     problems.append(f"{name} is {component['orient']}, not {orient}")
                 edges = pin_edges(component, masters[component["master"]])
-                facing = {"E"} if use in WEST_COLUMN else {"W"}
+                facing = {"E"} if (use in WEST_COLUMN) != flip else {"W"}
                 if edges != facing:
                     problems.append(f"{name} has pins on {''.join(sorted(edges))}, not {''.join(facing)}")
     report.line("macro orientation", not problems,
-                f"{len(macros)} macros in {count} banks; west column FN (MY), east column N (R0), pins facing "
-                f"the channel and the pocket" + ("" if not problems else "; " + "; ".join(problems[:6])))
+                f"{len(macros)} macros in {count} banks; west column FN (MY), east column N (R0), and the "
+                f"reverse in the mirrored banks {', '.join(map(str, sorted(mirrored))) or 'none'}, pins facing "
+                f"the channel and the pocket"
+                + ("" if not problems else "; " + "; ".join(problems[:6])))
     if not complete:
         report.line("macro columns", False, "not checked, since the banks are incomplete")
         report.line("macro tiles", False, "not checked, since the banks are incomplete")
@@ -655,11 +665,15 @@ def check_macros(report, design, masters, core, site_width, stage):
         buffer_box = uses["buffer"][0][2]
         waiter_box = uses["waiter"][0][2]
         filter_box = uses["filter"][0][2]
-        channel = min(b[0] for b in east) - max(buffer_box[2], waiter_box[2])
+        if bank in mirrored:
+            channel = min(buffer_box[0], waiter_box[0]) - max(b[2] for b in east)
+            pocket = filter_box[0] - waiter_box[2]
+        else:
+            channel = min(b[0] for b in east) - max(buffer_box[2], waiter_box[2])
+            pocket = waiter_box[0] - filter_box[2]
         channel_min = min(channel_min, channel)
         if channel < CHANNEL_MIN:
             trouble.append(f"bank {bank}: logic channel {channel:.2f} um is narrower than the minimum {CHANNEL_MIN:.2f}")
-        pocket = waiter_box[0] - filter_box[2]
         pocket_min = min(pocket_min, pocket)
         if pocket < POCKET_MIN:
             trouble.append(f"bank {bank}: filter pocket {pocket:.2f} um is narrower than the minimum {POCKET_MIN:.2f}")

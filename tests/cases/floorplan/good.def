@@ -13,11 +13,11 @@ COMPONENTS 97 ;
     - u_bank\[0\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 42008 10650 ) FN ;
     - u_bank\[0\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 79372 49530 ) N ;
     - u_bank\[0\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 79372 7050 ) N ;
-    - u_bank\[1\].u_tile.u_buffer.u_array.u_macro fakeram7_64x256 + FIXED ( 107082 44730 ) FN ;
-    - u_bank\[1\].u_tile.u_filter.u_array.u_macro fakeram7_256x32 + FIXED ( 107082 2250 ) FN ;
-    - u_bank\[1\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 131972 10650 ) FN ;
-    - u_bank\[1\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 169336 49530 ) N ;
-    - u_bank\[1\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 169336 7050 ) N ;
+    - u_bank\[1\].u_tile.u_buffer.u_array.u_macro fakeram7_64x256 + FIXED ( 153806 44730 ) N ;
+    - u_bank\[1\].u_tile.u_filter.u_array.u_macro fakeram7_256x32 + FIXED ( 178696 2250 ) N ;
+    - u_bank\[1\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 153806 10650 ) N ;
+    - u_bank\[1\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 108082 49530 ) FN ;
+    - u_bank\[1\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 108082 7050 ) FN ;
     - u_bank\[2\].u_tile.u_buffer.u_array.u_macro fakeram7_64x256 + FIXED ( 187056 44730 ) FN ;
     - u_bank\[2\].u_tile.u_filter.u_array.u_macro fakeram7_256x32 + FIXED ( 187056 2250 ) FN ;
     - u_bank\[2\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 211946 10650 ) FN ;
@@ -28,11 +28,11 @@ COMPONENTS 97 ;
     - u_bank\[3\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 42008 153120 ) FN ;
     - u_bank\[3\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 79372 105840 ) N ;
     - u_bank\[3\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 79372 148320 ) N ;
-    - u_bank\[4\].u_tile.u_buffer.u_array.u_macro fakeram7_64x256 + FIXED ( 107082 105840 ) FN ;
-    - u_bank\[4\].u_tile.u_filter.u_array.u_macro fakeram7_256x32 + FIXED ( 107082 153120 ) FN ;
-    - u_bank\[4\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 131972 153120 ) FN ;
-    - u_bank\[4\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 169336 105840 ) N ;
-    - u_bank\[4\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 169336 148320 ) N ;
+    - u_bank\[4\].u_tile.u_buffer.u_array.u_macro fakeram7_64x256 + FIXED ( 153806 105840 ) N ;
+    - u_bank\[4\].u_tile.u_filter.u_array.u_macro fakeram7_256x32 + FIXED ( 178696 153120 ) N ;
+    - u_bank\[4\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 153806 153120 ) N ;
+    - u_bank\[4\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 108082 105840 ) FN ;
+    - u_bank\[4\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 108082 148320 ) FN ;
     - u_chain_0_0 SDFHx1_ASAP7_75t_R + PLACED ( 3024 5130 ) N ;
     - u_chain_0_1 SDFHx1_ASAP7_75t_R + PLACED ( 4428 5130 ) N ;
     - u_chain_1_0 SDFHx1_ASAP7_75t_R + PLACED ( 5832 5130 ) N ;
@@ -100,10 +100,10 @@ COMPONENTS 97 ;
     - u_area_0 AREA_FILL_14310_187110 + PLACED ( 2160 8100 ) N ;
     - u_area_1 AREA_FILL_255096_12690 + PLACED ( 17118 92340 ) N ;
     - u_area_2 AREA_FILL_17766_87750 + PLACED ( 55998 2970 ) N ;
-    - u_area_3 AREA_FILL_17766_87750 + PLACED ( 145962 2970 ) N ;
+    - u_area_3 AREA_FILL_17766_87750 + PLACED ( 130410 2970 ) N ;
     - u_area_4 AREA_FILL_17766_87750 + PLACED ( 225936 2970 ) N ;
     - u_area_5 AREA_FILL_17766_87750 + PLACED ( 55998 106650 ) N ;
-    - u_area_6 AREA_FILL_17766_87750 + PLACED ( 145962 106650 ) N ;
+    - u_area_6 AREA_FILL_17766_87750 + PLACED ( 130410 106650 ) N ;
     - u_area_7 AREA_FILL_4374_184680 + PLACED ( 267840 2970 ) N ;
 END COMPONENTS
 PINS 75 ;
@@ -189,11 +189,11 @@ BLOCKAGES 25 ;
     - PLACEMENT + SOFT RECT ( 50368 10650 ) ( 55368 44250 ) ;
     - PLACEMENT + SOFT RECT ( 74372 49530 ) ( 79372 91530 ) ;
     - PLACEMENT + SOFT RECT ( 74372 7050 ) ( 79372 49050 ) ;
-    - PLACEMENT + SOFT RECT ( 140332 44730 ) ( 145332 91530 ) ;
-    - PLACEMENT + SOFT RECT ( 115442 2250 ) ( 120442 44250 ) ;
-    - PLACEMENT + SOFT RECT ( 140332 10650 ) ( 145332 44250 ) ;
-    - PLACEMENT + SOFT RECT ( 164336 49530 ) ( 169336 91530 ) ;
-    - PLACEMENT + SOFT RECT ( 164336 7050 ) ( 169336 49050 ) ;
+    - PLACEMENT + SOFT RECT ( 148806 44730 ) ( 153806 91530 ) ;
+    - PLACEMENT + SOFT RECT ( 173696 2250 ) ( 178696 44250 ) ;
+    - PLACEMENT + SOFT RECT ( 148806 10650 ) ( 153806 44250 ) ;
+    - PLACEMENT + SOFT RECT ( 124802 49530 ) ( 129802 91530 ) ;
+    - PLACEMENT + SOFT RECT ( 124802 7050 ) ( 129802 49050 ) ;
     - PLACEMENT + SOFT RECT ( 220306 44730 ) ( 225306 91530 ) ;
     - PLACEMENT + SOFT RECT ( 195416 2250 ) ( 200416 44250 ) ;
     - PLACEMENT + SOFT RECT ( 220306 10650 ) ( 225306 44250 ) ;
@@ -204,11 +204,11 @@ BLOCKAGES 25 ;
     - PLACEMENT + SOFT RECT ( 50368 153120 ) ( 55368 186720 ) ;
     - PLACEMENT + SOFT RECT ( 74372 105840 ) ( 79372 147840 ) ;
     - PLACEMENT + SOFT RECT ( 74372 148320 ) ( 79372 190320 ) ;
-    - PLACEMENT + SOFT RECT ( 140332 105840 ) ( 145332 152640 ) ;
-    - PLACEMENT + SOFT RECT ( 115442 153120 ) ( 120442 195120 ) ;
-    - PLACEMENT + SOFT RECT ( 140332 153120 ) ( 145332 186720 ) ;
-    - PLACEMENT + SOFT RECT ( 164336 105840 ) ( 169336 147840 ) ;
-    - PLACEMENT + SOFT RECT ( 164336 148320 ) ( 169336 190320 ) ;
+    - PLACEMENT + SOFT RECT ( 148806 105840 ) ( 153806 152640 ) ;
+    - PLACEMENT + SOFT RECT ( 173696 153120 ) ( 178696 195120 ) ;
+    - PLACEMENT + SOFT RECT ( 148806 153120 ) ( 153806 186720 ) ;
+    - PLACEMENT + SOFT RECT ( 124802 105840 ) ( 129802 147840 ) ;
+    - PLACEMENT + SOFT RECT ( 124802 148320 ) ( 129802 190320 ) ;
 END BLOCKAGES
 NETS 98 ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_chain_0_0 SI ) + USE SIGNAL ;

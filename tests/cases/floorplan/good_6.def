@@ -18,11 +18,11 @@ COMPONENTS 102 ;
     - u_bank\[1\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 117014 10650 ) FN ;
     - u_bank\[1\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 149410 49530 ) N ;
     - u_bank\[1\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 149410 7050 ) N ;
-    - u_bank\[2\].u_tile.u_buffer.u_array.u_macro fakeram7_64x256 + FIXED ( 177120 44730 ) FN ;
-    - u_bank\[2\].u_tile.u_filter.u_array.u_macro fakeram7_256x32 + FIXED ( 177120 2250 ) FN ;
-    - u_bank\[2\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 202010 10650 ) FN ;
-    - u_bank\[2\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 234406 49530 ) N ;
-    - u_bank\[2\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 234406 7050 ) N ;
+    - u_bank\[2\].u_tile.u_buffer.u_array.u_macro fakeram7_64x256 + FIXED ( 218876 44730 ) N ;
+    - u_bank\[2\].u_tile.u_filter.u_array.u_macro fakeram7_256x32 + FIXED ( 243766 2250 ) N ;
+    - u_bank\[2\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 218876 10650 ) N ;
+    - u_bank\[2\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 178120 49530 ) FN ;
+    - u_bank\[2\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 178120 7050 ) FN ;
     - u_bank\[3\].u_tile.u_buffer.u_array.u_macro fakeram7_64x256 + FIXED ( 252126 44730 ) FN ;
     - u_bank\[3\].u_tile.u_filter.u_array.u_macro fakeram7_256x32 + FIXED ( 252126 2250 ) FN ;
     - u_bank\[3\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 277016 10650 ) FN ;
@@ -106,7 +106,7 @@ COMPONENTS 102 ;
     - u_area_1 AREA_FILL_315090_55350 + PLACED ( 17118 92340 ) N ;
     - u_area_2 AREA_FILL_12798_87750 + PLACED ( 55998 2970 ) N ;
     - u_area_3 AREA_FILL_12798_87750 + PLACED ( 131004 2970 ) N ;
-    - u_area_4 AREA_FILL_12798_87750 + PLACED ( 216000 2970 ) N ;
+    - u_area_4 AREA_FILL_12798_87750 + PLACED ( 200448 2970 ) N ;
     - u_area_5 AREA_FILL_12798_87750 + PLACED ( 291006 2970 ) N ;
     - u_area_6 AREA_FILL_12798_87750 + PLACED ( 55998 149310 ) N ;
     - u_area_7 AREA_FILL_12798_44550 + PLACED ( 131004 149310 ) N ;
@@ -199,11 +199,11 @@ BLOCKAGES 30 ;
     - PLACEMENT + SOFT RECT ( 125374 10650 ) ( 130374 44250 ) ;
     - PLACEMENT + SOFT RECT ( 144410 49530 ) ( 149410 91530 ) ;
     - PLACEMENT + SOFT RECT ( 144410 7050 ) ( 149410 49050 ) ;
-    - PLACEMENT + SOFT RECT ( 210370 44730 ) ( 215370 91530 ) ;
-    - PLACEMENT + SOFT RECT ( 185480 2250 ) ( 190480 44250 ) ;
-    - PLACEMENT + SOFT RECT ( 210370 10650 ) ( 215370 44250 ) ;
-    - PLACEMENT + SOFT RECT ( 229406 49530 ) ( 234406 91530 ) ;
-    - PLACEMENT + SOFT RECT ( 229406 7050 ) ( 234406 49050 ) ;
+    - PLACEMENT + SOFT RECT ( 213876 44730 ) ( 218876 91530 ) ;
+    - PLACEMENT + SOFT RECT ( 238766 2250 ) ( 243766 44250 ) ;
+    - PLACEMENT + SOFT RECT ( 213876 10650 ) ( 218876 44250 ) ;
+    - PLACEMENT + SOFT RECT ( 194840 49530 ) ( 199840 91530 ) ;
+    - PLACEMENT + SOFT RECT ( 194840 7050 ) ( 199840 49050 ) ;
     - PLACEMENT + SOFT RECT ( 285376 44730 ) ( 290376 91530 ) ;
     - PLACEMENT + SOFT RECT ( 260486 2250 ) ( 265486 44250 ) ;
     - PLACEMENT + SOFT RECT ( 285376 10650 ) ( 290376 44250 ) ;

@@ -18,11 +18,11 @@ COMPONENTS 104 ;
     - u_bank\[1\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 117014 10650 ) FN ;
     - u_bank\[1\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 149410 49530 ) N ;
     - u_bank\[1\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 149410 7050 ) N ;
-    - u_bank\[2\].u_tile.u_buffer.u_array.u_macro fakeram7_64x256 + FIXED ( 177120 44730 ) FN ;
-    - u_bank\[2\].u_tile.u_filter.u_array.u_macro fakeram7_256x32 + FIXED ( 177120 2250 ) FN ;
-    - u_bank\[2\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 202010 10650 ) FN ;
-    - u_bank\[2\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 234406 49530 ) N ;
-    - u_bank\[2\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 234406 7050 ) N ;
+    - u_bank\[2\].u_tile.u_buffer.u_array.u_macro fakeram7_64x256 + FIXED ( 218876 44730 ) N ;
+    - u_bank\[2\].u_tile.u_filter.u_array.u_macro fakeram7_256x32 + FIXED ( 243766 2250 ) N ;
+    - u_bank\[2\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 218876 10650 ) N ;
+    - u_bank\[2\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 178120 49530 ) FN ;
+    - u_bank\[2\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 178120 7050 ) FN ;
     - u_bank\[3\].u_tile.u_buffer.u_array.u_macro fakeram7_64x256 + FIXED ( 252126 44730 ) FN ;
     - u_bank\[3\].u_tile.u_filter.u_array.u_macro fakeram7_256x32 + FIXED ( 252126 2250 ) FN ;
     - u_bank\[3\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 277016 10650 ) FN ;
@@ -38,11 +38,11 @@ COMPONENTS 104 ;
     - u_bank\[5\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 117014 195780 ) FN ;
     - u_bank\[5\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 149410 148500 ) N ;
     - u_bank\[5\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 149410 190980 ) N ;
-    - u_bank\[6\].u_tile.u_buffer.u_array.u_macro fakeram7_64x256 + FIXED ( 177120 148500 ) FN ;
-    - u_bank\[6\].u_tile.u_filter.u_array.u_macro fakeram7_256x32 + FIXED ( 177120 195780 ) FN ;
-    - u_bank\[6\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 202010 195780 ) FN ;
-    - u_bank\[6\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 234406 148500 ) N ;
-    - u_bank\[6\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 234406 190980 ) N ;
+    - u_bank\[6\].u_tile.u_buffer.u_array.u_macro fakeram7_64x256 + FIXED ( 218876 148500 ) N ;
+    - u_bank\[6\].u_tile.u_filter.u_array.u_macro fakeram7_256x32 + FIXED ( 243766 195780 ) N ;
+    - u_bank\[6\].u_tile.u_waiter.u_array.u_macro fakeregfile_128x64 + FIXED ( 218876 195780 ) N ;
+    - u_bank\[6\].u_tile.u_predictor.g_array\[0\].u_array.u_macro fakeram_256x64 + FIXED ( 178120 148500 ) FN ;
+    - u_bank\[6\].u_tile.u_predictor.g_array\[1\].u_array.u_macro fakeram_256x64 + FIXED ( 178120 190980 ) FN ;
     - u_chain_0_0 SDFHx1_ASAP7_75t_R + PLACED ( 3024 5130 ) N ;
     - u_chain_0_1 SDFHx1_ASAP7_75t_R + PLACED ( 4428 5130 ) N ;
     - u_chain_1_0 SDFHx1_ASAP7_75t_R + PLACED ( 5832 5130 ) N ;
@@ -111,7 +111,7 @@ COMPONENTS 104 ;
     - u_area_1 AREA_FILL_315090_55350 + PLACED ( 17118 92340 ) N ;
     - u_area_2 AREA_FILL_12798_87750 + PLACED ( 55998 2970 ) N ;
     - u_area_3 AREA_FILL_12798_87750 + PLACED ( 131004 2970 ) N ;
-    - u_area_4 AREA_FILL_12798_27000 + PLACED ( 216000 2970 ) N ;
+    - u_area_4 AREA_FILL_12798_27000 + PLACED ( 200448 2970 ) N ;
 END COMPONENTS
 PINS 75 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M4 ( -42 -12 ) ( 42 12 ) + FIXED ( 42 3180 ) N ;
@@ -201,11 +201,11 @@ BLOCKAGES 35 ;
     - PLACEMENT + SOFT RECT ( 125374 10650 ) ( 130374 44250 ) ;
     - PLACEMENT + SOFT RECT ( 144410 49530 ) ( 149410 91530 ) ;
     - PLACEMENT + SOFT RECT ( 144410 7050 ) ( 149410 49050 ) ;
-    - PLACEMENT + SOFT RECT ( 210370 44730 ) ( 215370 91530 ) ;
-    - PLACEMENT + SOFT RECT ( 185480 2250 ) ( 190480 44250 ) ;
-    - PLACEMENT + SOFT RECT ( 210370 10650 ) ( 215370 44250 ) ;
-    - PLACEMENT + SOFT RECT ( 229406 49530 ) ( 234406 91530 ) ;
-    - PLACEMENT + SOFT RECT ( 229406 7050 ) ( 234406 49050 ) ;
+    - PLACEMENT + SOFT RECT ( 213876 44730 ) ( 218876 91530 ) ;
+    - PLACEMENT + SOFT RECT ( 238766 2250 ) ( 243766 44250 ) ;
+    - PLACEMENT + SOFT RECT ( 213876 10650 ) ( 218876 44250 ) ;
+    - PLACEMENT + SOFT RECT ( 194840 49530 ) ( 199840 91530 ) ;
+    - PLACEMENT + SOFT RECT ( 194840 7050 ) ( 199840 49050 ) ;
     - PLACEMENT + SOFT RECT ( 285376 44730 ) ( 290376 91530 ) ;
     - PLACEMENT + SOFT RECT ( 260486 2250 ) ( 265486 44250 ) ;
     - PLACEMENT + SOFT RECT ( 285376 10650 ) ( 290376 44250 ) ;
@@ -221,11 +221,11 @@ BLOCKAGES 35 ;
     - PLACEMENT + SOFT RECT ( 125374 195780 ) ( 130374 229380 ) ;
     - PLACEMENT + SOFT RECT ( 144410 148500 ) ( 149410 190500 ) ;
     - PLACEMENT + SOFT RECT ( 144410 190980 ) ( 149410 232980 ) ;
-    - PLACEMENT + SOFT RECT ( 210370 148500 ) ( 215370 195300 ) ;
-    - PLACEMENT + SOFT RECT ( 185480 195780 ) ( 190480 237780 ) ;
-    - PLACEMENT + SOFT RECT ( 210370 195780 ) ( 215370 229380 ) ;
-    - PLACEMENT + SOFT RECT ( 229406 148500 ) ( 234406 190500 ) ;
-    - PLACEMENT + SOFT RECT ( 229406 190980 ) ( 234406 232980 ) ;
+    - PLACEMENT + SOFT RECT ( 213876 148500 ) ( 218876 195300 ) ;
+    - PLACEMENT + SOFT RECT ( 238766 195780 ) ( 243766 237780 ) ;
+    - PLACEMENT + SOFT RECT ( 213876 195780 ) ( 218876 229380 ) ;
+    - PLACEMENT + SOFT RECT ( 194840 148500 ) ( 199840 190500 ) ;
+    - PLACEMENT + SOFT RECT ( 194840 190980 ) ( 199840 232980 ) ;
 END BLOCKAGES
 NETS 98 ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_chain_0_0 SI ) + USE SIGNAL ;

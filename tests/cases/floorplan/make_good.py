@@ -65,9 +65,14 @@ def layout(banks, sites, rows):
                   ("waiter", 0, x0 + SIZES["buffer"][0] - SIZES["waiter"][0], at_spine(SIZES["waiter"][1], lower)),
                   ("predictor", 0, east_x, at_spine(SIZES["predictor"][1])),
                   ("predictor", 1, east_x, at_spine(SIZES["predictor"][1], SIZES["predictor"][1] + STACK_GAP))]
+        # The tiles of the column east of the line channel are mirrored as a whole
+        mirrored = column == after
         for use, index, x, y in places:
-            macros.append({"bank": bank, "use": use, "index": index, "x": x, "y": y,
-                           "orient": "N" if use == "predictor" else "FN"})
+            orient = "N" if use == "predictor" else "FN"
+            if mirrored:
+                x = 2 * x0 + tile_w - x - SIZES[use][0]
+                orient = "FN" if orient == "N" else "N"
+            macros.append({"bank": bank, "use": use, "index": index, "x": x, "y": y, "orient": orient})
         tiles.append((x0, y0, x0 + tile_w, y0 + TILE_HEIGHT))
     return {"core": core, "columns": columns, "after": after, "tile_w": tile_w, "tiles": tiles, "macros": macros}
 
@@ -85,9 +90,12 @@ def fill_regions(plan):
     strip_end = min(t[0] for t in tiles) - FILL_CLEARANCE
     regions = [(core[0], core[1] + 10 * ROW_HEIGHT + 3000, strip_end, core[3]),
                (strip_end + FILL_CLEARANCE, spine[0] + FILL_CLEARANCE, core[2], spine[1] - FILL_CLEARANCE)]
-    for x0, y0, x1, y1 in tiles:
+    for bank, (x0, y0, x1, y1) in enumerate(tiles):
         channel_x0 = x0 + SIZES["buffer"][0] + HALO + FILL_CLEARANCE
         channel_x1 = x1 - TILE_SPARE - SIZES["predictor"][0] - HALO - FILL_CLEARANCE
+        if bank % columns == plan["after"]:
+            channel_x0 = x0 + TILE_SPARE + SIZES["predictor"][0] + HALO + FILL_CLEARANCE
+            channel_x1 = x1 - SIZES["buffer"][0] - HALO - FILL_CLEARANCE
         regions.append((channel_x0, y0 + FILL_CLEARANCE, channel_x1, y1 - FILL_CLEARANCE))
     regions.append((core[2] - EAST_STRIP + FILL_CLEARANCE, core[1] + FILL_CLEARANCE, core[2], core[3] - FILL_CLEARANCE))
     return regions
@@ -269,15 +277,24 @@ def bad_cases(plan):
                    [component(macros[0, "predictor", 0], orient="FN", halo=True)])
 
     waiter = macros[4, "waiter", 0]
-    x = waiter["x"] + SIZES["waiter"][0] + 1000
+    x = waiter["x"] + SIZES["waiter"][0] + 1000 if waiter["orient"] == "FN" else waiter["x"] - 2000
     y = waiter["y"] + 10 * ROW_HEIGHT
     write_fragment("bad_halo_cell.def", "halo cells", "in the halo of",
                    "A buffer inside the pin-edge halo of bank 4's waiter queue",
                    [f"- u_stray_buffer BUFx2_ASAP7_75t_R + PLACED ( {x} {y} ) N ;"])
 
     write_fragment("bad_pocket.def", "macro columns", "filter pocket 7.00 um is narrower",
-                   "Bank 1's waiter queue 9.53 um west, which narrows the filter pocket to 7.00 um",
-                   [component(macros[1, "waiter", 0], dx=-9530, halo=True)])
+                   "Bank 1's waiter queue 9.53 um east, which narrows the mirrored tile's filter pocket to 7.00 um",
+                   [component(macros[1, "waiter", 0], dx=9530, halo=True)])
+
+    write_fragment("bad_pocket_west.def", "macro columns", "filter pocket 7.00 um is narrower",
+                   "Bank 2's waiter queue 9.53 um west, which narrows the filter pocket to 7.00 um",
+                   [component(macros[2, "waiter", 0], dx=-9530, halo=True)])
+
+    write_fragment("bad_unmirrored.def", "macro orientation", "is FN, not N",
+                   "Bank 1, east of the line channel, laid out like the other tiles instead of mirrored",
+                   [component(m, dx=2 * tiles[1][0] + plan["tile_w"] - 2 * m["x"] - SIZES[m["use"]][0],
+                              orient="N" if m["orient"] == "FN" else "FN", halo=True) for m in bank_macros(1)])
 
     write_fragment("bad_logic_channel.def", "macro columns", "logic channel 23.50 um is narrower",
                    "Bank 2's predictors 5.5 um west, which narrows its logic channel to 23.50 um",
@@ -315,10 +332,10 @@ def bad_cases(plan):
                    "Bank 2's predictors 1.4 um east, into the free strip along the east edge",
                    [component(macros[2, "predictor", i], dx=1400, halo=True) for i in range(2)])
 
-    west_column = [m for m in bank_macros(1) if m["use"] != "predictor"]
+    predictors = [m for m in bank_macros(1) if m["use"] == "predictor"]
     write_fragment("bad_line_channel.def", "macro tiles", "line channel 9.79 um between banks 0 and 1 is narrower",
-                   "Bank 1's west column 1.2 um west, which narrows the line channel to 9.79 um",
-                   [component(m, dx=-1200, halo=True) for m in west_column])
+                   "The predictors of bank 1, mirrored beside the line channel, 2.2 um west, which narrows the "
+                   "line channel to 9.79 um", [component(m, dx=-2200, halo=True) for m in predictors])
 
     write_fragment("bad_west_strip.def", "macro tiles", "west strip 14.76 um is narrower",
                    "Bank 0's filter 0.2 um west, into the west strip",
