@@ -50,9 +50,12 @@ West              both      y 36.78 to 87.18    106   AXI channels AW, W, B, AR
 West              both      y 89.63 to 183.23   196   vrd_valid, vrd_ready,
                                                       vrd_data, req_valid,
                                                       req_ready, req_data
-South             both      x 44.89 to 106.91   324   lin_valid, lin_credit,
-                                                      lin_tx_up, lin_rx_up,
-                                                      lin_hdr, lin_data
+South             both      x 44.89 to 79.07,   324   lin_valid, lin_credit,
+                              96.35 to 108.25,        lin_tx_up, lin_rx_up,
+                              125.53 to 141.08        lin_hdr, lin_data, in
+                                                      three runs that step over
+                                                      the predictor columns of
+                                                      banks 0 and 1
 North             base      x 207.90 to 269.92  324   rsp_valid, rsp_credit,
                                                       rsp_tx_up, rsp_rx_up,
                                                       rsp_hdr, rsp_data

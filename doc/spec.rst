@@ -423,6 +423,8 @@ Spine             y 91.53 to 105.84         request and verdict buses, line
                                             distribution
 Line channel      x 97.09 to 107.08, south  wires from the line pins to the
                   edge to spine             spine, between banks 0 and 1
+                                            (between the predictor columns
+                                            of both, 12.4 um)
 Collector region  x 187.06 to 267.03,       rsp_collect and the rsp pin
                   y 105.84 to 195.21        registers, above bank 2
 ================  ========================  ===================================
@@ -446,6 +448,25 @@ one column stand 0.48 um apart, because abutting macros break the M4 spacing
 between their supply pins. Every macro keeps a 5 um halo on its
 pin edge, counted inside the channel and the pocket, for input buffers.
 
+The two tiles of the column east of the line channel (banks 1 and 4) are
+mirrored as a whole: their predictor columns (MY) stand on the line
+channel's side and their line buffer, waiter queue and filter (R0) on the
+tile's east side, with the same channel and pocket between. The line
+channel then runs between two predictor columns, each with a 4.8 um
+corridor under it at the south edge, and the logic channels of banks 1 and 4
+meet across the spine, with both line buffers' pins facing them. Laid out
+like the others, bank 1 put its filter pocket beside the line channel, where
+the filter and the waiter queue wall it off: it drew line logic of every
+bank, whose wires crossed those macros on M6, the only east-west layer over a
+macro, and bank 4's line buffer faced away from the release logic that the
+placer put under it in the spine (run R13).
+
+A pocket keeps rows for the filter's logic only in a 4 um band beside the
+filter's halo. The rest of it, beside the waiter queue, has no rows and a
+placement blockage, because a cell there reaches everything but the filter
+over macros on M6 alone (run R13). Below the waiter queue the pocket stays
+open to the channel.
+
 ================  ==================  =====================================
 Edge              Place (um)          Pins, south to north or west to east
 ================  ==================  =====================================
@@ -455,8 +476,9 @@ West, south end   y 3.18 to 36.30     core_clk, ctrl_clk, core_rst_n,
 West              y 36.78 to 87.18    axi ports
 West              y 89.63 to 183.23   vrd ports, then req ports, from the
                                       spine northwards
-South             x 44.89 to 106.91   lin ports, ending at the line channel's
-                                      east side
+South             x 44.89 to 141.08   lin ports, from bank 0's waiter queue
+                                      east, stepping over the predictor
+                                      columns of banks 0 and 1
 North, east part  x 207.90 to 269.92  rsp ports (base revision), above the
                                       collector region
 East                                  rsp ports (ECO revision)
@@ -498,7 +520,9 @@ Power grid
 
 Cell rails are on M1 and M2. Straps run on M5 and M6 over logic and over the
 macros, where they join the macros' M4 straps, with sparse M7 straps and an M8
-and M9 mesh on top. For IR analysis the grid is fed from an assumed bump array
+and M9 mesh on top. M6 is the only east-west signal layer over a macro, so
+its straps are 0.16 um wide, the narrowest width of the kit's M6 width grid
+above the minimum (0.288 um up to run R12). For IR analysis the grid is fed from an assumed bump array
 on M9, 50 um apart for each rail.
 
 The limit is a static drop of 3% per rail at SS, which is 18.9 mV at 0.63 V.
@@ -561,7 +585,8 @@ check holds each space to what it must hold instead:
 - The pocket carries the filter's 5 um halo and rows for the logic at its 75
   signal pins, 55 um2 or 2.2 um over the 42 um macro. Their wires leave the
   pocket over the macros on M5, 75 tracks or 5.6 um, over the halo and rows.
-  The pocket must be at least 7.2 um, so 7.5 um.
+  The pocket must be at least 7.2 um, so 7.5 um. The 4 um band that the
+  pocket keep-out leaves beside the halo holds those 2.2 um of rows.
 
 **West strip.** The strip is 15 x 193.05 = 2,896 um2. The block has about
 22,333 - 5 x 4,050 = 2,100 flops outside the banks, and at 0.36 um2 a scan
