@@ -28,6 +28,9 @@ R11   R10, upper layers 0.15      routing        +27.5     0        +10.5   199 
 R12   R11, spine cap, line pins   routing        +12.3     0        +9.3    130       0     35,770     117,263
 S1    clean make signoff, base    sign-off       +18.7     0        +6.0    130       0     35,770     117,238
 S1    ECO revision from S1 base   sign-off       +25.6     0        +5.2    n/a       0     35,790     117,430
+R13   mirrored middle column      routing        +18.5     0        +10.5   33        0     35,722     116,488
+S2    clean make signoff, base    sign-off       +22.2     0        +10.5   33        0     35,722     116,463
+S2    ECO revision from S2 base   sign-off       +22.2     0        +10.5   n/a       0     35,738     116,614
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
 Records
@@ -45,3 +48,7 @@ Records
   column, and what took it from 2,749 to 130 tracks.
 - ``s1_signoff.rst``: the clean rebuild and sign-off of both revisions at
   commit a22fbbd, and the ECO's touched cells and port paths.
+- ``r13_line_input.rst``: the floorplan around the line input, compared
+  over several placer seeds, which took the overflow from 130 to 33 tracks.
+- ``s2_signoff.rst``: the clean rebuild and sign-off of both revisions at
+  commit 56982dc, on the R13 floorplan.
