@@ -274,8 +274,10 @@ def main():
         out.write(f"set bank_count {banks}\n")
         for use, master in plan["masters"].items():
             out.write(f"set macro_master({use}) {master}\n")
-        # Spine between the line channel and the collector, which carries the buses across the middle column
-        through = [plan["line_channel"][0], plan["spine"][1], plan["collector"][0], plan["spine"][3]]
+        # Spine from the west strip to the collector, which carries the buses between the rows and across
+        # the tile columns. Run R12 capped it from the line channel only; on the R13 floorplan its west
+        # part, above and below the west column's logic, held the most overflow over 13 runs (run R14).
+        through = [plan["spine"][0], plan["spine"][1], plan["collector"][0], plan["spine"][3]]
         out.write(f"set spine_through {{{' '.join(str(round(v, 4)) for v in through)}}}\n")
         for bank, box in enumerate(keepouts):
             out.write(f"set pocket_keepout({bank}) {{{' '.join(map(str, box))}}}\n")

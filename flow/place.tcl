@@ -13,13 +13,16 @@ foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $share
 }
 
-# The spine across the middle column carries the line distribution and the west banks' buses to
-# the collector, and its own cells took the horizontal tracks that those need (run R12). Its
-# density is capped while the cells spread; repair and legalization may fill it later.
+# The spine carries the line distribution, the request and verdict buses and the west banks' buses to
+# the collector, and its own cells took the horizontal tracks that those need (runs R12 and R14). Its
+# density is capped from the west strip to the collector while the cells spread; repair and
+# legalization may fill it later.
 source $results/floorplan/plan.tcl
 set spine_cap [create_blockage -region $spine_through -max_density 45]
 
 # First spread, by wire length alone, for the chain order
+# The placer raises this to the uniform density that the free area allows (0.64), so a
+# lower figure changes nothing (run R14).
 set density 0.60
 global_placement -density $density -random_seed 1
 
