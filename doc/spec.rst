@@ -579,7 +579,9 @@ check holds each space to what it must hold instead:
   predictors have about 1,000 signal pins on it, and each has a register or
   gate of about 0.73 um2 (a scan flop and as much logic) next to it. At the
   placement density of 0.60 over the 89.28 um column that is
-  730 / (0.60 x 89.28) = 13.8 um of rows. The vertical tracks for those
+  730 / (0.60 x 89.28) = 13.8 um of rows. (The placer raises its target to
+  0.64, the uniform density of the free area, which needs 12.8 um; the
+  0.60 figure is the wider bound.) The vertical tracks for those
   wires on M3, M5 and M7, about 45 per um after the grid and the routing
   reserve, take 22.4 um and lie over the halos and rows. The channel must be
   at least 10 + 13.8 = 23.8 um, so 24.0 um.

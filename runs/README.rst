@@ -31,6 +31,7 @@ S1    ECO revision from S1 base   sign-off       +25.6     0        +5.2    n/a 
 R13   mirrored middle column      routing        +18.5     0        +10.5   33        0     35,722     116,488
 S2    clean make signoff, base    sign-off       +22.2     0        +10.5   33        0     35,722     116,463
 S2    ECO revision from S2 base   sign-off       +22.2     0        +10.5   n/a       0     35,738     116,614
+R14   spine cap from west strip  routing        +16.1     0        +9.5    22        0     35,785     117,029
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
 Records
@@ -52,3 +53,6 @@ Records
   over several placer seeds, which took the overflow from 130 to 33 tracks.
 - ``s2_signoff.rst``: the clean rebuild and sign-off of both revisions at
   commit 56982dc, on the R13 floorplan.
+- ``r14_spine_cap.rst``: where the remaining overflow sits and why the
+  router leaves it, the candidates compared over placer seeds, and the
+  spine's density cap that took the flow's seed from 33 to 22 tracks.
