@@ -19,8 +19,8 @@ gds = "$eco/6_final.gds"
 [frozen]
 start = "$base/6_final.def"
 keep = ["logic", "clock_tree", "outline", "pin_order", "placement"]
-except = ["rsp_*", "input*", "output*"]
-reason = "the response port moves from the north edge to the east edge, and its port buffers (input* and output* from the base's buffer_ports) follow it"
+except = ["rsp_*", "input*", "output*", "rebuffer14393"]
+reason = "the response port moves from the north edge to the east edge, and its port buffers follow it: input* and output* from the base's buffer_ports, and rebuffer14393, which the base's repair on the global routes put between rsp_credit and its input buffer, so that it is that port's only load and the buffer the ECO moves (run S3)"
 
 # Modes, with the revision's own budgets
 [[mode]]
