@@ -59,7 +59,7 @@ South             both      x 44.89 to 79.07,   324   lin_valid, lin_credit,
 North             base      x 207.90 to 269.92  324   rsp_valid, rsp_credit,
                                                       rsp_tx_up, rsp_rx_up,
                                                       rsp_hdr, rsp_data
-East              ECO       y 129.85 to 191.87  324   rsp ports, in the order
+East              ECO       y 122.75 to 184.76  324   rsp ports, in the order
                                                       of their registers
 ================  ========  ==================  ====  ==========================
 
@@ -238,9 +238,9 @@ clock sits at that point.
 Power and static drop
 =====================
 
-The sign-off run of the base in run S2 (recorded in ``runs/signoff.csv``)
-gives 148.8 mW at SS on the activity of the testbench's sustained workload,
-and a static drop of 14.2 mV (2.25%) on VDD and 15.7 mV (2.50%) on VSS,
+The sign-off run of the base in run S3 (recorded in ``runs/signoff.csv``)
+gives 148.7 mW at SS on the activity of the testbench's sustained workload,
+and a static drop of 14.2 mV (2.26%) on VDD and 15.8 mV (2.50%) on VSS,
 both at bank 2's waiter queue, against a limit of 18.9 mV (3%). The drop
 rose from 1.68% and 1.96% in run S1 when run R13 narrowed the M6 straps
 from 0.288 to 0.16 um. These figures are estimates,
@@ -284,7 +284,7 @@ The following stay as in the base:
 * every pin other than the rsp ports, with its order.
 
 At most 2,500 cells may be added, resized or moved, and the ECO touches
-435 cells in run S2 (151 added, 284 moved, none resized; 476 in run S1). The clock tree of the ECO revision is the base's,
+417 cells in run S3 (133 added, 284 moved, none resized; 435 in run S2, 476 in run S1). The clock tree of the ECO revision is the base's,
 unchanged, as the clock_tree item of the sign-off command's frozen check shows by
 comparing its cells, places and sinks with the base database. Its insertion
 delay and its balance with the neighbouring slices are therefore those of

@@ -31,7 +31,9 @@ S1    ECO revision from S1 base   sign-off       +25.6     0        +5.2    n/a 
 R13   mirrored middle column      routing        +18.5     0        +10.5   33        0     35,722     116,488
 S2    clean make signoff, base    sign-off       +22.2     0        +10.5   33        0     35,722     116,463
 S2    ECO revision from S2 base   sign-off       +22.2     0        +10.5   n/a       0     35,738     116,614
-R14   spine cap from west strip  routing        +16.1     0        +9.5    22        0     35,785     117,029
+R14   spine cap from west strip   routing        +16.1     0        +9.5    22        0     35,785     117,029
+S3    clean make signoff, base    sign-off       +28.7     0        +9.4    22        0     35,785     117,004
+S3    ECO revision from S3 base   sign-off       +28.6     0        +9.4    n/a       0     35,798     117,137
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
 Records
@@ -56,3 +58,6 @@ Records
 - ``r14_spine_cap.rst``: where the remaining overflow sits and why the
   router leaves it, the candidates compared over placer seeds, and the
   spine's density cap that took the flow's seed from 33 to 22 tracks.
+- ``s3_signoff.rst``: the clean rebuild and sign-off of both revisions with
+  run R14's spine cap, base at commit 7ff560b and the ECO configuration at
+  18c14bc.
