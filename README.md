@@ -52,9 +52,10 @@ What stays open is listed in `signoff/pending`:
   response ports only to the base's 381 and 400 ps. The revision's SDC
   carries 476 and 495 ps for the slack check, and our own budget check
   (`make check-budgets`) stands in.
-- The ECO configuration's frozen check names one base cell, rebuffer14393,
-  among its exceptions. A rebuild of the base that names its repair buffers
-  otherwise needs that entry checked again.
+
+A weakness outside that list: the ECO configuration's frozen check names one
+base cell, rebuffer14393, among its exceptions, so a rebuild of the base that
+names its repair buffers otherwise needs that entry checked again.
 
 Other deviations: BANKS is 5 rather than the planned 8 (25 macros rather than
 40), because eight banks synthesize to 156,235 cells, over what sign-off on the
