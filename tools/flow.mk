@@ -8,6 +8,12 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 ROUTER := laypnr
 ROUTER_THREADS := 8
 ROUTER_RUN = $(ROUTER) -no_init -no_splash -threads $(ROUTER_THREADS) -exit
+# Setup repair on global routes (flow/cts.tcl, flow/route.tcl). Before detailed routing laypnr's
+# repair_timing sizes all cells together (RSZ-9969): for four failing ends it resized some 23,000
+# cells and rebuilt 310 cones, which then called for about 2,000 hold buffers. -few_cells holds it to
+# the failing paths' cells (run R15).
+ROUTE_REPAIR_SETUP_ARGS := -few_cells
+export ROUTE_REPAIR_SETUP_ARGS
 
 # Pictures come from stock OpenROAD, since the router draws none
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
