@@ -100,6 +100,20 @@ repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+
+# Repair again on global routes. On global routes about 500 ends fell under the hold margin, and
+# the route stage's repair put some 2,100 hold buffers in after its global routes, which an
+# incremental update of those routes then left up to 16 tracks over the adjusted capacity (run R15).
+# Repaired here, every buffer stands before the route stage routes all nets. These routes are not
+# kept.
+foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 {*}$::env(ROUTE_REPAIR_SETUP_ARGS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -40,9 +40,15 @@ GDS_RUN := klayout -zz
 # README, "Modify tile size, global and region capacities"). The share stands for the tracks that
 # detailed routing loses to pin access and via landings, so it falls with height. M2 keeps half its
 # tracks for pins between the rails, M3 and M4 a quarter for the cells' and macros' pin vias, and M5
-# to M7, which carry no pins, 0.15. The placer reads them too (run R12).
-ROUTE_ADJUSTMENTS := M2 0.5 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15
-export ROUTE_ADJUSTMENTS
+# and M7, which carry no pins, 0.15. M6, the only east-west signal layer over the macros, withholds
+# 0.10 in routing: on run S3's routed layout, via landings without an M6 wire of their own took 1.7%
+# of its tracks over logic and 0.15% over the macros (3.5% of M5's over logic), and detailed routing
+# filled every free M6 track across 423 gcell boundaries with no marker (run R15).
+ROUTE_ADJUSTMENTS := M2 0.5 M3 0.25 M4 0.25 M5 0.15 M6 0.10 M7 0.15
+# The placer reads adjustments too and swells cells where routes will crowd (run R12). It keeps 0.15
+# on M6, so that it spreads the cells as it did before run R15 and leaves the router that margin.
+PLACE_ADJUSTMENTS := M2 0.5 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15
+export ROUTE_ADJUSTMENTS PLACE_ADJUSTMENTS
 
 # A stage reruns when the content of its inputs or settings changes, never for a date alone.
 # stamp: FILES, SETTINGS
@@ -95,19 +101,19 @@ $(LAYOUT)/3_pdn.odb: $(S)/pdn
 
 # Placement and scan stitching
 $(S)/place: $(LAYOUT)/3_pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/scan.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN) $(ROUTE_ADJUSTMENTS))
+	$(call stamp,$< flow/place.tcl flow/scan.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN) $(PLACE_ADJUSTMENTS))
 $(LAYOUT)/4_place.odb: $(S)/place
 	RESULTS=$(LAYOUT) $(ROUTER_RUN) -log $(LAYOUT)/4_place.log flow/place.tcl
 
 # Clock tree, timing repair at both corners, detailed placement
 $(S)/cts: $(LAYOUT)/4_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/scan.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN) $(CLOCK_SKEW) $(HOLD_MARGIN) $(FAST_LIB_FILES))
+	$(call stamp,$< flow/cts.tcl flow/scan.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN) $(CLOCK_SKEW) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENTS) $(ROUTE_REPAIR_SETUP_ARGS) $(FAST_LIB_FILES))
 $(LAYOUT)/5_cts.odb: $(S)/cts
 	RESULTS=$(LAYOUT) $(ROUTER_RUN) -log $(LAYOUT)/5_cts.log flow/cts.tcl
 
 # Global and detailed routing
 $(S)/route: $(LAYOUT)/5_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN) $(ROUTE_ADJUSTMENTS) $(FAST_LIB_FILES))
+	$(call stamp,$< flow/route.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN) $(ROUTE_ADJUSTMENTS) $(ROUTE_REPAIR_SETUP_ARGS) $(FAST_LIB_FILES))
 $(LAYOUT)/6_route.odb: $(S)/route
 	RESULTS=$(LAYOUT) $(ROUTER_RUN) -log $(LAYOUT)/6_route.log flow/route.tcl
 

@@ -8,8 +8,9 @@ load_wire_values
 bar_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The placer reads the router's capacity adjustments, so it swells cells where the routes will crowd
-foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
+# The placer reads capacity adjustments, so it swells cells where the routes will crowd; it keeps
+# 0.15 on M6 where the router withholds 0.10 (flow/flow.mk, run R15)
+foreach {layer share} $::env(PLACE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $share
 }
 

@@ -26,7 +26,8 @@ record_run groute overflow [global_route_overflow $results/6_route_congestion.rp
 # Repair on the global routes only where they left a miss
 if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0
+    # Held to the failing paths' cells (tools/flow.mk, run R15)
+    repair_timing -setup -setup_margin 0 {*}$::env(ROUTE_REPAIR_SETUP_ARGS)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     detailed_placement
     global_route -end_incremental -congestion_report_file $results/6_route_congestion.rpt
