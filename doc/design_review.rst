@@ -111,7 +111,7 @@ each case.
    * - R3-3
      - Global routing of R9 ended 2,749 tracks over the adjusted capacity before detailed routing.
      - moderate
-     - Routability-driven placement that reads the route adjustments, 0.15 withheld on M5 to M7, a density cap on the spine across the middle column and the line pins moved to end at the line channel took it to 130 tracks (runs/r12_global_route.rst). Run R13 mirrored the tiles east of the line channel, closed the pockets beside the waiter queues, took the line pins off the predictor columns and narrowed the M6 straps: 33 tracks at the flow's seed, compared over seven placer seeds (runs/r13_line_input.rst). Run R14 extended the spine's density cap to the west strip: 22 tracks at the flow's seed, median 24.5 over eight seeds (runs/r14_spine_cap.rst). Not closed; listed in signoff/pending as route_overflow.
+     - Routability-driven placement that reads the route adjustments, 0.15 withheld on M5 to M7, a density cap on the spine across the middle column and the line pins moved to end at the line channel took it to 130 tracks (runs/r12_global_route.rst). Run R13 mirrored the tiles east of the line channel, closed the pockets beside the waiter queues, took the line pins off the predictor columns and narrowed the M6 straps: 33 tracks at the flow's seed, compared over seven placer seeds (runs/r13_line_input.rst). Run R14 extended the spine's density cap to the west strip: 22 tracks at the flow's seed, median 24.5 over eight seeds (runs/r14_spine_cap.rst). Run R15 lowered M6's routing reserve to 0.10 from via landings measured on the routed layout (the placer keeps 0.15), held the setup repair on global routes to the failing paths and moved the repair on global routes into the tree stage: 0 tracks at the flow's seed in run R15 and sign-off run S4, and 6, 3, 9, 2 and 3 at seeds 2 to 6 (runs/r15_route_reserve.rst). Closed at the flow's seed; the row route_overflow is gone from signoff/pending.
      - the route check (make route-check) reads the last global route of every run
    * - R3-4
      - One mutant survives (a clock inverted at a release-context tail gate), with an argument and no test; the predictor's training paths are checked at four thresholds only.

@@ -34,6 +34,7 @@ S2    ECO revision from S2 base   sign-off       +22.2     0        +10.5   n/a 
 R14   spine cap from west strip   routing        +16.1     0        +9.5    22        0     35,785     117,029
 S3    clean make signoff, base    sign-off       +28.7     0        +9.4    22        0     35,785     117,004
 S3    ECO revision from S3 base   sign-off       +28.6     0        +9.4    n/a       0     35,798     117,137
+R15   M6 reserve, tree repair     routing        +10.3     0        +9.4    0         0     35,733     117,043
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
 Records
@@ -61,3 +62,7 @@ Records
 - ``s3_signoff.rst``: the clean rebuild and sign-off of both revisions with
   run R14's spine cap, base at commit 7ff560b and the ECO configuration at
   18c14bc.
+- ``r15_route_reserve.rst``: the M6 routing reserve read from the via
+  landings of S3's routed layout, the repair on global routes moved into the
+  tree stage and held to the failing paths, and the candidates compared over
+  placer seeds; global routing at the flow's seed ends with no overflow.
