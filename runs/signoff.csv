@@ -5,36 +5,36 @@ oarlock,bench_release_latency,5
 oarlock,bench_request_rate,1
 oarlock,bench_response_rate,1
 oarlock,bench_verdict_latency,6
-oarlock,cell_area_um2,17822.1
+oarlock,cell_area_um2,17770.3
 oarlock,core_area_um2,52113.1
 oarlock,die_area_um2,54131.9
 oarlock,excepted_endpoints,628
 oarlock,exceptions,8
-oarlock,hold_slack_ns,0.009359
+oarlock,hold_slack_ns,0.009101
 oarlock,max_delays_ns,5.476
 oarlock,period_ns,0.952
-oarlock,power_mw,148.743
-oarlock,setup_slack_ns,0.028676
+oarlock,power_mw,148.939
+oarlock,setup_slack_ns,0.024397
 oarlock,synth_cells,97718
 oarlock,timed_endpoints,100759
-oarlock,wire_length_um,1.20868e+06
+oarlock,wire_length_um,1.2043e+06
 oarlock_eco,bench_cycles,3000
 oarlock_eco,bench_line_rate,1
 oarlock_eco,bench_release_latency,5
 oarlock_eco,bench_request_rate,1
 oarlock_eco,bench_response_rate,1
 oarlock_eco,bench_verdict_latency,6
-oarlock_eco,cell_area_um2,17835.1
+oarlock_eco,cell_area_um2,17779.1
 oarlock_eco,core_area_um2,52113.1
 oarlock_eco,die_area_um2,54131.9
-oarlock_eco,eco_touched_cells,417
+oarlock_eco,eco_touched_cells,374
 oarlock_eco,excepted_endpoints,628
 oarlock_eco,exceptions,8
-oarlock_eco,hold_slack_ns,0.009359
+oarlock_eco,hold_slack_ns,0.009101
 oarlock_eco,max_delays_ns,5.476
 oarlock_eco,period_ns,0.952
-oarlock_eco,power_mw,148.87
-oarlock_eco,setup_slack_ns,0.028569
+oarlock_eco,power_mw,149.046
+oarlock_eco,setup_slack_ns,0.029339
 oarlock_eco,synth_cells,97718
 oarlock_eco,timed_endpoints,100759
-oarlock_eco,wire_length_um,1.21706e+06
+oarlock_eco,wire_length_um,1.21261e+06
