@@ -238,8 +238,8 @@ clock sits at that point.
 Power and static drop
 =====================
 
-The sign-off run of the base in run S3 (recorded in ``runs/signoff.csv``)
-gives 148.7 mW at SS on the activity of the testbench's sustained workload,
+The sign-off run of the base in run S4 (recorded in ``runs/signoff.csv``)
+gives 148.9 mW at SS on the activity of the testbench's sustained workload,
 and a static drop of 14.2 mV (2.26%) on VDD and 15.8 mV (2.50%) on VSS,
 both at bank 2's waiter queue, against a limit of 18.9 mV (3%). The drop
 rose from 1.68% and 1.96% in run S1 when run R13 narrowed the M6 straps
@@ -284,7 +284,7 @@ The following stay as in the base:
 * every pin other than the rsp ports, with its order.
 
 At most 2,500 cells may be added, resized or moved, and the ECO touches
-417 cells in run S3 (133 added, 284 moved, none resized; 435 in run S2, 476 in run S1). The clock tree of the ECO revision is the base's,
+374 cells in run S4 (90 added, 284 moved, none resized; 417 in run S3, 435 in run S2, 476 in run S1). The clock tree of the ECO revision is the base's,
 unchanged, as the clock_tree item of the sign-off command's frozen check shows by
 comparing its cells, places and sinks with the base database. Its insertion
 delay and its balance with the neighbouring slices are therefore those of

@@ -523,7 +523,7 @@ macros, where they join the macros' M4 straps, with sparse M7 straps and an M8
 and M9 mesh on top. M6 is the only east-west signal layer over a macro, so
 its straps are 0.16 um wide, the narrowest width of the kit's M6 width grid
 above the minimum (0.288 um up to run R12). That raised the worst static
-drop from 1.96% (run S1) to 2.50% (runs S2 and S3), on VSS at bank 2's waiter queue. For IR analysis the grid is fed from an assumed bump array
+drop from 1.96% (run S1) to 2.50% (runs S2, S3 and S4), on VSS at bank 2's waiter queue. For IR analysis the grid is fed from an assumed bump array
 on M9, 50 um apart for each rail.
 
 The limit is a static drop of 3% per rail at SS, which is 18.9 mV at 0.63 V.
@@ -662,7 +662,7 @@ outputs and 952 - 495 - 30 - 40 = 387 ps on rsp_credit and rsp_rx_up.
 The rsp pin registers sit in the collector region, which ends 5 um from the
 east edge, so the move is a pin edit, rerouting and buffering on the routed
 database. The east pin order follows the heights of the collector's pin
-registers, so the pins run from y 122.75 to 184.76 um (run S3), beside the collector
+registers, so the pins run from y 122.75 to 184.76 um (runs S3 and S4), beside the collector
 region, and no wire has to pass below it. The ECO netlist must be proved
 equivalent to the unchanged RTL, its clock cells and their placement must
 match the base, and its count of touched cells is reported against the limit.
@@ -672,12 +672,12 @@ clock net, clock cell and sink as untouchable, moves the rsp pins and their
 port buffers to the east edge, and repairs timing under the revision's
 constraints with every other cell locked in place, so that repair can only
 add buffers and swap sizes. It then reroutes the touched nets incrementally
-and writes the revision's database, DEF, netlist and GDS. In run S3 it added
-133 buffers and moved the 284 port buffers (one of them a repair buffer of
-the base that had become rsp_credit's only load), 417 cells in all, and the
-worst response output went from -69.4 ps with the pins moved to +68.5 ps at
-sign-off (run S2: 435 cells, -80.9 to +60.6 ps; run S1: 476 cells, -124 to
-+60.0 ps).
+and writes the revision's database, DEF, netlist and GDS. In run S4 it added
+90 buffers and moved the 284 port buffers (one of them a repair buffer of
+the base that had become rsp_credit's only load), 374 cells in all, and the
+worst response output went from -84.9 ps with the pins moved (the router's
+figure) to +72.4 ps at sign-off (run S3: 417 cells, -69.4 to +68.5 ps; run
+S2: 435 cells, -80.9 to +60.6 ps; run S1: 476 cells, -124 to +60.0 ps).
 
 Protocol models
 ===============

@@ -35,6 +35,8 @@ R14   spine cap from west strip   routing        +16.1     0        +9.5    22  
 S3    clean make signoff, base    sign-off       +28.7     0        +9.4    22        0     35,785     117,004
 S3    ECO revision from S3 base   sign-off       +28.6     0        +9.4    n/a       0     35,798     117,137
 R15   M6 reserve, tree repair     routing        +10.3     0        +9.4    0         0     35,733     117,043
+S4    clean make signoff, base    sign-off       +24.4     0        +9.1    0         0     35,733     117,018
+S4    ECO revision from S4 base   sign-off       +29.3     0        +9.1    n/a       0     35,742     117,108
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
 Records
@@ -66,3 +68,5 @@ Records
   landings of S3's routed layout, the repair on global routes moved into the
   tree stage and held to the failing paths, and the candidates compared over
   placer seeds; global routing at the flow's seed ends with no overflow.
+- ``s4_signoff.rst``: the clean rebuild and sign-off of both revisions with
+  run R15's flow at commit 3a33268, global routing ending with no overflow.
