@@ -48,7 +48,9 @@ What stays open is listed in `signoff/pending`:
   budgets next to the locked ones, so its `sdc` check holds the line and
   response ports only to the base's 381 and 400 ps. The revision's SDC
   carries 476 and 495 ps for the slack check, and our own budget check
-  (`make check-budgets`) stands in.
+  (`make check-budgets`) stands in. A repeat of that probe on run S4's
+  build (an ECO SDC at 450 and 480 ps, the `sdc` check alone) was stopped
+  unfinished after 28 minutes, so it gave no new result.
 
 Weaknesses outside that list:
 
