@@ -8,6 +8,8 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 ROUTER := laypnr
 ROUTER_THREADS := 8
 ROUTER_RUN = $(ROUTER) -no_init -no_splash -threads $(ROUTER_THREADS) -exit
+# Timing sessions on the routed layout (the hand-off SDC and its check), four side by side
+TIMER_RUN = $(ROUTER) -no_init -no_splash -threads 4 -exit
 # Setup repair on global routes (flow/cts.tcl, flow/route.tcl). Before detailed routing laypnr's
 # repair_timing sizes all cells together (RSZ-9969): for four failing ends it resized some 23,000
 # cells and rebuilt 310 cones, which then called for about 2,000 hold buffers. -few_cells holds it to
