@@ -6,7 +6,10 @@ FLOORPLAN_DEF ?= $(LAYOUT)/6_final.def
 FLOORPLAN_STAGE ?= routed
 FLOORPLAN_REVISION ?= base
 CTS_DEF ?= $(LAYOUT)/6_final.def
-CTS_SPEF ?=
+# A routed layout is measured on the SPEF that its views extract, at SS and at FF. Any other DEF is
+# measured at SS on placement estimates.
+CTS_VIEWS ?= $(patsubst %/6_final.def,%/views,$(filter %/6_final.def,$(CTS_DEF)))
+CLOCK_CORNERS = $(if $(CTS_VIEWS),ss ff,ss)
 CHECK_CASES := tests/cases/floorplan
 
 include tools/checks.mk
@@ -32,10 +35,13 @@ check-floorplan:
 
 check-clock:
 	@mkdir -p $(CHECKS_BUILD)
-	@CLOCK_DEF=$(CTS_DEF) CLOCK_SPEF=$(CTS_SPEF) CHECK_LEFS="$(CHECK_LEFS)" \
-	  $(CLOCK_REPORT_RUN) scripts/clock_report.tcl > $(CHECKS_BUILD)/clock_report.log 2>&1; \
-	status=$$?; \
-	grep -E '^(clock_report|PASS|FAIL|  )' $(CHECKS_BUILD)/clock_report.log; \
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  log=$(CHECKS_BUILD)/clock_report_$$corner.log; \
+	  CLOCK_DEF=$(CTS_DEF) CLOCK_SPEF=$(if $(CTS_VIEWS),$(CTS_VIEWS)/$(DESIGN)_$$corner.spef) CLOCK_CORNER=$$corner \
+	    CHECK_LEFS="$(CHECK_LEFS)" $(CLOCK_REPORT_RUN) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(clock_report|PASS|FAIL|  )' $$log; \
+	done; \
 	exit $$status
 
 check-budgets:

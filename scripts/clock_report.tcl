@@ -1,4 +1,4 @@
-# Clock insertion, skew and SLVT share at the slow corner, against the clocking targets
+# Clock insertion and skew at one corner, and the SLVT share, against the clocking targets
 set targets {core_clk 380 ctrl_clk 450}
 set skew_limit 60
 set slvt_limit 28.0
@@ -9,16 +9,20 @@ proc fail_input {text} {
     exit 1
 }
 
-foreach name {CLOCK_DEF CHECK_LEFS LIB_FILES MACRO_LIB_FILES SDC_FILE PLATFORM_DIR} {
+set corner [expr {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne "" ? $::env(CLOCK_CORNER) : "ss"}]
+if {$corner ni {ss ff}} { fail_input "CLOCK_CORNER is $corner, not ss or ff" }
+set corner_libs [expr {$corner eq "ss" ? "LIB_FILES" : "FAST_LIB_FILES"}]
+
+foreach name [list CLOCK_DEF CHECK_LEFS $corner_libs MACRO_LIB_FILES SDC_FILE PLATFORM_DIR] {
     if {![info exists ::env($name)] || $::env($name) eq ""} { fail_input "$name is not set" }
 }
-foreach file [concat $::env(CLOCK_DEF) $::env(CHECK_LEFS) $::env(LIB_FILES) $::env(MACRO_LIB_FILES) $::env(SDC_FILE)] {
+foreach file [concat $::env(CLOCK_DEF) $::env(CHECK_LEFS) $::env($corner_libs) $::env(MACRO_LIB_FILES) $::env(SDC_FILE)] {
     if {![file isfile $file]} { fail_input "$file not found" }
 }
 
-# Design at the slow corner
+# Design at the corner
 foreach lef $::env(CHECK_LEFS) { read_lef $lef }
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] { read_liberty $lib }
+foreach lib [concat $::env($corner_libs) $::env(MACRO_LIB_FILES)] { read_liberty $lib }
 read_def $::env(CLOCK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -26,16 +30,18 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     if {![file isfile $::env(CLOCK_SPEF)]} { fail_input "$::env(CLOCK_SPEF) not found" }
     read_spef $::env(CLOCK_SPEF)
-    set parasitics "SPEF $::env(CLOCK_SPEF)"
+    set parasitics "extracted, [file tail $::env(CLOCK_SPEF)]"
 } else {
+    # Before routing there is no extraction, so every figure below is an estimate.
     source $::env(PLATFORM_DIR)/setRC.tcl
     # The tree is routed on M4 to M7, so its wires are estimated as M5 rather than at the kit's
     # clock default, which is several times more resistive.
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
-    set parasitics "placement estimate, clock wires as M5"
+    set parasitics "placement estimate with clock wires as M5 (an estimate)"
+    if {$corner ne "ss"} { fail_input "an estimate is made at ss only" }
 }
-puts "clock_report: [file tail $::env(CLOCK_DEF)], SS libraries, parasitics from $parasitics"
+puts "clock_report: [file tail $::env(CLOCK_DEF)] at [string toupper $corner], parasitics $parasitics"
 
 set failed 0
 proc verdict {passed text} {
@@ -120,11 +126,25 @@ foreach {clock target} $targets {
     # A port that drives most of its sinks directly has no tree to measure
     verdict [expr {$root_loads <= 64}] \
         [format "%s tree: the port drives %d pins directly" $clock $root_loads]
-    verdict [expr {$latest <= $target}] \
-        [format "%s insertion: mean %.1f ps, max %.1f ps, target %d ps" $clock $mean $latest $target]
+    # The insertion targets are set at SS; at FF the figures are printed for the record.
+    if {$corner eq "ss"} {
+        verdict [expr {$latest <= $target}] \
+            [format "%s insertion: mean %.1f ps, max %.1f ps, target %d ps" $clock $mean $latest $target]
+    } else {
+        puts [format "      %s insertion: mean %.1f ps, max %.1f ps" $clock $mean $latest]
+    }
     verdict [expr {$skew <= $skew_limit}] \
         [format "%s skew: %.1f ps over registers and macros (%.1f to %.1f), target %d ps" \
             $clock $skew $earliest $latest $skew_limit]
+}
+
+if {$corner ne "ss"} {
+    if {$failed} {
+        puts "clock_report: FAIL ($failed)"
+        exit 1
+    }
+    puts "clock_report: PASS"
+    exit
 }
 
 # SLVT share of the standard cells. Taps, fill and decap are left out, because the kit's rules place
