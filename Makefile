@@ -24,7 +24,7 @@ help:
 	@echo "make bench      every testbench run in the simulator"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make flow       synthesis to routed layout and GDS"
-	@echo "make views      hand-off views of the base (views-eco: of the ECO revision)"
+	@echo "make views      hand-off views of the base and the check of their SDCs (views-eco: of the ECO revision)"
 	@echo "make eco        the ECO revision from the base's routed database"
 	@echo "make signoff    a clean rebuild of both revisions, our own checks and both sign-off runs"
 	@echo "make ci         what CI runs on every landing"
@@ -40,7 +40,7 @@ ECO_CHECKS = FLOORPLAN_DEF=$(ECO_LAYOUT)/6_final.def FLOORPLAN_REVISION=eco CTS_
 
 # Views of the ECO revision, with its own constraints
 views-eco:
-	$(MAKE) views LAYOUT=$(ECO_LAYOUT) VIEW_SDC_FILES="eco/func.sdc eco/shift.sdc"
+	$(MAKE) -j4 views LAYOUT=$(ECO_LAYOUT) VIEW_SDC_FILES="eco/func.sdc eco/shift.sdc"
 
 # Every check of our own on the base layout; each runs even when an earlier one fails
 own-checks:
@@ -64,7 +64,7 @@ signoff:
 	$(MAKE) flow
 	$(MAKE) eco
 	@status=0; \
-	$(MAKE) views || status=1; \
+	$(MAKE) -j4 views || status=1; \
 	$(MAKE) views-eco || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
@@ -76,7 +76,10 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
 	$(MAKE) model-check check-selftest
 	$(MAKE) flow
+	$(MAKE) -j4 views
+	$(MAKE) views-selftest
 	$(MAKE) route-check equiv checks
 	signoff run signoff/$(DESIGN).toml --early $(LAYOUT)/4_place.def
 	$(MAKE) eco
+	$(MAKE) views-eco
 	$(MAKE) own-checks-eco
