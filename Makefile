@@ -17,6 +17,7 @@ include eco/eco.mk
 include model/model.mk
 -include tools/equiv.mk
 include scripts/checks.mk
+include scripts/added_cells.mk
 
 .PHONY: help bench signoff ci
 
