@@ -1,5 +1,5 @@
 # Oarlock-SWP, ECO revision: the response port on the east edge, new line and response budgets
-include = ["signoff/oarlock.limits.toml", "signoff/oarlock.bumps.toml"]
+include = ["signoff/oarlock_eco.budgets.toml", "signoff/oarlock.limits.toml", "signoff/oarlock.bumps.toml"]
 design = "design.json"
 patience = 3
 related_clocks = [["core_clk", "ctrl_clk"]]
@@ -86,20 +86,6 @@ reason = "reserved fields of the response header and the verdict word, which the
 what = "unread_input"
 names = ["req_data[79]", "req_data[80]", "req_data[81]", "req_data[82]", "req_data[83]", "req_data[84]", "req_data[85]", "req_data[86]", "req_data[87]", "req_data[88]", "req_data[89]", "req_data[90]", "req_data[91]", "req_data[92]", "req_data[93]", "req_data[94]", "req_data[95]", "lin_hdr[59]", "lin_hdr[60]", "lin_hdr[61]", "lin_hdr[62]", "lin_hdr[63]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "reserved request and line header bits, and AXI write data and strobes above the widest register field, which the interface specification leaves unused"
-
-# Port budgets of the revision. The limits file's lin_* and rsp_* entries come first and bind, so the
-# sdc check holds the SDC to the base's budgets only; eco/func.sdc carries these.
-[[timing.port]]
-name = ["lin_*"]
-modes = ["func"]
-input_ns = [0.0, 0.476]
-output_ns = [0.0, 0.476]
-
-[[timing.port]]
-name = ["rsp_*"]
-modes = ["func"]
-input_ns = [0.0, 0.495]
-output_ns = [0.0, 0.495]
 
 # Cells added, resized or moved by the ECO
 [[goal]]
