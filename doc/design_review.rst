@@ -8,7 +8,8 @@ DR1 to DR9 come from that review and rows R2-1 to R2-5 from a second review
 of the settled interface. Row AC1 records a later change of the architecture,
 with its failing case and the consequences worked through at the new size.
 Rows R3-1 to R3-5 come from a review of the first full layout and its
-sign-off run (run R9).
+sign-off run (run R9), and rows R4-1 to R4-5 from a review of release 1.0
+and of the closed base of run S4.
 Every finding has been fixed in *Oarlock-SWP specification* and
 *Oarlock-SWP interface*. The last column names the bench run (*Oarlock-SWP
 specification*, section Verification), script or flow stage that contains
@@ -123,3 +124,29 @@ each case.
      - minor
      - The clock report runs in the layout tool (tools/checks.mk), and __pycache__ folders are ignored.
      - make check-clock
+   * - R4-1
+     - The clock figures in the documents came from placement estimates (core insertion 361.8 ps maximum) or from the sign-off command's mean, while the targets of 380 ps, 450 ps and 60 ps are figures of the built tree.
+     - moderate
+     - The clock report reads the routed layout with the SPEF that the views extract, at SS and at FF, for both revisions, and reports maximum and mean insertion and skew over registers and SRAM clock pins. Run S5: core_clk 324.2 ps maximum and 300.8 ps mean at SS, skew 39.9 ps at SS and 34.2 ps at FF; ctrl_clk 317.9 ps maximum. Every target is met, so the tree is unchanged. Placement estimates remain only for layouts before routing, labelled as estimates.
+     - make check-clock in make own-checks and own-checks-eco
+   * - R4-2
+     - The SDC files of the views sourced a helper of the sign-off command for the port budgets, which chip integration does not have.
+     - moderate
+     - The hand-off SDC of each mode and corner sources no file and names the reference register that the sign-off SDC chose on the routed layout. make views times both on the routed layout and its SPEF in fresh sessions and fails unless every port group's worst setup and hold slack agree within 0.5 ps. The sign-off command's own timer may choose another register, which moved group slacks by up to 13.4 ps in run S5; the integration notes say so.
+     - make views, make views-selftest (a request budget 10 ps longer must fail)
+   * - R4-3
+     - The ECO configuration could not hold the revision's own line and response budgets, because the locked entries of the same ports come first.
+     - moderate
+     - A third attempt put the revision's entries (lin_* 0.476 ns, rsp_* 0.495 ns) in a file of our own, signoff/oarlock_eco.budgets.toml, listed in the include ahead of the locked limits. The sign-off command accepts that order, but its sdc check still passed a copy of the revision's SDC at 0.450 and 0.480 ns (run S5). The row eco_port_budgets stays in signoff/pending with this attempt, and make check-budgets holds the revision's SDC to its budgets.
+     - make check-budgets in make own-checks-eco, the probe runs of run S5 (signoff run --only sdc)
+   * - R4-4
+     - No record gave the power by part or counted the cells that the flow adds after synthesis, and the worst setup path of the base passes seven hold buffers in series.
+     - minor
+     - Run S5's record gives the power parts as the sign-off command reports them and the added cells by kind and stage (make added-cells). The seven hold buffers fix hold into an SRAM's write data pin and sit on the only net that the SRAM pin shares with the long path; the record explains why, and nothing was changed for it.
+     - make added-cells, runs/s5_release.rst
+   * - R4-5
+     - The placed picture in the README named no run or commit.
+     - minor
+     - Both pictures were made again by run S5 and name their run and commit.
+     - make picture
+

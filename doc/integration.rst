@@ -89,6 +89,21 @@ neighbouring slices, which is why it is frozen in the ECO revision
 (section Revisions). The timing models give the insertion delay of both
 trees.
 
+Measured on the routed base of run S5 with its extracted SPEF, as late
+arrivals with the block's 5% derate, the trees come to these figures (the
+ECO revision's differ by under 1 ps):
+
+==========  =====================  =====================  ===========  ===========
+Clock       Insertion at SS        Insertion at FF        Skew at SS   Skew at FF
+==========  =====================  =====================  ===========  ===========
+core_clk    324.2 max, 300.8 mean  218.5 max, 197.6 mean  39.9 ps      34.2 ps
+ctrl_clk    317.9 max, 316.9 mean  192.3 max, 191.5 mean  2.3 ps       2.7 ps
+==========  =====================  =====================  ===========  ===========
+
+Skew is taken over every register and SRAM clock pin of the clock. The
+sign-off command's mean arrival, midway between early and late, is 278.7 ps
+for core_clk and 294.0 ps for ctrl_clk at SS.
+
 Port budgets
 ============
 
@@ -299,21 +314,23 @@ Hand-off views
 and ``make views-eco`` those of the ECO revision, with its constraints.
 The whole set takes about half a minute.
 
-=====================  =========================================================
-File                   Contents
-=====================  =========================================================
-``oarlock.gds``        the merged layout, with the cells' GDS
-``oarlock.lef``        abstract: the pins (signals on M4 and M5, VDD and VSS on
-                       M9) and an obstruction over the whole die on every layer
-                       that the block uses, M1 to M9
-``oarlock_ss.lib``     timing model at SS, 0.63 V, 100 C
-``oarlock_ff.lib``     timing model at FF
-``oarlock.v``          routed netlist, without taps and fill
-``oarlock_ss.spef``    parasitics for the SS model
-``oarlock_ff.spef``    parasitics for the FF model
-``oarlock_func.sdc``   constraints of the functional mode
-``oarlock_shift.sdc``  constraints of scan shift
-=====================  =========================================================
+========================  ======================================================
+File                      Contents
+========================  ======================================================
+``oarlock.gds``           the merged layout, with the cells' GDS
+``oarlock.lef``           abstract: the pins (signals on M4 and M5, VDD and VSS
+                          on M9) and an obstruction over the whole die on every
+                          layer that the block uses, M1 to M9
+``oarlock_ss.lib``        timing model at SS, 0.63 V, 100 C
+``oarlock_ff.lib``        timing model at FF
+``oarlock.v``             routed netlist, without taps and fill
+``oarlock_ss.spef``       parasitics for the SS model
+``oarlock_ff.spef``       parasitics for the FF model
+``oarlock_func_ss.sdc``   constraints of the functional mode at SS
+``oarlock_func_ff.sdc``   constraints of the functional mode at FF
+``oarlock_shift_ss.sdc``  constraints of scan shift at SS
+``oarlock_shift_ff.sdc``  constraints of scan shift at FF
+========================  ======================================================
 
 Each timing model is written from the routed layout by the router's
 ``write_timing_model``, in a session that loads only its own corner's
@@ -323,8 +340,27 @@ functional constraints without ``set_driving_cell``, so no input driver is
 counted into the arcs. They give each output's clock-to-output, each input's
 setup and hold against its clock, and the insertion delay of both clock trees.
 
-The SDC files are the ones that sign-off reads, with any file that they
-source from the repository written in place.
+The hand-off SDC files are plain SDC and source no file. They hold the
+constraints that sign-off reads, with one change. Sign-off counts each port
+budget from the mean clock arrival at the registers, and its SDC finds the
+register nearest that mean in the timer, through a helper of the sign-off
+command. The hand-off files name that register instead, for example::
+
+   set_input_delay -clock core_clk \
+     -reference_pin [get_pins {u_bank[3].u_tile.u_release.g_staged[0].stored[83]$_DFF_P_/CLK}] \
+     -max 333 $req_in
+
+The register nearest the mean differs between SS and FF, so each mode has
+one file for each corner, and a comment above the port budgets gives the
+register of each clock, the mean arrival and the register's own arrival on
+the routed layout with its extracted SPEF. ``make views`` times both the
+sign-off SDC and the hand-off SDC on the routed layout and its SPEF, each in
+a fresh timer session, and fails unless the worst setup and hold slack of
+every port group (req, vrd, lin, rsp, axi, scan) agree within 0.5 ps at both
+corners in both modes. ``make views-selftest`` shows that check failing on a
+hand-off SDC whose request budget is 10 ps longer. A different routed layout
+has a different register nearest the mean, so the files must be written
+again from the layout that is handed off.
 
 Note the following before relying on the views:
 
@@ -339,8 +375,19 @@ Note the following before relying on the views:
 * The models describe the functional mode only. The scan ports carry only
   their functional arcs, and scan_en and test_mode none. Shift timing at the
   top needs the netlist and SPEF.
-* The SDC files source the sign-off command's ``/opt/signoff/sdc.tcl`` for
-  the port budgets, which count from the mean clock arrival.
+* The hand-off SDC files name one register of each clock as the reference of
+  the port budgets. They serve this routed layout only, in flat timing with
+  its netlist and SPEF.
+* Which register is nearest the mean depends on the timer and the
+  extraction, since hundreds of registers lie within 0.1 ps of it. The
+  sign-off command's own run on the base of run S5 chose other registers
+  than the views' timer did, and the port slacks depend on that choice,
+  because the timer removes the derate's pessimism only over the clock path
+  that the reference register shares with the port register. With the sign-off command's registers written into the
+  hand-off SDC, the worst slack of a port group moved by up to 13.4 ps at SS
+  (vrd hold, from 76.5 to 89.9 ps) and 5.8 ps at FF (lin hold). Every group
+  kept a positive worst slack. Timing at the top should leave that
+  much room on the port paths.
 * The top cannot route across the block on any layer, because the power mesh
   takes M8 and M9.
 

@@ -504,9 +504,28 @@ SRAM clock pin has its own SLVT buffer beside the macro, which the tree
 builder balances with the registers, so the macros (218 ps clock-to-output)
 are clocked with the logic around them. The scan chains are restitched
 after the tree in leaf order, to keep scan hold buffers off the branches.
-On the routed layout of run R9, with the parasitics of its sign-off run,
-core_clk arrives between 286.9 and 321.5 ps at SS and ctrl_clk between
-295.5 and 300.5 ps.
+The clock report (``make check-clock``) measures the built tree on the
+routed layout with the SPEF that the views extract, at SS and at FF. It takes
+the late arrival of the rising edge at every register and SRAM clock pin,
+with the constraints' 5% derate, so its insertion figures are on the safe
+side. On the base of run S5 it gives these figures:
+
+=======================  ==========  ==========  ==========  ==========
+Figure                   core_clk    ctrl_clk    core_clk    ctrl_clk
+                         SS          SS          FF          FF
+=======================  ==========  ==========  ==========  ==========
+insertion, maximum       324.2 ps    317.9 ps    218.5 ps    192.3 ps
+insertion, mean          300.8 ps    316.9 ps    197.6 ps    191.5 ps
+skew over all sinks      39.9 ps     2.3 ps      34.2 ps     2.7 ps
+sinks (registers, SRAM)  23,277, 30  108, 0      23,277, 30  108, 0
+=======================  ==========  ==========  ==========  ==========
+
+The sign-off command measures the mean arrival midway between early and
+late: 278.7 ps for core_clk and 294.0 ps for ctrl_clk at SS in run S5. The
+ECO revision keeps the tree, and its figures differ only where its port
+buffers moved (core_clk skew 39.3 ps at SS and 34.0 ps at FF). Before routing the report can only estimate the
+wires (at placement, with the clock wires taken as M5), and then it says so
+in its first line.
 
 The targets are 380 ps of insertion for core_clk and 450 ps for ctrl_clk,
 with 60 ps of skew, at SS. The control tree is short because ctrl_clk reaches
