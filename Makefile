@@ -59,7 +59,7 @@ own-checks-eco:
 	exit $$status
 
 # From a clean build: the base to GDS, the ECO revision from its database, the views of both, our own
-# checks on both layouts and both sign-off runs. Every step runs, and the target fails if any did.
+# checks on both layouts, the added-cell counts and both sign-off runs. Every step runs, and the target fails if any did.
 signoff:
 	rm -rf $(LAYOUT) $(ECO_LAYOUT) $(BUILD)/checks $(BUILD)/checks-eco $(BUILD)/signoff/$(DESIGN) $(BUILD)/signoff/$(DESIGN)_eco
 	$(MAKE) flow
@@ -69,6 +69,8 @@ signoff:
 	$(MAKE) views-eco || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) added-cells || status=1; \
+	$(MAKE) added-cells LAYOUT=$(ECO_LAYOUT) || status=1; \
 	signoff run signoff/$(DESIGN).toml --record || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml --record || status=1; \
 	exit $$status
