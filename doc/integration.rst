@@ -312,7 +312,7 @@ Hand-off views
 
 ``make views`` writes the views of a routed layout into its ``views`` folder,
 and ``make views-eco`` those of the ECO revision, with its constraints.
-The whole set takes about half a minute.
+The whole set, with the hand-off SDC check, takes about a minute (run S5).
 
 ========================  ======================================================
 File                      Contents
