@@ -137,8 +137,8 @@ each case.
    * - R4-3
      - The ECO configuration could not hold the revision's own line and response budgets, because the locked entries of the same ports come first.
      - moderate
-     - A third attempt put the revision's entries (lin_* 0.476 ns, rsp_* 0.495 ns) in a file of our own, signoff/oarlock_eco.budgets.toml, listed in the include ahead of the locked limits. The sign-off command accepts that order, but its sdc check still passed a copy of the revision's SDC at 0.450 and 0.480 ns (run S5). The row eco_port_budgets stays in signoff/pending with this attempt, and make check-budgets holds the revision's SDC to its budgets.
-     - make check-budgets in make own-checks-eco, the probe runs of run S5 (signoff run --only sdc)
+     - A third attempt put the revision's entries (lin_* 0.476 ns, rsp_* 0.495 ns) in a file of our own, signoff/oarlock_eco.budgets.toml, listed in the include ahead of the locked limits. The sign-off command accepts that order, but its sdc check still passed a copy of the revision's SDC at 0.450 and 0.480 ns (run S5). A fourth attempt (run S6) named each of the 648 line and response ports by its own name in place of the patterns; the check reported the entries as matching ports and again passed the copy at 0.450 and 0.480 ns. The row eco_port_budgets stays in signoff/pending with both attempts, and make check-budgets holds the revision's SDC to its budgets.
+     - make check-budgets in make own-checks-eco, the probe runs of runs S5 and S6 (signoff run --only sdc)
    * - R4-4
      - No record gave the power by part or counted the cells that the flow adds after synthesis, and the worst setup path of the base passes seven hold buffers in series.
      - minor
