@@ -37,6 +37,10 @@ S3    ECO revision from S3 base   sign-off       +28.6     0        +9.4    n/a 
 R15   M6 reserve, tree repair     routing        +10.3     0        +9.4    0         0     35,733     117,043
 S4    clean make signoff, base    sign-off       +24.4     0        +9.1    0         0     35,733     117,018
 S4    ECO revision from S4 base   sign-off       +29.3     0        +9.1    n/a       0     35,742     117,108
+S5    release 1.1, base           sign-off       +24.4     0        +9.1    0         0     35,733     117,018
+S5    release 1.1, ECO revision   sign-off       +29.3     0        +9.1    n/a       0     35,742     117,108
+S6    release 1.1 rebuilt, base   sign-off       +24.4     0        +9.1    0         0     35,733     117,018
+S6    release 1.1 rebuilt, ECO    sign-off       +29.3     0        +9.1    n/a       0     35,742     117,108
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
 Records
@@ -70,3 +74,10 @@ Records
   placer seeds; global routing at the flow's seed ends with no overflow.
 - ``s4_signoff.rst``: the clean rebuild and sign-off of both revisions with
   run R15's flow at commit 3a33268, global routing ending with no overflow.
+- ``s5_release.rst``: release 1.1 at commit bb379aa, clean rebuild and
+  ``--release`` runs of both revisions; clock figures on extracted wires, the
+  hand-off SDC and its check, the third attempt at the revision's own port
+  budgets, and the power and added-cell baseline.
+- ``s6_release.rst``: release 1.1 at commit bb379aa rebuilt on a new machine,
+  with both ``--release`` runs, and the fourth attempt at the revision's own
+  port budgets.

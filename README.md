@@ -12,45 +12,51 @@ five banks of five SRAM macros each. It is delivered in two revisions: the
 base, and an ECO revision made from the base's routed database that moves
 the response port to the east edge under tighter line and response budgets.
 
-![Placed base layout: five bank tiles with their SRAM columns, the west strip and the response collector region in the north-east](doc/images/oarlock_placed.png)
+![Placed base layout of run S5 (commit bb379aa, make picture): five bank tiles with their SRAM columns, the west strip and the response collector region in the north-east](doc/images/oarlock_placed.png)
 
 ## Status
 
-**Both revisions end in SIGNOFF PASS, every check of our own passes on both
-layouts, and global routing ends with no overflow, from one clean `make
-signoff`** (run S4, recorded in `runs/signoff.csv`, see
-`runs/s4_signoff.rst`). The base was built and signed off at commit 3a33268,
-in a folder beside the locked limits, so the lock check compared them
-(SIGNOFF PASS, 28 checks); the ECO revision was built from that base in the
-same run and signed off on it (SIGNOFF PASS, 29 checks, its frozen check passing with the base's exceptions unchanged). Commit 3a33268 carries run
-R15's flow (`runs/r15_route_reserve.rst`): M6, the only east-west signal
-layer over the macros, withholds 0.10 of its tracks in global routing (0.15
-before; the placer keeps 0.15), from the via landings measured on run S3's
-routed layout; the tree stage repairs timing once more on global routes,
-so that every hold buffer stands before the route stage routes all nets;
-and the setup repair on global routes is held to the failing paths' cells.
-Global routing at the flow's seed then ends at 0 tracks over the adjusted
-capacity (22 in S3), with no repair needed on those routes, and detailed
-routing leaves 0 markers. The floorplan is R13's and the RTL, frozen at
-commit 7c3427d, is unchanged; the placement is S3's. Commits after 3a33268
-change documents and commit the files that S4 generated
-(`runs/signoff.csv` and the routed picture).
+**Release 1.1 is commit bb379aa** (runs S5 and S6, `runs/s5_release.rst`
+and `runs/s6_release.rst`). In a fresh clone of that commit with an empty
+build folder, `make signoff` ended in SIGNOFF PASS for both revisions (base
+28 checks with the locked limits compared, ECO revision 29 checks) and every
+check of our own passed on both layouts, in run S5 and again in run S6 on a
+new machine, with the same figures to the last digit. On S6's build
+`signoff run --release` gave SIGNOFF PASS for both configurations (base 29
+checks, ECO revision 30). S5's own base release run also passed; its ECO
+release run was lost when that machine was shut down, which is why S6 was
+made. Global routing ends with no overflow. The figures below come from runs
+S5 and S6; later commits change only documents, the reason text of the
+pending row and the files that S5 generated (`runs/signoff.csv` and the
+pictures).
 
-**Release 1.0** is the design of commit a22fbbd as built by run S1
-(`runs/s1_signoff.rst`), with the floorplan before R13; `signoff run
---release` gave SIGNOFF PASS for both configurations on that build. The
-release runs were not repeated on the S2, S3 or S4 builds.
+Changes from release 1.0 (commit a22fbbd, run S1), which stays buildable
+from its commit:
+
+- The floorplan, routing reserves and repairs of runs R13 to R15 (see
+  `runs/`), which took global routing from 130 tracks over to 0.
+- Clock insertion and skew are measured on the routed layout with its
+  extracted SPEF, at SS and FF, for both revisions (`make check-clock`).
+- The hand-off SDC of each mode and corner sources no file, and `make views`
+  checks that it times every port group as the sign-off SDC does, within
+  0.5 ps (`doc/integration.rst`, section Hand-off views).
+- The ECO configuration takes the revision's line and response budgets from a
+  file of its own, listed ahead of the locked limits. The sign-off command
+  accepts that but still does not hold the revision to them (below).
+- A power and area baseline: power by part and the cells that the flow adds
+  by kind and stage (`make added-cells`), in run S5's record.
 
 What stays open is listed in `signoff/pending`:
 
-- `eco_port_budgets` (a fault of the sign-off command, tried again with
-  version 1.6d): the ECO configuration cannot hold the revision's own
-  budgets next to the locked ones, so its `sdc` check holds the line and
-  response ports only to the base's 381 and 400 ps. The revision's SDC
-  carries 476 and 495 ps for the slack check, and our own budget check
-  (`make check-budgets`) stands in. A repeat of that probe on run S4's
-  build (an ECO SDC at 450 and 480 ps, the `sdc` check alone) was stopped
-  unfinished after 28 minutes, so it gave no new result.
+- `eco_port_budgets` (a fault of the sign-off command, version 1.6d): its
+  `sdc` check does not hold the ECO revision to the revision's own line and
+  response budgets (476 and 495 ps). Four arrangements of the configuration
+  were tried, and each time the check passed an SDC at 450 and 480 ps. Since
+  run S5 the revision's entries stand in a file of our own listed ahead of
+  the locked limits; in run S6 a copy naming every line and response port by
+  its own name matched the ports and still passed that SDC. The revision's SDC carries 476 and
+  495 ps for the slack check, and our own budget check (`make
+  check-budgets`) holds it to them.
 
 Weaknesses outside that list:
 
@@ -59,26 +65,39 @@ Weaknesses outside that list:
   screen), so a change that moves the placement can bring a few tracks back.
   M6's reserve of 0.10 is an average over a gcell: in 1% of S3's gcells via
   landings took two or more of the 8.9 M6 tracks, and detailed routing is
-  the judge there (0 markers in every run of R15).
+  the judge there (0 markers in every run since R15).
 - The ECO configuration's frozen check names one base cell, rebuffer14393,
   among its exceptions, so a rebuild of the base that names its repair
-  buffers otherwise needs that entry checked again (S4's base kept the
+  buffers otherwise needs that entry checked again (S5's base kept the
   name).
+- The hand-off SDC names the reference register that the views' timer finds
+  nearest the mean clock arrival. The sign-off command's own timer chose
+  other registers, and with those the worst slack of a port group moved by
+  up to 13.4 ps (run S5). The integration notes give the figures.
+- Four mutants survive the sign-off command's mutants check, which passes
+  (29 of 30 over all modules, 17 of 20 in control logic, against bars of 26
+  and 14): the clock inverted at a release-context tail gate, which no port
+  can show (the bench check `release_tail_check` states why), and three in
+  control logic with no better test yet: bank 0's filter reset stuck at 0 in
+  the reset of the match table's generation, `read_done` stuck at 0 in the
+  AXI read-address ready, and one bit of bank 1's release line select stuck
+  at 1 (run S6's record).
+- The worst setup path of the base (+10.3 ps after routing) passes seven
+  hold buffers that fix hold into an SRAM write data pin with about 45 ps to
+  spare at FF (run S5's record). They were left in place.
 
 Other deviations: BANKS is 5 rather than the planned 8 (25 macros rather than
 40), because eight banks synthesize to 156,235 cells, over what sign-off on the
 build machine fits (`runs/r1_bank_count.rst`). No trunk or H-tree was built,
 because the tree builder's SLVT tree meets the insertion budget on the
 five-bank die. The narrower M6 straps of R13 raised the static drop from 1.68% and
-1.96% to 2.26% and 2.50% (limit 3%). One mutant survives (a clock inverted at
-a release-context tail gate); no port can show it, and the bench check
-`release_tail_check` states why.
+1.96% to 2.26% and 2.50% (limit 3%).
 
-![Routed base layout of run S4 (make picture): the signal wires over the SRAM columns, with the pins on the west, south and north edges](doc/images/oarlock_routed.png)
+![Routed base layout of run S5 (commit bb379aa, make picture): the signal wires over the SRAM columns, with the pins on the west, south and north edges](doc/images/oarlock_routed.png)
 
 ## Targets and results
 
-Figures of run S4 (base and ECO revision at commit 3a33268):
+Figures of runs S5 and S6 (base and ECO revision at commit bb379aa, release 1.1; S6 repeated S5's figures exactly):
 the sign-off command's reports for each revision, our own checks on the
 same layouts, and the router's figures.
 
@@ -90,9 +109,9 @@ same layouts, and the router's figures.
 | Line data budget, in and out | 381 ps (ECO 476 ps) | met (sdc, slack, own check) | met (slack, own check) |
 | Response budget, out and in | 400 ps (ECO 495 ps) | met (sdc, slack, own check) | met (slack, own check) |
 | Control (AXI) budget | 860 ps | met | met |
-| Core insertion delay at SS | 380 ps | 361.8 ps max, 338.1 mean (placement estimate); 279 ps mean by sign-off | same tree (frozen) |
-| Control insertion delay at SS | 450 ps | 327.0 ps max (estimate); 294 ps mean by sign-off | same tree (frozen) |
-| Clock skew | 60 ps | 34.3 ps (sign-off), 39.8 ps (own report) | 34.0 ps (sign-off) |
+| Core insertion delay at SS | 380 ps | 324.2 ps max, 300.8 mean (extracted, late arrival with 5% OCV) | 324.2 ps max, 300.9 mean |
+| Control insertion delay at SS | 450 ps | 317.9 ps max, 316.9 mean (extracted) | 317.9 ps max, 316.9 mean |
+| Clock skew over registers and SRAM clock pins | 60 ps | 39.9 ps at SS, 34.2 at FF (own report); 34.3 ps (sign-off) | 39.3 at SS, 34.0 at FF; 34.0 ps (sign-off) |
 | SLVT share of cells | 28% | 8.2% | 8.2% |
 | Static IR drop per rail (SRAMs at 1.2 mW, estimate) | 3% | 2.26% VDD, 2.50% VSS | 2.26% VDD, 2.50% VSS |
 | Power on the workload (estimate) | none | 148.9 mW | 149.0 mW |
@@ -126,7 +145,9 @@ the GDS merge, Verilator, Python 3 and GNU make. Everything builds into
 | `make model-check` | the reference model on its good and bad traces |
 | `make flow` | synthesis, floorplan, power grid, placement, clock tree, routing, GDS, pictures |
 | `make eco` | the ECO revision from the base's routed database |
-| `make views`, `make views-eco` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of each revision |
+| `make views`, `make views-eco` | GDS, LEF, Liberty and SPEF at SS and FF, netlist, and the hand-off SDC of each mode and corner with its check against the sign-off SDC, for each revision |
+| `make views-selftest` | the hand-off SDC check on a copy with a changed budget, which must fail |
+| `make added-cells` | the cells that the flow adds after synthesis, by kind and stage (`LAYOUT=build/oarlock-eco` for the revision) |
 | `make own-checks`, `make own-checks-eco` | floorplan and scan targets, clock figures, scan flush, port budgets, route check, equivalence, four-state run |
 | `make signoff` | a clean rebuild of both revisions, our own checks and both sign-off runs |
 | `make ci` | what CI runs (`.ci/run` calls it) |
@@ -134,13 +155,15 @@ the GDS merge, Verilator, Python 3 and GNU make. Everything builds into
 CI's test command is `bash .ci/run`. It runs `signoff run signoff/oarlock.toml
 --only lock,design,bench,mutants`, the reference model's checks and the
 floorplan check's self-test, the flow at full size through detailed routing
-and GDS, the route check against `signoff/pending`, equivalence of the last
+and GDS, the views of the base with the hand-off SDC check and its
+self-test, the route check against `signoff/pending`, equivalence of the last
 netlist, our own checks, `signoff run --early` on the placed DEF, and the ECO
-stage with its own checks. The full sign-off runs of both revisions are left
-to `make signoff` (96 minutes on 15 cores in run S4). CI passed in a fresh
-clone of commit de2584f (the flow of 3a33268) with an empty HOME in about 20
-minutes, while run S4's base sign-off run shared the machine. The CI run
-before it, on commit 3a33268 (the same flow, fewer documents), failed in the
+stage with its views and its own checks. The full sign-off runs of both revisions are left
+to `make signoff` (94 minutes on 15 cores in run S5, 84 in run S6). `.ci/run` passed in a fresh
+clone of commit 0c61707 (release 1.1 with the later document and pending-row
+changes) with an empty HOME in 13 minutes on an otherwise idle machine
+(run S6), and earlier on commit 61ee51a in about 20 minutes while sign-off
+runs shared the machine. One earlier CI run, on commit 3a33268, failed in the
 sign-off command's mutants check, which could not start one bench script
 ("Text file busy"); the repeat passed. That fault lies in the command's start of its own scripts
 and was seen once.
