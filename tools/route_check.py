@@ -33,6 +33,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--results", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--key-suffix", default="", help="names a configuration's own rows, such as _1200")
     args = parser.parse_args()
 
     log_path = os.path.join(args.results, "6_route.log")
@@ -128,7 +129,7 @@ def main():
     pending = read_pending(args.pending)
     failed = 0
     for name, (missed, text) in misses.items():
-        key = KEYS[name]
+        key = KEYS[name] + args.key_suffix
         if missed and key in pending:
             print(f"OPEN  {name:<7} {text} (listed as {key})")
         elif missed:
