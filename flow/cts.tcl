@@ -95,6 +95,34 @@ for {set round 0} {$round < 3} {incr round} {
     if {$step <= 0} break
 }
 
+# SRAM inputs that share a net with a path near the setup wall get a buffer of their own when
+# SRAM_PIN_BUFFERS is 1. The macros want about 50 ps of hold at every pin, and hold repair delays
+# the first driver back from the pin whose setup slack allows it. On a shared net that driver also
+# feeds the logic, and the release's routed layout had seven hold buffers (230 ps) on a predictor
+# path that shares its net with an SRAM write data pin. Behind its own buffer, the pin's delay stays
+# on its own branch. A buffer at every shared pin (2,062) crowded the macros' pin edges.
+if {$::env(SRAM_PIN_BUFFERS)} {
+    set pin_buffers 0
+    set window 100.0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+            if {[$mterm getName] in {clk rclk wclk}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] <= 2} continue
+            set driver [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"]
+            if {[llength $driver] != 1 || [get_property $driver slack_max] > $window} continue
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins "[$inst getName]/[$mterm getName]"] \
+                -buffer_name sram_pin -net_name sram_pin
+            incr pin_buffers
+        }
+    }
+    puts "cts: $pin_buffers SRAM input pins on buffers of their own, on nets within $window ps of the setup wall"
+    estimate_parasitics -placement
+}
+
 # Timing repair at both corners after the tree, then legal places for what it added
 repair_design
 repair_timing -setup -setup_margin 0

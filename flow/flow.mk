@@ -30,7 +30,11 @@ export PLATFORM_DIR LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES TECH_LEF CELL_LEFS 
 # Clock tree skew bound and the hold margin of repair at both corners (ps)
 CLOCK_SKEW := 40
 HOLD_MARGIN := 10
-export CLOCK_SKEW HOLD_MARGIN
+# SRAM inputs on shared nets get a buffer of their own before hold repair (flow/cts.tcl)
+SRAM_PIN_BUFFERS ?= 0
+# The placer's seed; other seeds serve to screen a change (run R15)
+PLACE_SEED ?= 1
+export CLOCK_SKEW HOLD_MARGIN SRAM_PIN_BUFFERS PLACE_SEED
 
 # The fakeram macros come with no layout, so their cells stay empty in the GDS.
 GDS_ALLOW_EMPTY := fake.*
@@ -101,13 +105,13 @@ $(LAYOUT)/3_pdn.odb: $(S)/pdn
 
 # Placement and scan stitching
 $(S)/place: $(LAYOUT)/3_pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/scan.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN) $(PLACE_ADJUSTMENTS))
+	$(call stamp,$< flow/place.tcl flow/scan.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN) $(PLACE_ADJUSTMENTS) $(PLACE_SEED))
 $(LAYOUT)/4_place.odb: $(S)/place
 	RESULTS=$(LAYOUT) $(ROUTER_RUN) -log $(LAYOUT)/4_place.log flow/place.tcl
 
 # Clock tree, timing repair at both corners, detailed placement
 $(S)/cts: $(LAYOUT)/4_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/scan.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN) $(CLOCK_SKEW) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENTS) $(ROUTE_REPAIR_SETUP_ARGS) $(FAST_LIB_FILES))
+	$(call stamp,$< flow/cts.tcl flow/scan.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN) $(CLOCK_SKEW) $(HOLD_MARGIN) $(SRAM_PIN_BUFFERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_REPAIR_SETUP_ARGS) $(FAST_LIB_FILES))
 $(LAYOUT)/5_cts.odb: $(S)/cts
 	RESULTS=$(LAYOUT) $(ROUTER_RUN) -log $(LAYOUT)/5_cts.log flow/cts.tcl
 
@@ -141,4 +145,15 @@ $(LAYOUT)/routed.png: $(LAYOUT)/6_final.odb flow/picture.tcl
 
 # Routing must leave no open net, no router DRC marker and no negative slack outside signoff/pending
 route-check: $(LAYOUT)/6_route.odb
-	$(ROUTE_CHECK) --results $(LAYOUT) --pending signoff/pending
+	$(ROUTE_CHECK) --results $(LAYOUT) --pending signoff/pending $(if $(PENDING_SUFFIX),--key-suffix $(PENDING_SUFFIX))
+
+# Worst setup paths of one stage at SS, classed by cause (PATH_STAGE: 4_place, 5_cts or 6_final)
+PATH_STAGE ?= 5_cts
+PATH_COUNT ?= 3000
+PATH_MARGIN ?= 50
+export PATH_COUNT PATH_MARGIN
+.PHONY: path-classes
+path-classes: $(LAYOUT)/$(PATH_STAGE).odb
+	RESULTS=$(LAYOUT) STAGE=$(PATH_STAGE) PATH_OUT=$(LAYOUT)/$(PATH_STAGE)_path_rows.tsv \
+	  $(ROUTER_RUN) -log $(LAYOUT)/$(PATH_STAGE)_path_rows.log scripts/path_classes.tcl
+	python3 scripts/path_classes.py --rows $(LAYOUT)/$(PATH_STAGE)_path_rows.tsv --out $(LAYOUT)/$(PATH_STAGE)_path_classes.txt

@@ -25,14 +25,14 @@ set spine_cap [create_blockage -region $spine_through -max_density 45]
 # The placer raises this to the uniform density that the free area allows (0.64), so a
 # lower figure changes nothing (run R14).
 set density 0.60
-global_placement -density $density -random_seed 1
+global_placement -density $density -random_seed $::env(PLACE_SEED)
 
 source flow/scan.tcl
 scan_stitch
 global_connect
 
 # Timing-driven placement from the first spread
-global_placement -incremental -timing_driven -routability_driven -density $density -random_seed 1
+global_placement -incremental -timing_driven -routability_driven -density $density -random_seed $::env(PLACE_SEED)
 
 odb::dbBlockage_destroy $spine_cap
 

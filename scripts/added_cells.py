@@ -28,6 +28,7 @@ KINDS = (
     ("repair remapped logic", r"remap\d+", r"[A-Z]\w+_ASAP7_75t_"),
     ("hold buffers", r"hold\d+", r"BUFx"),
     ("SRAM clock buffers", r"sram_clock\d*", r"BUFx"),
+    ("SRAM input buffers", r"sram_pin\d*", r"BUFx"),
     ("clock tree buffers", r"clkbuf_\w+", r"BUFx"),
     ("ctrl_clk delay buffers", r"ctrl_clk_delay\d*", r"BUFx"),
     ("fill", r"FILLER_\w+", r"FILLER"),
