@@ -27,7 +27,8 @@ help:
 	@echo "make flow       synthesis to routed layout and GDS"
 	@echo "make views      hand-off views of the base and the check of their SDCs (views-eco: of the ECO revision)"
 	@echo "make eco        the ECO revision from the base's routed database"
-	@echo "make signoff    a clean rebuild of both revisions, our own checks and both sign-off runs"
+	@echo "make flow-1200  the 1.2 GHz grade (views-1200, own-checks-1200 as for the base)"
+	@echo "make signoff    a clean rebuild of both revisions and the grade, our own checks and the three sign-off runs"
 	@echo "make ci         what CI runs on every landing"
 
 bench: sim
@@ -36,6 +37,24 @@ bench: sim
 ECO_CHECKS = FLOORPLAN_DEF=$(ECO_LAYOUT)/6_final.def FLOORPLAN_REVISION=eco CTS_DEF=$(ECO_LAYOUT)/6_final.def \
   SCAN_DEF=$(ECO_LAYOUT)/6_final.def CHECKS_BUILD=$(BUILD)/checks-eco BUDGET_SDC=eco/func.sdc \
   BUDGETS="req_=333 vrd_=381 lin_=476 rsp_=495 axi_=860"
+
+# The 1.2 GHz grade of the base revision: the same RTL, floorplan and pins, synthesized and laid out
+# at its own clock and budgets
+GRADE_LAYOUT ?= $(BUILD)/oarlock-1200
+GRADE_VARS = LAYOUT=$(GRADE_LAYOUT) SDC_FILE=constraints/1200/func.sdc SRAM_PIN_BUFFERS=1 PENDING_SUFFIX=_1200 \
+  CHECKS_BUILD=$(BUILD)/checks-1200 EQUIV_BUILD=$(EQUIV_BUILD)-1200 NETLIST=$(GRADE_LAYOUT)/6_final.v \
+  BUDGETS="req_=292 vrd_=334 lin_=334 rsp_=350 axi_=753"
+
+.PHONY: flow-1200 views-1200 own-checks-1200
+
+flow-1200:
+	$(MAKE) flow $(GRADE_VARS)
+
+views-1200:
+	$(MAKE) -j4 views $(GRADE_VARS)
+
+own-checks-1200:
+	$(MAKE) own-checks $(GRADE_VARS)
 
 .PHONY: own-checks own-checks-eco views-eco
 
@@ -58,21 +77,28 @@ own-checks-eco:
 	  || { echo "FAIL equiv (ECO)"; status=1; }; \
 	exit $$status
 
-# From a clean build: the base to GDS, the ECO revision from its database, the views of both, our own
-# checks on both layouts, the added-cell counts and both sign-off runs. Every step runs, and the target fails if any did.
+# From a clean build: the base to GDS, the ECO revision from its database, the 1.2 GHz grade, the views
+# of all three, our own checks on each layout, the added-cell counts and the three sign-off runs. Every
+# step runs, and the target fails if any did.
 signoff:
-	rm -rf $(LAYOUT) $(ECO_LAYOUT) $(BUILD)/checks $(BUILD)/checks-eco $(BUILD)/signoff/$(DESIGN) $(BUILD)/signoff/$(DESIGN)_eco
+	rm -rf $(LAYOUT) $(ECO_LAYOUT) $(GRADE_LAYOUT) $(BUILD)/checks $(BUILD)/checks-eco $(BUILD)/checks-1200 \
+	  $(BUILD)/signoff/$(DESIGN) $(BUILD)/signoff/$(DESIGN)_eco $(BUILD)/signoff/$(DESIGN)_1200
 	$(MAKE) flow
 	$(MAKE) eco
+	$(MAKE) flow-1200
 	@status=0; \
 	$(MAKE) -j4 views || status=1; \
 	$(MAKE) views-eco || status=1; \
+	$(MAKE) views-1200 || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) own-checks-1200 || status=1; \
 	$(MAKE) added-cells || status=1; \
 	$(MAKE) added-cells LAYOUT=$(ECO_LAYOUT) || status=1; \
+	$(MAKE) added-cells LAYOUT=$(GRADE_LAYOUT) ADDED_CELLS_BASE=$(GRADE_LAYOUT) || status=1; \
 	signoff run signoff/$(DESIGN).toml --record || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml --record || status=1; \
+	signoff run signoff/$(DESIGN)_1200.toml --record || status=1; \
 	exit $$status
 
 ci:
@@ -86,3 +112,7 @@ ci:
 	$(MAKE) eco
 	$(MAKE) views-eco
 	$(MAKE) own-checks-eco
+	$(MAKE) flow-1200
+	$(MAKE) views-1200
+	$(MAKE) route-check equiv checks $(GRADE_VARS)
+	signoff run signoff/$(DESIGN)_1200.toml --early $(GRADE_LAYOUT)/4_place.def
