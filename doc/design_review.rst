@@ -9,7 +9,9 @@ of the settled interface. Row AC1 records a later change of the architecture,
 with its failing case and the consequences worked through at the new size.
 Rows R3-1 to R3-5 come from a review of the first full layout and its
 sign-off run (run R9), and rows R4-1 to R4-5 from a review of release 1.0
-and of the closed base of run S4.
+and of the closed base of run S4. Rows R5-1 to R5-8 come from a review of
+the plan of the 1.2 GHz grade (*Oarlock-SWP specification*, section 1.2 GHz
+grade).
 Every finding has been fixed in *Oarlock-SWP specification* and
 *Oarlock-SWP interface*. The last column names the bench run (*Oarlock-SWP
 specification*, section Verification), script or flow stage that contains
@@ -149,4 +151,43 @@ each case.
      - minor
      - Both pictures were made again by run S5 and name their run and commit.
      - make picture
-
+   * - R5-1
+     - The grade's one-cycle paths were judged by their cell count, which leaves out the SRAM's clock-to-output: the compare stage after a predictor or filter read has 833 - 30 - 240 - 40 = 523 ps against 642 ps in the base. The text also left out skew and derate, and gave no offset between the two clock trees at their crossings.
+     - moderate
+     - The section now gives the SRAM-launched budget with the derate, counts skew and the 5% derate in the register-to-register budget, names the longest path groups that run R16 classed after the tree, and gives the two clocks' arrivals at the west strip where the crossings sit. Sign-off's slack check holds every path, SRAM paths included.
+     - make path-classes (run R16), the sign-off slack check of oarlock_1200
+   * - R5-2
+     - The plan did not say how the static drop is met with 1.38 mW SRAMs and the logic at 1.2 GHz. Scaling the base's worst 2.50% gives about 2.87%, 0.8 mV under the limit.
+     - moderate
+     - The grade's configuration runs the workload at 833 ps for power and IR drop, with the SRAMs at 1.38 mW, on the grade's own layout and the base's grid and bumps. On the grade's layout of run R16 the static drop is 2.58% on VDD and 2.87% on VSS (18.1 mV against 18.9 mV), both at bank 2's waiter queue, with 170.5 mW on the workload (134.9 mW of it in the SRAMs' own figures), so the limit holds with 0.8 mV to spare; every figure that rests on the SRAMs' typical views is an estimate. A tighter grid is the fallback if a later change of the grade's layout moves the drop over the limit.
+     - the sign-off power and ir checks of oarlock_1200
+   * - R5-3
+     - SLVT use in the grade had no figure and no bound, and the plan said the share was measured on the built tree only.
+     - moderate
+     - The clock report counts SLVT over every standard cell of the routed layout (taps, fill and decap aside) against 28%; the section says where SLVT goes and gives run R16's 14.5%. There is no cap in synthesis or repair, so the check is the bound.
+     - make check-clock in make own-checks-1200
+   * - R5-4
+     - The grade has its own netlist, but the plan gave no cell count or area for it and did not say which netlist the utilization check reads.
+     - moderate
+     - The section gives the grade's netlist (98,245 cells, 14,347 um2 of cells, 62.00% starting utilization over the base's core), and the floorplan check reads the grade's own netlist against 61.5 to 63.5%.
+     - make check-floorplan in make own-checks-1200
+   * - R5-5
+     - The scan ports and resets in functional mode had a budget (417 ps) but no figure left inside, and the plan did not say whether scan_en and test_mode are timed in that mode.
+     - moderate
+     - The section adds the scan ports to the table (346 ps in, 386 ps out), states that both resets are bounded by a maximum delay of half a core period into their synchronizers, and that scan_en and test_mode are held at 0 by case analysis, so they are not timed.
+     - the sign-off sdc, constrained and slack checks of oarlock_1200
+   * - R5-6
+     - "Keeps the scan chains" and "the pin registers stay where they are" had no mechanism behind them, since the grade's netlist is placed and its chains stitched again.
+     - moderate
+     - The section now says that the grade keeps the 32 chains on the same scan ports, restitched by location, so their order differs, and lists the checks that run on the grade's layout: floorplan and scan targets, clock report, scan flush, port budgets, route check, equivalence and the four-state run. The claim about the pin registers was removed.
+     - make own-checks-1200
+   * - R5-7
+     - The section called vrd_ready the tightest port, but rsp_credit and rsp_rx_up have 413 ps left against its 429 ps.
+     - minor
+     - The text now names rsp_credit and rsp_rx_up as the tightest (straight into a pin flop) and vrd_ready as the tightest port with logic before its flop.
+     - the table in the specification
+   * - R5-8
+     - The SRAMs' 50 ps hold appeared only in the grade section, and the rule for the SRAM input buffers named no corner or stage and no setup check of the buffered branch.
+     - minor
+     - The section Memories gives the views' 50 ps hold at every input pin. The rule is applied at the tree stage, after the tree is built, at SS on placement estimates, with a driver within 100 ps of the setup wall, and hold repair keeps the setup slack of the branch it delays.
+     - flow/cts.tcl (SRAM_PIN_BUFFERS), run R16

@@ -384,7 +384,8 @@ Line buffer   fakeram7_64x256            33.25 x 46.8  1         32 lines of two
 ============  =========================  ============  ========  ==============================
 
 Every macro has all its pins on the left edge on M4 and power on M4 straps.
-The views give 218 ps clock-to-output and 50 ps setup. Each macro sits behind
+The views give 218 ps clock-to-output, 50 ps setup and 50 ps hold at every
+input pin, at both corners. Each macro sits behind
 an ``sram_*`` wrapper with our own behavioural model, because the kit ships
 stubs or models with other ports.
 
@@ -698,6 +699,134 @@ worst response output went from -84.9 ps with the pins moved (the router's
 figure) to +72.4 ps at sign-off (run S3: 417 cells, -69.4 to +68.5 ps; run
 S2: 435 cells, -80.9 to +60.6 ps; run S1: 476 cells, -124 to +60.0 ps).
 
+1.2 GHz grade
+=============
+
+A faster speed grade of the base revision serves a version of the processor
+whose mesh runs at 1.2 GHz. It drops into the same mesh stop, so it keeps the
+base's outline, pins and pin order, modes, port plan, scan ports and the
+behavior at every port cycle by cycle. The RTL is the same. Only the clocks,
+the budgets that follow them and the SRAM power for IR analysis change. The
+grade has its own functional constraints (``constraints/1200/func.sdc``;
+shift mode uses the base's), its own synthesized netlist and layout, and its
+own sign-off configuration (``oarlock_1200``).
+
+=================================  ==================  ==================
+Item                               1.05 GHz            1.2 GHz grade
+=================================  ==================  ==================
+core_clk                           952 ps              833 ps
+ctrl_clk (divided by two)          1904 ps             1666 ps
+scan shift                         10 ns               10 ns
+setup and hold uncertainty         30 and 8 ps         30 and 8 ps
+req, vrd, lin, rsp, axi budgets    333, 381, 381,      292, 334, 334,
+                                   400, 860 ps         350, 753 ps
+scan ports and resets in func      476 ps              417 ps
+insertion core and control, skew   380, 450 and 60 ps  380, 450 and 60 ps
+SLVT share, static drop per rail   28%, 3%            28%, 3%
+SRAM power for IR analysis         1.2 mW each         1.38 mW each
+verdict and release latency        7 and 6 cycles      7 and 6 cycles
+=================================  ==================  ==================
+
+The budgets keep their share of the period (0.833 / 0.952) and are rounded
+up to the picosecond. In functional mode the scan ports are timed against
+core_clk at half its period, and both reset pins are bounded by a
+``set_max_delay`` of half a core period into the first flop of their
+synchronizer, as in the base (476 ps there), so both become 417 ps. scan_en
+and test_mode are held at 0 by case analysis in this mode, so they are
+constants and not timed. The latencies stay in cycles, so a verdict leaves 6
+cycles after its request (5.0 ns) and a line's first copy 5 or 6 cycles after
+its first beat. The minimum reset length stays 32 core cycles. The clock tree
+targets do not change, because the top level's tree does not.
+
+With the same arithmetic as for the base, the grade leaves this much inside
+the block:
+
+=======================================  ===  ===========  ==========================
+Ports                                    Dir  Budget (ps)  Left inside (ps)
+=======================================  ===  ===========  ==========================
+req_valid, req_data                      in   292          833 - 292 - 30 - 40 = 471
+req_ready                                out  292          833 - 292 - 30 = 511
+vrd_valid, vrd_data                      out  334          833 - 334 - 30 = 469
+vrd_ready                                in   334          833 - 334 - 30 - 40 = 429
+lin_valid, lin_hdr, lin_data, lin_tx_up  in   334          833 - 334 - 30 - 40 = 429
+lin_credit, lin_rx_up                    out  334          833 - 334 - 30 = 469
+rsp_valid, rsp_hdr, rsp_data, rsp_tx_up  out  350          833 - 350 - 30 = 453
+rsp_credit, rsp_rx_up                    in   350          833 - 350 - 30 - 40 = 413
+axi inputs                               in   753          1666 - 753 - 30 - 40 = 843
+axi outputs                              out  753          1666 - 753 - 30 = 883
+scan_in                                  in   417          833 - 417 - 30 - 40 = 346
+scan_out                                 out  417          833 - 417 - 30 = 386
+=======================================  ===  ===========  ==========================
+
+rsp_credit and rsp_rx_up have the least left, and they go straight into a
+flop at the pin. vrd_ready, which drives the verdict output stage's enable
+logic, has 429 ps for that logic and the pin wire. The chain ends are
+stitched after placement, so in functional mode a scan_out pin can be driven
+by a flop anywhere on the die; the 386 ps must cover that wire.
+
+Inside the block a register-to-register path has 833 - 30 = 803 ps at SS,
+less the capturing flop's setup and the skew between the two clock pins,
+with 5% derate on every cell and wire (10% on the SRAMs). A path that starts
+at an SRAM has less, since the macro's clock-to-output is 218 ps, or 240 ps
+with the derate. The compare stage that registers a predictor or filter read
+(array read at k+2, compare registered at k+3) has 833 - 30 - 240 - 40 =
+523 ps for the compare logic and its wires, against 642 ps in the base.
+Paths between the two clocks are timed over one core period, as in the base.
+The control tree is delayed at its root to meet the core tree at the west
+strip, where the crossing registers sit (run R16: 295.1 ps for core_clk and
+302.0 ps for ctrl_clk at SS at the tree stage, on placement estimates).
+
+Synthesis at 833 ps maps the one-cycle paths within the period without a
+change of the RTL (run R16). No unit's pipeline, no path that completes in
+one cycle and no budget of the base changes. The longest paths at SS after
+the tree, classed by ``make path-classes`` in run R16, are the release
+engine's candidate selection from the line header (27 to 28 cells), the line
+buffer's address from the line header, the tag generation after the match
+(24 cells), the predictor's buffered write data after an SRAM read, and the
+waiter queue's free map to its count (23 cells).
+
+The grade's netlist has 98,245 cells, 25 of them macros, with 14,347 um2 of
+cells, so its starting utilization over the base's core is 62.00%. The
+floorplan check reads the grade's own netlist against the same 61.5 to 63.5%.
+The scan chains are the base's 32 chains on the same scan ports, restitched
+by location on the grade's placement, so their order differs from the base's.
+The grade runs every check of the base on its own layout: the floorplan and
+scan targets, the clock report at SS and FF on extracted wires, the scan
+flush through every chain, the port budgets of its SDC, the route check, the
+equivalence of its routed netlist with the RTL and the four-state run.
+
+SLVT cells serve the clock tree and the clock gates (the insertion budget
+from the southwest corner), the port buffers (the port budgets), and the
+cells on the paths at the setup wall that synthesis and repair choose. The
+clock report counts the SLVT share over every standard cell of the routed
+layout, taps, fill and decap aside, against the 28% limit. In run R16 the
+share is 14.5% (16,897 of 116,639 cells): 1,922 clock tree cells, 718 clock
+gates, 918 port buffers, 4,347 repair cells and 8,987 synthesized cells.
+There is no cap in synthesis or repair, so the check is the bound.
+
+For IR analysis each macro is taken at 1.38 mW (34.5 mW for the 25 macros),
+and the cells' power comes from the workload's activity at the grade's
+clock. The static drop is checked by sign-off on the grade's own layout, on
+the base's power grid and assumed bumps. In run R16 it is 2.58% on VDD and
+2.87% on VSS (18.1 mV against 18.9 mV), both at bank 2's waiter queue, with
+170.5 mW on the workload (an estimate, since the SRAM views are typical
+only). That leaves 0.8 mV, so a later change that adds current near bank 2
+needs a denser grid there.
+
+The grade's layout differs from the base's in two settings of the flow, both
+held to the grade:
+
+- The netlist is synthesized at 833 ps with the grade's constraints.
+- At the tree stage, after the tree is built and before hold repair, each
+  SRAM input pin whose net also feeds logic, and whose driver is within
+  100 ps of the setup wall at SS on placement estimates, gets a buffer of
+  its own. The macros want 50 ps of hold at every pin. Hold repair delays
+  the first driver back from the pin whose setup slack allows it, which on a
+  shared net is also the logic's driver, so the logic's path then carries the
+  pin's hold buffers. Behind its own buffer the pin's hold delay stays on its
+  own branch. Hold repair keeps the setup slack of the branch it delays, so
+  the buffered branch is checked for setup as before (run R16).
+
 Protocol models
 ===============
 
@@ -836,9 +965,29 @@ test=xcheck, which ``make xcheck`` runs as a four-state simulation.
                      tie), confidence up and down and saturating at 3 and 0,
                      a change of owner, and two lines meeting in one filter
                      row or sharing a predictor tag
+   test=release      one bank draining alone, 10 waiters in 20 response
+                     cycles, in the last bank and in bank 0
+   axi, seed 12      test=axi with the directed cases (+stall_bank=1
+                     +reset_bank=0 +reset_entry=21): every entry of bank 1
+                     parked and released while response credits are
+                     withheld, so that 24 lines wait in its buffer slots,
+                     then entries 0 to 20 of bank 0 parked and a new line
+                     taken at the edge before core_rst_n falls, which
+                     allocates entry 21 at the first edge of the bank's
+                     reset, and every entry of bank 0 parked after the reset
    test=xcheck       short traffic in which no control output may be unknown
                      after reset
    ================  ==========================================================
+
+The bench top is ``oarlock_bench``. It holds the locked bench ``oarlock_tb``
+and, beside it, the port checks (``tb/port_checks.sv``) and the directed cases
+(``tb/directed_cases.sv``), because a module bound into the bench would count
+as reaching into the design. The port checks run in every run and read only
+the port signals: each entry's snoop tag generation from 1 after a core
+reset, AXI readies within 8 control cycles of a control reset, and one write
+and one read at a time. The directed cases call the bench's own tasks, so
+their traffic goes through the same model. They run beside the axi run,
+because that run leaves the core ports idle while it works the registers.
 
 The workload and latency runs give the figures held to the limits (request,
 line and response rates of at least 0.99, verdict latency at most 7, release

@@ -20,7 +20,7 @@ sdc = ["constraints/shift.sdc"]
 
 # The workload's activity for power and IR drop, with both clocks at the grade's periods
 [power]
-workload = "test=workload +seed=1 +period_ns=0.833"
+workload = "test=workload,seed=1 +period_ns=0.833"
 
 # Macros, with our own behavioural models
 [[macro]]
