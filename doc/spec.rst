@@ -722,7 +722,7 @@ req, vrd, lin, rsp, axi budgets    333, 381, 381,      292, 334, 334,
                                    400, 860 ps         350, 753 ps
 scan ports and resets in func      476 ps              417 ps
 insertion core and control, skew   380, 450 and 60 ps  380, 450 and 60 ps
-SLVT share, static drop per rail   28%, 3%            28%, 3%
+SLVT share, static drop per rail   28%, 3%             28%, 3%
 SRAM power for IR analysis         1.2 mW each         1.38 mW each
 verdict and release latency        7 and 6 cycles      7 and 6 cycles
 =================================  ==================  ==================

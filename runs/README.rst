@@ -41,6 +41,9 @@ S5    release 1.1, base           sign-off       +24.4     0        +9.1    0   
 S5    release 1.1, ECO revision   sign-off       +29.3     0        +9.1    n/a       0     35,742     117,108
 S6    release 1.1 rebuilt, base   sign-off       +24.4     0        +9.1    0         0     35,733     117,018
 S6    release 1.1 rebuilt, ECO    sign-off       +29.3     0        +9.1    n/a       0     35,742     117,108
+R16   grade, 952 ps netlist       tree stage     -28.0     -1,035   +10.0   n/a       n/a   35,880     118,669
+R16   grade, synthesis at 833 ps  routing        +8.4      0        +9.2    3         0     35,739     116,793
+R16   grade, SRAM input buffers   routing        +8.6      0        +9.4    1         0     35,695     116,664
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
 Records
@@ -81,3 +84,7 @@ Records
 - ``s6_release.rst``: release 1.1 at commit bb379aa rebuilt on a new machine,
   with both ``--release`` runs, and the fourth attempt at the revision's own
   port budgets.
+- ``r16_speed_grade.rst``: the 1.2 GHz grade's first layouts, its worst
+  paths at SS classed by cause, synthesis at the grade's clock, the SRAM
+  input buffers that keep hold delay off the logic's paths, the placer seeds
+  screened and the grade's power and IR figures.
