@@ -11,7 +11,8 @@ when the line comes back. It is delivered as one flat hard block
 revisions. The base revision has the response port on the north edge. The
 ECO revision, which is made from the base's routed database, has it on the
 east edge and meets tighter budgets on the line and response ports. Nothing
-else differs between them. The ports, words, handshakes and registers are
+else differs between them. A 1.2 GHz grade of the base revision has the
+base's outline and pins (section 1.2 GHz grade). The ports, words, handshakes and registers are
 given in *Oarlock-SWP interface*.
 
 Pins
@@ -307,6 +308,50 @@ the base. The ECO script does not restitch the scan chains. The ECO netlist
 is proved equivalent to the unchanged RTL, with scan_en and test_mode at 0,
 as the base netlist is.
 
+1.2 GHz grade
+=============
+
+A 1.2 GHz grade of the base revision serves the processor version whose mesh
+runs at 1.2 GHz. It drops into the same mesh stop as the base: the outline,
+the pins and their order files, the modes, the scan ports and the behavior at
+every port cycle by cycle are the base's. It has its own netlist and layout,
+synthesized and laid out at its own clock from the same RTL, so its timing
+models, SPEF and netlist are its own. Its sign-off configuration is
+``signoff/oarlock_1200.toml`` and its constraints ``constraints/1200/func.sdc``
+(scan shift uses the base's ``constraints/shift.sdc``).
+
+========================  ===========================================
+Item                      1.2 GHz grade
+========================  ===========================================
+core_clk, ctrl_clk        833 ps (1.2 GHz), 1666 ps (600 MHz)
+req, vrd budgets          292 and 334 ps
+lin, rsp budgets          334 and 350 ps
+axi budget                753 ps
+scan ports in func        417 ps
+insertion, skew targets   380 ps core, 450 ps control, 60 ps skew
+========================  ===========================================
+
+On the routed layout of run R16, with its extracted SPEF, core_clk reaches
+325.2 ps at most and 308.2 ps on average at SS, with 55.4 ps of skew at SS
+and 39.5 ps at FF; ctrl_clk reaches 315.7 ps at most, with 6.6 ps of skew.
+The core skew is larger than the base's because the SRAM clock pins arrive
+early (269.8 ps at the earliest, against about 290 ps for the earliest
+register). The top level's tree is the same for both grades, so the block
+presents the same insertion targets.
+
+The grade takes 170.5 mW at SS on the workload at 833 ps, with each SRAM at
+1.38 mW for the drop analysis, and drops 16.3 mV (2.58%) on VDD and 18.1 mV
+(2.87%) on VSS, both at bank 2's waiter queue, on the base's grid and assumed
+bumps. That leaves 0.8 mV of the 3% limit, so the grade needs at least the
+base's bump density, and a share of the limit taken by the levels above
+would not leave it room. These figures are estimates, as for the base.
+
+``make views-1200`` writes the grade's views into ``build/oarlock-1200/views``
+with the same files, the same hand-off SDC per mode and corner and the same
+check as for the base. The grade's global routing ended 1 track over the
+router's reserve at one gcell edge, with no marker after detailed routing;
+``signoff/pending`` lists it.
+
 Hand-off views
 ==============
 
@@ -391,5 +436,5 @@ Note the following before relying on the views:
 * The top cannot route across the block on any layer, because the power mesh
   takes M8 and M9.
 
-The RTL, the scripts, both sign-off configurations and the pin order files
+The RTL, the scripts, the three sign-off configurations and the pin order files
 are in the repository with the views.
