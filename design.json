@@ -48,9 +48,12 @@
   }
  ],
  "bench": {
-  "top": "oarlock_tb",
+  "top": "oarlock_bench",
   "files": [
-   "tb/oarlock_tb.sv"
+   "tb/oarlock_tb.sv",
+   "tb/port_checks.sv",
+   "tb/directed_cases.sv",
+   "tb/oarlock_bench.sv"
   ],
   "inc": [],
   "data": [],
@@ -66,7 +69,8 @@
    "+test=reset_mixed +seed=8",
    "+test=random +seed=9",
    "+test=predict +seed=10",
-   "+test=release +seed=11"
+   "+test=release +seed=11",
+   "+test=axi +seed=12 +stall_bank=1 +reset_bank=0 +reset_entry=21"
   ],
   "timescale": "1ns/1ps"
  },

@@ -119,8 +119,8 @@ each case.
    * - R3-4
      - One mutant survives (a clock inverted at a release-context tail gate), with an argument and no test; the predictor's training paths are checked at four thresholds only.
      - moderate
-     - No port can show the mutant: its register loads half a cycle early with the same value, and a candidate that picks the slot at the edge that writes it takes the tail from line_tail by a bypass. The testbench check release_tail_check, bound into every release engine in the runs of make bench, fails a run if the candidate picks that slot and takes another tail; it held over the eleven runs (the case arose 10 times) and fired with the bypass removed from a scratch copy. The mutant stays a listed survivor under that check. The predict run gained directed training cases checked against the rule in the specification's section Predictor.
-     - release_tail_check in make bench (it reaches inside the design, so it is not part of the sign-off bench), test=predict
+     - No port can show the mutant: its register loads half a cycle early with the same value, and a candidate that picks the slot at the edge that writes it takes the tail from line_tail by a bypass. The testbench check release_tail_check, bound into every release engine in the runs of make bench, fails a run if the candidate picks that slot and takes another tail; it held over the eleven runs (the case arose 10 times) and fired with the bypass removed from a scratch copy. The mutant stays a listed survivor under that check. The predict run gained directed training cases checked against the rule in the specification's section Predictor. Three later survivors in control logic (run T1): a line select bit of bank 1's release engine is now caught by a credit stall that fills 24 buffer slots of one bank, and the interface now states the other two as outside what the ports fix (a generation toggle that only a reset shorter than the minimum can keep, and the cycle at which axi_arready rises again).
+     - release_tail_check in make bench (it reaches inside the design, so it is not part of the sign-off bench), test=predict, the port checks of every run and the directed cases in test=axi,seed=12
    * - R3-5
      - The clock report ran in stock OpenROAD rather than the layout tool, and Python byte-code folders were committed.
      - minor

@@ -121,6 +121,15 @@ address. A RETURN carries those of the parked waiter that it hands back. The
 snoop tag is the 10-bit value {generation, entry, bank} in vrd_data[88:79],
 and the home copies it into the header of its snoop answer.
 
+Every entry's generation is 0 after a core reset and toggles each time the
+entry is allocated. The first PARK_SNOOP that names an entry after a core
+reset therefore carries generation 1, the next one 0, and so on. This holds
+for every core reset of at least the minimum length (section Resets at the
+ports), even when a request taken just before the reset allocates an entry
+at the reset's first edge in the bank. After a shorter reset the
+generations are not specified. A control reset leaves the generations as
+they are.
+
 .. table:: Line header lin_hdr
 
    =====  =====================================================================
@@ -282,12 +291,20 @@ reset only. A counter is updated two core cycles after its event, so a read
 can miss the events of the last few cycles. Unwritten bits of the rw
 registers read 0, and writes honour wstrb. A write to a read-only register, or any access to an unmapped address,
 answers SLVERR and changes nothing. Mapped accesses answer OKAY. AW and W may
-arrive in either order. The slave takes one write at a time and gives its B
-response before it takes the next, and it takes one read at a time in the
-same way. A write to CTRL or TIMEOUT is stored at the control edge W that
-raises axi_bvalid, and the banks decide with the new value from core edge
-W+2 on. A request whose DEC edge (k+4) is W+1 or earlier is decided with the
-old value.
+arrive in either order. A write to CTRL or TIMEOUT is stored at the control
+edge W that raises axi_bvalid, and the banks decide with the new value from
+core edge W+2 on. A request whose DEC edge (k+4) is W+1 or earlier is decided
+with the old value.
+
+The slave takes one write and one read at a time. Once it has taken a write
+address or write data, axi_awready or axi_wready stays low at least until the
+edge that raises axi_bvalid for that write. Once it has taken a read address,
+axi_arready stays low at least until the edge that raises axi_rvalid for that
+read. The cycle at which a ready rises again is free, and a master must not
+count on it (the design raises it at that same edge). The next address can
+therefore be taken while the response before it waits for its ready. The
+next write is stored, or the next read made, no earlier than the edge that
+transfers that response.
 
 Resets at the ports
 ===================
@@ -305,7 +322,8 @@ vrd_data, rsp_hdr, rsp_data, AXI data        not reset, no meaning while
 scan_out                                     driven 0 in the RTL
 ===========================================  ===============================
 
-The minimum length is 32 core cycles for either reset (16 control cycles).
+The minimum length is 32 core cycles for either reset (16 control cycles),
+and what a shorter reset leaves in the block is not specified.
 Both edges of each reset are synchronized inside, so a reset takes effect at
 the ports within 4 cycles of its pin. A transfer that a port accepts at the
 edge at which the reset takes effect inside is lost, like the work already

@@ -44,6 +44,7 @@ S6    release 1.1 rebuilt, ECO    sign-off       +29.3     0        +9.1    n/a 
 R16   grade, 952 ps netlist       tree stage     -28.0     -1,035   +10.0   n/a       n/a   35,880     118,669
 R16   grade, synthesis at 833 ps  routing        +8.4      0        +9.2    3         0     35,739     116,793
 R16   grade, SRAM input buffers   routing        +8.6      0        +9.4    1         0     35,695     116,664
+T1    tests for control mutants   mutants check  n/a       n/a      n/a     n/a       n/a   n/a        n/a
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
 Records
@@ -88,3 +89,7 @@ Records
   paths at SS classed by cause, synthesis at the grade's clock, the SRAM
   input buffers that keep hold delay off the logic's paths, the placer seeds
   screened and the grade's power and IR figures.
+- ``t1_control_mutants.rst``: the three survivors in control logic of runs
+  S5 and S6, the bench top that holds the locked bench with port checks and
+  directed cases beside it, the credit stall that catches one survivor, and
+  why the other two show nothing at the ports within the interface.

@@ -74,14 +74,18 @@ Weaknesses outside that list:
   nearest the mean clock arrival. The sign-off command's own timer chose
   other registers, and with those the worst slack of a port group moved by
   up to 13.4 ps (run S5). The integration notes give the figures.
-- Four mutants survive the sign-off command's mutants check, which passes
-  (29 of 30 over all modules, 17 of 20 in control logic, against bars of 26
-  and 14): the clock inverted at a release-context tail gate, which no port
-  can show (the bench check `release_tail_check` states why), and three in
-  control logic with no better test yet: bank 0's filter reset stuck at 0 in
-  the reset of the match table's generation, `read_done` stuck at 0 in the
-  AXI read-address ready, and one bit of bank 1's release line select stuck
-  at 1 (run S6's record).
+- Three mutants survive the sign-off command's mutants check, which passes
+  (29 of 30 over all modules, 18 of 20 in control logic, against bars of 26
+  and 14; run T1): the clock inverted at a release-context tail gate, which
+  no port can show (the bench check `release_tail_check` states why); bank
+  0's reset stuck at 0 in the toggle of one match-table entry's generation,
+  which the ports show only after a core reset shorter than the specified
+  minimum; and `read_done` stuck at 0 in the AXI read-address ready, which
+  moves only the cycle at which axi_arready rises again, a cycle that the
+  interface leaves free. The bench's AXI master never presents an address
+  while a response waits, so no run exercises ready timing under a held
+  response, and the locked bench's own rule there is stricter than the
+  interface (run T1's record).
 - The worst setup path of the base (+10.3 ps after routing) passes seven
   hold buffers that fix hold into an SRAM write data pin with about 45 ps to
   spare at FF (run S5's record). They were left in place.
@@ -126,7 +130,7 @@ same layouts, and the router's figures.
 | Router markers, sign-off DRC and LVS | clean | 0, drc and lvs pass | 0, drc and lvs pass |
 | Global routing overflow | 0 | 0 tracks | not rerouted globally |
 | Equivalence with the RTL | proved | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | same bench |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (run T1) | same bench |
 | Line and branch coverage | 90% | 99.6% and 99.2% | same bench |
 
 ## Building
@@ -173,7 +177,7 @@ and was seen once.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds our behavioural models of the SRAM macros |
-| `tb/` | the self-checking testbench, the release tail check and the scan flush bench |
+| `tb/` | the self-checking testbench with its bench top, port checks and directed cases, the release tail check and the scan flush bench |
 | `model/` | the Murphi protocol and pipeline models, and the Python reference model |
 | `constraints/` | `func.sdc` and `shift.sdc` of the base |
 | `flow/` | the layout stages, floorplan, pin, bump, view and GDS scripts, and the pin order files in `flow/pins/` |
