@@ -44,6 +44,9 @@ S6    release 1.1 rebuilt, ECO    sign-off       +29.3     0        +9.1    n/a 
 R16   grade, 952 ps netlist       tree stage     -28.0     -1,035   +10.0   n/a       n/a   35,880     118,669
 R16   grade, synthesis at 833 ps  routing        +8.4      0        +9.2    3         0     35,739     116,793
 R16   grade, SRAM input buffers   routing        +8.6      0        +9.4    1         0     35,695     116,664
+S7    release 1.2, base           sign-off       +24.4     0        +9.1    0         0     35,733     117,018
+S7    release 1.2, ECO revision   sign-off       +29.3     0        +9.1    n/a       0     35,742     117,108
+S7    release 1.2, 1.2 GHz grade  sign-off       +16.8     0        +9.2    1         0     35,695     116,639
 T1    tests for control mutants   mutants check  n/a       n/a      n/a     n/a       n/a   n/a        n/a
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
@@ -93,3 +96,7 @@ Records
   S5 and S6, the bench top that holds the locked bench with port checks and
   directed cases beside it, the credit stall that catches one survivor, and
   why the other two show nothing at the ports within the interface.
+- ``s7_release.rst``: release 1.2 at commit 9a6a7ad, the clean rebuild of
+  the base, the ECO revision and the 1.2 GHz grade with the ``--release``
+  runs of all three, and the base's sign-off run that the out-of-memory
+  killer ended.

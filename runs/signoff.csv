@@ -18,6 +18,25 @@ oarlock,setup_slack_ns,0.024397
 oarlock,synth_cells,97718
 oarlock,timed_endpoints,100759
 oarlock,wire_length_um,1.2043e+06
+oarlock_1200,bench_cycles,3000
+oarlock_1200,bench_line_rate,1
+oarlock_1200,bench_release_latency,5
+oarlock_1200,bench_request_rate,1
+oarlock_1200,bench_response_rate,1
+oarlock_1200,bench_verdict_latency,6
+oarlock_1200,cell_area_um2,17732.1
+oarlock_1200,core_area_um2,52113.1
+oarlock_1200,die_area_um2,54131.9
+oarlock_1200,excepted_endpoints,628
+oarlock_1200,exceptions,8
+oarlock_1200,hold_slack_ns,0.009192
+oarlock_1200,max_delays_ns,5.417
+oarlock_1200,period_ns,0.833
+oarlock_1200,power_mw,170.548
+oarlock_1200,setup_slack_ns,0.016764
+oarlock_1200,synth_cells,98220
+oarlock_1200,timed_endpoints,100759
+oarlock_1200,wire_length_um,1.18783e+06
 oarlock_eco,bench_cycles,3000
 oarlock_eco,bench_line_rate,1
 oarlock_eco,bench_release_latency,5

@@ -11,52 +11,66 @@ clocked at 1.05 GHz with a synchronous 525 MHz control clock, built with
 five banks of five SRAM macros each. It is delivered in two revisions: the
 base, and an ECO revision made from the base's routed database that moves
 the response port to the east edge under tighter line and response budgets.
+A 1.2 GHz speed grade of the base revision, for the processor version whose
+mesh runs at 1.2 GHz, has the same RTL, outline and pins.
 
 ![Placed base layout of run S5 (commit bb379aa, make picture): five bank tiles with their SRAM columns, the west strip and the response collector region in the north-east](doc/images/oarlock_placed.png)
 
 ## Status
 
-**Release 1.1 is commit bb379aa** (runs S5 and S6, `runs/s5_release.rst`
-and `runs/s6_release.rst`). In a fresh clone of that commit with an empty
-build folder, `make signoff` ended in SIGNOFF PASS for both revisions (base
-28 checks with the locked limits compared, ECO revision 29 checks) and every
-check of our own passed on both layouts, in run S5 and again in run S6 on a
-new machine, with the same figures to the last digit. On S6's build
-`signoff run --release` gave SIGNOFF PASS for both configurations (base 29
-checks, ECO revision 30). S5's own base release run also passed; its ECO
-release run was lost when that machine was shut down, which is why S6 was
-made. Global routing ends with no overflow. The figures below come from runs
-S5 and S6; later commits change only documents, the reason text of the
-pending row and the files that S5 generated (`runs/signoff.csv` and the
-pictures).
+**Release 1.2 is commit 9a6a7ad** (run S7, `runs/s7_release.rst`). It adds
+a 1.2 GHz speed grade of the base revision to the two 1.05 GHz revisions of
+release 1.1. In a fresh clone of that commit with an empty build folder,
+`make signoff` built all three layouts, and every check of our own passed
+on each of them except zero global routing overflow on the grade (1 track,
+listed). Its sign-off runs gave SIGNOFF PASS for the ECO revision (29
+checks) and the grade (28 checks); the base's run was ended by the
+out-of-memory killer when a release run was started beside it, so `make
+signoff` itself exited with a failure. On S7's build `signoff run
+--release` gave SIGNOFF PASS for all three (base 29 checks, ECO revision
+30, grade 29), and the base's step of `make signoff`, run again alone on the
+same build, gave SIGNOFF PASS (28 checks). The base's and the ECO revision's figures
+equal those of release 1.1 to the last digit. Later commits add the bench
+files of run T1 (below) and documents.
 
-Changes from release 1.0 (commit a22fbbd, run S1), which stays buildable
-from its commit:
+Changes from release 1.1 (commit bb379aa, runs S5 and S6), which stays
+buildable from its commit:
 
-- The floorplan, routing reserves and repairs of runs R13 to R15 (see
-  `runs/`), which took global routing from 130 tracks over to 0.
-- Clock insertion and skew are measured on the routed layout with its
-  extracted SPEF, at SS and FF, for both revisions (`make check-clock`).
-- The hand-off SDC of each mode and corner sources no file, and `make views`
-  checks that it times every port group as the sign-off SDC does, within
-  0.5 ps (`doc/integration.rst`, section Hand-off views).
-- The ECO configuration takes the revision's line and response budgets from a
-  file of its own, listed ahead of the locked limits. The sign-off command
-  accepts that but still does not hold the revision to them (below).
-- A power and area baseline: power by part and the cells that the flow adds
-  by kind and stage (`make added-cells`), in run S5's record.
+- The 1.2 GHz grade (`signoff/oarlock_1200.toml`, `constraints/1200/`,
+  `make flow-1200`, `make views-1200`, `make own-checks-1200`): the same RTL,
+  outline, pins, modes and port plan, synthesized and laid out at 833 ps
+  with budgets of 292, 334, 334, 350 and 753 ps (run R16,
+  `runs/r16_speed_grade.rst`; the specification's section 1.2 GHz grade).
+  No RTL change was needed, so the base and the ECO revision are unchanged.
+- For the grade only, SRAM inputs that share a net with a path near the
+  setup wall get a buffer of their own before hold repair, so that the
+  SRAM's hold delay stays off the logic's path.
+- `make path-classes` classes a stage's worst paths by unit and cause, and
+  the placer's seed is a setting for screens.
+- `make signoff` and CI build and check the grade beside both revisions.
+
+![Routed layout of the 1.2 GHz grade, run S7 (commit 9a6a7ad, make flow-1200 with flow/picture.tcl): the base's floorplan and pins with the grade's own cells and wires](doc/images/oarlock_1200_routed.png)
+
+After release 1.2, run T1 (`runs/t1_control_mutants.rst`) put the bench
+top into a new module around the locked bench, with port checks in every run
+and a twelfth run of directed cases. That catches mutant 106; mutants 90 and
+91 stay survivors for the reasons below.
 
 What stays open is listed in `signoff/pending`:
 
+- `route_overflow_1200`: the grade's global routing ends 1 track over the
+  adjusted capacity at the flow's seed, on one M4 gcell edge at the mouth of
+  the slit between bank 2's waiter queue and line buffer, with free tracks
+  there and 0 markers after detailed routing. Placer seeds 2 to 6 give 1, 6,
+  11, 224 and 6 tracks. Closing the slits between stacked macros and routing
+  without slack weighting were tried and not kept (run R16).
 - `eco_port_budgets` (a fault of the sign-off command, version 1.6d): its
   `sdc` check does not hold the ECO revision to the revision's own line and
-  response budgets (476 and 495 ps). Four arrangements of the configuration
-  were tried, and each time the check passed an SDC at 450 and 480 ps. Since
-  run S5 the revision's entries stand in a file of our own listed ahead of
-  the locked limits; in run S6 a copy naming every line and response port by
-  its own name matched the ports and still passed that SDC. The revision's SDC carries 476 and
-  495 ps for the slack check, and our own budget check (`make
-  check-budgets`) holds it to them.
+  response budgets (476 and 495 ps). Five tries were made, with four
+  arrangements of the configuration, and each time the check passed an SDC
+  at 450 and 480 ps (the fifth on the build of run S7). The revision's
+  SDC carries 476 and 495 ps for the slack check, and our own budget check
+  (`make check-budgets`) holds it to them.
 
 Weaknesses outside that list:
 
@@ -86,6 +100,13 @@ Weaknesses outside that list:
   while a response waits, so no run exercises ready timing under a held
   response, and the locked bench's own rule there is stricter than the
   interface (run T1's record).
+- The grade meets its clock with less margin than the base: setup +16.8 ps
+  at sign-off, and at placer seeds 2 to 6 the tree stage misses by up to
+  33.5 ps before routing repairs it (run R16). Its core clock skew is 55.4 ps
+  at SS against 60 ps, because the tree builder clocks the SRAMs early on
+  this placement. Its static drop on VSS is 2.87%, 0.8 mV under the limit.
+- The grade's SRAM input buffers are held to the grade; the base keeps the
+  release's seven hold buffers described next.
 - The worst setup path of the base (+10.3 ps after routing) passes seven
   hold buffers that fix hold into an SRAM write data pin with about 45 ps to
   spare at FF (run S5's record). They were left in place.
@@ -101,37 +122,39 @@ five-bank die. The narrower M6 straps of R13 raised the static drop from 1.68% a
 
 ## Targets and results
 
-Figures of runs S5 and S6 (base and ECO revision at commit bb379aa, release 1.1; S6 repeated S5's figures exactly):
-the sign-off command's reports for each revision, our own checks on the
-same layouts, and the router's figures.
+Figures of run S7 (release 1.2, commit 9a6a7ad; the base and the ECO
+revision repeat runs S5 and S6 to the last digit, and the grade run R16):
+the sign-off command's reports for each configuration, our own checks on the
+same layouts, and the router's figures. The grade is held to its own limits
+(`signoff/oarlock_1200.limits.toml`).
 
-| Target (requirements) | Limit | Base | ECO revision |
-|---|---|---|---|
-| Core clock at SS, OCV 5%, 30 ps setup uncertainty | 952 ps | setup slack +24.4 ps | setup slack +29.3 ps; worst rsp output +72.4 ps |
-| Hold at FF and SS, 8 ps uncertainty | 0 ps | hold slack +9.1 ps | hold slack +9.1 ps |
-| Request and verdict budgets | 333 and 381 ps | met (sdc, slack) | met (sdc, slack) |
-| Line data budget, in and out | 381 ps (ECO 476 ps) | met (sdc, slack, own check) | met (slack, own check) |
-| Response budget, out and in | 400 ps (ECO 495 ps) | met (sdc, slack, own check) | met (slack, own check) |
-| Control (AXI) budget | 860 ps | met | met |
-| Core insertion delay at SS | 380 ps | 324.2 ps max, 300.8 mean (extracted, late arrival with 5% OCV) | 324.2 ps max, 300.9 mean |
-| Control insertion delay at SS | 450 ps | 317.9 ps max, 316.9 mean (extracted) | 317.9 ps max, 316.9 mean |
-| Clock skew over registers and SRAM clock pins | 60 ps | 39.9 ps at SS, 34.2 at FF (own report); 34.3 ps (sign-off) | 39.3 at SS, 34.0 at FF; 34.0 ps (sign-off) |
-| SLVT share of cells | 28% | 8.2% | 8.2% |
-| Static IR drop per rail (SRAMs at 1.2 mW, estimate) | 3% | 2.26% VDD, 2.50% VSS | 2.26% VDD, 2.50% VSS |
-| Power on the workload (estimate) | none | 148.9 mW | 149.0 mW |
-| Outline, fixed at RTL freeze | 54,050 to 54,215 um2 | 54,132 um2 (274.266 x 197.37 um) | same |
-| Starting utilization | 62% (61.5 to 63.5) | 61.92% | same netlist |
-| Request, line and response rate | 0.99 | 1.00, 1.00, 1.00 | 1.00, 1.00, 1.00 |
-| Verdict latency | 7 cycles | 6 | 6 |
-| Release latency (first beat) | 6 cycles | 5 | 5 |
-| Cells as placed (planned about 85,000) | nearest legal BANKS | 117,018 placed, 97,718 synthesized | 117,108 placed |
-| Touched cells (added, resized, moved) | 2,500 | n/a | 374 (90 added, 284 moved) |
-| Signal layers | M2 to M7 | M2 to M7 | M2 to M7 |
-| Router markers, sign-off DRC and LVS | clean | 0, drc and lvs pass | 0, drc and lvs pass |
-| Global routing overflow | 0 | 0 tracks | not rerouted globally |
-| Equivalence with the RTL | proved | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (run T1) | same bench |
-| Line and branch coverage | 90% | 99.6% and 99.2% | same bench |
+| Target (requirements) | Limit | Base | ECO revision | 1.2 GHz grade (its own limits) |
+|---|---|---|---|---|
+| Core clock at SS, OCV 5%, 30 ps setup uncertainty | 952 ps | setup slack +24.4 ps | setup slack +29.3 ps; worst rsp output +72.4 ps | 833 ps: setup slack +16.8 ps |
+| Hold at FF and SS, 8 ps uncertainty | 0 ps | hold slack +9.1 ps | hold slack +9.1 ps | hold slack +9.2 ps |
+| Request and verdict budgets | 333 and 381 ps | met (sdc, slack) | met (sdc, slack) | 292 and 334 ps: met (sdc, slack) |
+| Line data budget, in and out | 381 ps (ECO 476 ps) | met (sdc, slack, own check) | met (slack, own check) | 334 ps: met (sdc, slack, own check) |
+| Response budget, out and in | 400 ps (ECO 495 ps) | met (sdc, slack, own check) | met (slack, own check) | 350 ps: met (sdc, slack, own check) |
+| Control (AXI) budget | 860 ps | met | met | 753 ps: met |
+| Core insertion delay at SS | 380 ps | 324.2 ps max, 300.8 mean (extracted, late arrival with 5% OCV) | 324.2 ps max, 300.9 mean | 325.2 ps max, 308.2 mean (extracted) |
+| Control insertion delay at SS | 450 ps | 317.9 ps max, 316.9 mean (extracted) | 317.9 ps max, 316.9 mean | 315.7 ps max, 313.4 mean (extracted) |
+| Clock skew over registers and SRAM clock pins | 60 ps | 39.9 ps at SS, 34.2 at FF (own report); 34.3 ps (sign-off) | 39.3 at SS, 34.0 at FF; 34.0 ps (sign-off) | 55.4 ps at SS, 39.5 at FF (own report) |
+| SLVT share of cells | 28% | 8.2% | 8.2% | 14.5% |
+| Static IR drop per rail (SRAMs at 1.2 mW, estimate) | 3% | 2.26% VDD, 2.50% VSS | 2.26% VDD, 2.50% VSS | SRAMs at 1.38 mW: 2.58% VDD, 2.87% VSS |
+| Power on the workload (estimate) | none | 148.9 mW | 149.0 mW | 170.5 mW at 833 ps |
+| Outline, fixed at RTL freeze | 54,050 to 54,215 um2 | 54,132 um2 (274.266 x 197.37 um) | same | same outline and pins |
+| Starting utilization | 62% (61.5 to 63.5) | 61.92% | same netlist | 62.00% (its own netlist) |
+| Request, line and response rate | 0.99 | 1.00, 1.00, 1.00 | 1.00, 1.00, 1.00 | 1.00, 1.00, 1.00 (same bench) |
+| Verdict latency | 7 cycles | 6 | 6 | 6 |
+| Release latency (first beat) | 6 cycles | 5 | 5 | 5 |
+| Cells as placed (planned about 85,000) | nearest legal BANKS | 117,018 placed, 97,718 synthesized | 117,108 placed | 116,639 placed, 98,220 synthesized |
+| Touched cells (added, resized, moved) | 2,500 | n/a | 374 (90 added, 284 moved) | n/a |
+| Signal layers | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| Router markers, sign-off DRC and LVS | clean | 0, drc and lvs pass | 0, drc and lvs pass | 0, drc and lvs pass |
+| Global routing overflow | 0 | 0 tracks | not rerouted globally | 1 track (open, `route_overflow_1200`) |
+| Equivalence with the RTL | proved | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (run T1) | same bench | same bench |
+| Line and branch coverage | 90% | 99.6% and 99.2% | same bench | same bench |
 
 ## Building
 
@@ -149,11 +172,13 @@ the GDS merge, Verilator, Python 3 and GNU make. Everything builds into
 | `make model-check` | the reference model on its good and bad traces |
 | `make flow` | synthesis, floorplan, power grid, placement, clock tree, routing, GDS, pictures |
 | `make eco` | the ECO revision from the base's routed database |
+| `make flow-1200`, `make views-1200`, `make own-checks-1200` | the 1.2 GHz grade's layout, views and our own checks, in `build/oarlock-1200` |
+| `make path-classes` | a stage's worst setup paths at SS grouped by unit, endpoint and cause (`PATH_STAGE`, with the configuration's variables) |
 | `make views`, `make views-eco` | GDS, LEF, Liberty and SPEF at SS and FF, netlist, and the hand-off SDC of each mode and corner with its check against the sign-off SDC, for each revision |
 | `make views-selftest` | the hand-off SDC check on a copy with a changed budget, which must fail |
 | `make added-cells` | the cells that the flow adds after synthesis, by kind and stage (`LAYOUT=build/oarlock-eco` for the revision) |
 | `make own-checks`, `make own-checks-eco` | floorplan and scan targets, clock figures, scan flush, port budgets, route check, equivalence, four-state run |
-| `make signoff` | a clean rebuild of both revisions, our own checks and both sign-off runs |
+| `make signoff` | a clean rebuild of both revisions and the grade, our own checks and the three sign-off runs |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
 CI's test command is `bash .ci/run`. It runs `signoff run signoff/oarlock.toml
@@ -162,12 +187,14 @@ floorplan check's self-test, the flow at full size through detailed routing
 and GDS, the views of the base with the hand-off SDC check and its
 self-test, the route check against `signoff/pending`, equivalence of the last
 netlist, our own checks, `signoff run --early` on the placed DEF, and the ECO
-stage with its views and its own checks. The full sign-off runs of both revisions are left
-to `make signoff` (94 minutes on 15 cores in run S5, 84 in run S6). `.ci/run` passed in a fresh
-clone of commit 0c61707 (release 1.1 with the later document and pending-row
-changes) with an empty HOME in 13 minutes on an otherwise idle machine
-(run S6), and earlier on commit 61ee51a in about 20 minutes while sign-off
-runs shared the machine. One earlier CI run, on commit 3a33268, failed in the
+stage with its views and its own checks, and the 1.2 GHz grade's flow, views,
+route check, equivalence, our own checks and `signoff run --early`. The full sign-off runs
+are left to `make signoff` (94 minutes on 15 cores in run S5, 84 in run S6
+for two configurations; in run S7 `make signoff` took 84 minutes with the
+base's run ended early, and that run took 53 minutes alone). With the grade
+added, `.ci/run` passed in a fresh clone of commit 30d2c05 with an empty HOME
+in 24 minutes while two sign-off runs shared the machine (run S7); on
+release 1.1 it took 13 minutes on an otherwise idle machine (run S6). One earlier CI run, on commit 3a33268, failed in the
 sign-off command's mutants check, which could not start one bench script
 ("Text file busy"); the repeat passed. That fault lies in the command's start of its own scripts
 and was seen once.
@@ -179,12 +206,12 @@ and was seen once.
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds our behavioural models of the SRAM macros |
 | `tb/` | the self-checking testbench with its bench top, port checks and directed cases, the release tail check and the scan flush bench |
 | `model/` | the Murphi protocol and pipeline models, and the Python reference model |
-| `constraints/` | `func.sdc` and `shift.sdc` of the base |
+| `constraints/` | `func.sdc` and `shift.sdc` of the base; `1200/func.sdc` of the 1.2 GHz grade |
 | `flow/` | the layout stages, floorplan, pin, bump, view and GDS scripts, and the pin order files in `flow/pins/` |
 | `eco/` | the ECO script, its SDCs and the east pin order generator |
 | `tools/` | everything that names a tool: make includes, the synthesis script, report readers |
 | `scripts/` | our own checks: floorplan and scan targets, clock figures, port budgets |
-| `signoff/` | the locked limits, both sign-off configurations, the bump list, `pending` |
+| `signoff/` | the locked limits, the sign-off configurations of both revisions and of the grade, the bump list, `pending` |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tests/cases/` | inputs our checks must pass or fail on |
