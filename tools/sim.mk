@@ -71,3 +71,38 @@ xcheck:
 	status=$$?; \
 	tail -3 $(SIM_BUILD)/poppy/xcheck.log; \
 	test $$status -eq 0 && [ "$$(grep -v '^\s*$$' $(SIM_BUILD)/poppy/xcheck.log | tail -1)" = "BENCH PASS" ]
+
+# AXI slave under back-pressure, with the core ports idle (tb/axi_overlap_tb.sv): three seeds, each from
+# random register contents, and the same bench in the four-state simulator
+AXI_OVERLAP_BUILD = $(SIM_BUILD)/axi_overlap
+AXI_OVERLAP_SOURCES = $(SIM_RTL) $(SIM_MODELS) tb/port_checks.sv tb/axi_overlap_tb.sv
+AXI_OVERLAP_SEEDS ?= 1 2 3
+AXI_OVERLAP_BINARY = $(AXI_OVERLAP_BUILD)/verilator/Vaxi_overlap_tb
+
+.PHONY: axi-overlap
+
+$(AXI_OVERLAP_BINARY): $(AXI_OVERLAP_SOURCES)
+	mkdir -p $(AXI_OVERLAP_BUILD)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-assign unique --x-initial unique -j $(SIM_THREADS) \
+	  --top-module axi_overlap_tb -Mdir $(AXI_OVERLAP_BUILD)/verilator $(AXI_OVERLAP_SOURCES) \
+	  > $(AXI_OVERLAP_BUILD)/verilator.log 2>&1 || (tail -30 $(AXI_OVERLAP_BUILD)/verilator.log; exit 1)
+
+axi-overlap: $(AXI_OVERLAP_BINARY)
+	@status=0; \
+	for seed in $(AXI_OVERLAP_SEEDS); do \
+	  log=$(AXI_OVERLAP_BUILD)/run_$$seed.log; \
+	  $(AXI_OVERLAP_BINARY) +verilator+rand+reset+2 +verilator+seed+$$seed +seed=$$seed +accesses=2000 \
+	    $(AXI_OVERLAP_PLUSARGS) > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS axi_overlap seed $$seed"; else echo "FAIL axi_overlap seed $$seed"; grep -m 5 'BENCH FAIL' $$log; status=1; fi; \
+	  grep '^FIGURE' $$log || true; \
+	done; \
+	mkdir -p $(AXI_OVERLAP_BUILD)/poppy; \
+	poppy sim --timescale 1ns/1ps $(AXI_OVERLAP_SOURCES) --top axi_overlap_tb --seed 1 +seed=1 +accesses=200 \
+	  $(AXI_OVERLAP_PLUSARGS) > $(AXI_OVERLAP_BUILD)/poppy/run.log 2>&1; \
+	rc=$$?; \
+	if [ $$rc -eq 0 ] && [ "$$(grep -v '^\s*$$' $(AXI_OVERLAP_BUILD)/poppy/run.log | tail -1)" = "BENCH PASS" ]; then \
+	  echo "PASS axi_overlap four-state seed 1"; else echo "FAIL axi_overlap four-state seed 1 (exit $$rc)"; \
+	  grep -m 5 'BENCH FAIL\|rror' $(AXI_OVERLAP_BUILD)/poppy/run.log; status=1; fi; \
+	exit $$status
