@@ -31,7 +31,7 @@ help:
 	@echo "make signoff    a clean rebuild of both revisions and the grade, our own checks and the three sign-off runs"
 	@echo "make ci         what CI runs on every landing"
 
-bench: sim
+bench: sim axi-overlap
 
 # Our own checks on the ECO revision, with its pin sides, budgets and netlist
 ECO_CHECKS = FLOORPLAN_DEF=$(ECO_LAYOUT)/6_final.def FLOORPLAN_REVISION=eco CTS_DEF=$(ECO_LAYOUT)/6_final.def \
@@ -103,7 +103,7 @@ signoff:
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
-	$(MAKE) model-check check-selftest
+	$(MAKE) model-check check-selftest axi-overlap
 	$(MAKE) flow
 	$(MAKE) -j4 views
 	$(MAKE) views-selftest

@@ -989,6 +989,24 @@ and one read at a time. The directed cases call the bench's own tasks, so
 their traffic goes through the same model. They run beside the axi run,
 because that run leaves the core ports idle while it works the registers.
 
+A second bench top, ``axi_overlap_tb`` (``tb/axi_overlap_tb.sv``, ``make
+axi-overlap``), drives the AXI port alone with the core ports idle, because
+the locked bench's master never offers an address while a response waits
+and its own rule forbids a transfer then. Its master offers addresses and
+write data at random and holds axi_bready and axi_rready low at random, for
+up to 16 control cycles. It checks from the ports that a waiting response
+keeps valid and payload, one response per access in order with the response
+code of section Registers of *Oarlock-SWP interface*, that no write response
+is raised while the one before it waits, and read data of CTRL and TIMEOUT
+against a model in which a write takes effect at the edge that raises its
+axi_bvalid: a read must return a value that the register held between the
+edge that took its address and the edge that raised its axi_rvalid. ID and
+REQUESTS have fixed values there. It also holds the port checks, and fails
+unless each of the three address and data channels made at least one
+transfer while a response waited. It runs three seeds of 2,000 writes and
+2,000 reads from random register contents, and one of 200 each in the
+four-state simulator.
+
 The workload and latency runs give the figures held to the limits (request,
 line and response rates of at least 0.99, verdict latency at most 7, release
 latency at most 6). test=predict asserts a prediction within 12 misses of a

@@ -48,6 +48,7 @@ S7    release 1.2, base           sign-off       +24.4     0        +9.1    0   
 S7    release 1.2, ECO revision   sign-off       +29.3     0        +9.1    n/a       0     35,742     117,108
 S7    release 1.2, 1.2 GHz grade  sign-off       +16.8     0        +9.2    1         0     35,695     116,639
 T1    tests for control mutants   mutants check  n/a       n/a      n/a     n/a       n/a   n/a        n/a
+T2    AXI under back-pressure     bench          n/a       n/a      n/a     n/a       n/a   n/a        n/a
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
 Records
@@ -96,6 +97,9 @@ Records
   S5 and S6, the bench top that holds the locked bench with port checks and
   directed cases beside it, the credit stall that catches one survivor, and
   why the other two show nothing at the ports within the interface.
+- ``t2_axi_overlap.rst``: a bench top of its own that drives the AXI port
+  with addresses offered while responses wait, and the faulty copies it
+  fails on.
 - ``s7_release.rst``: release 1.2 at commit 9a6a7ad, the clean rebuild of
   the base, the ECO revision and the 1.2 GHz grade with the ``--release``
   runs of all three, and the base's sign-off run that the out-of-memory

@@ -96,10 +96,11 @@ Weaknesses outside that list:
   which the ports show only after a core reset shorter than the specified
   minimum; and `read_done` stuck at 0 in the AXI read-address ready, which
   moves only the cycle at which axi_arready rises again, a cycle that the
-  interface leaves free. The bench's AXI master never presents an address
-  while a response waits, so no run exercises ready timing under a held
-  response, and the locked bench's own rule there is stricter than the
-  interface (run T1's record).
+  interface leaves free. The locked bench's AXI master never presents an
+  address while a response waits, and its own rule there is stricter than
+  the interface (run T1's record). The AXI port under back-pressure is
+  tested by a separate bench top, `make axi-overlap` (run T2), which the
+  sign-off command's bench and mutants checks do not run.
 - The grade meets its clock with less margin than the base: setup +16.8 ps
   at sign-off, and at placer seeds 2 to 6 the tree stage misses by up to
   33.5 ps before routing repairs it (run R16). Its core clock skew is 55.4 ps
@@ -167,7 +168,7 @@ the GDS merge, Verilator, Python 3 and GNU make. Everything builds into
 
 | Command | What it does |
 |---|---|
-| `make bench` | the testbench runs in the simulator, with the release tail check |
+| `make bench` | the testbench runs in the simulator, with the release tail check, and the AXI back-pressure bench (`make axi-overlap`) |
 | `make model` | the protocol and pipeline models (outside CI, about 5 minutes) |
 | `make model-check` | the reference model on its good and bad traces |
 | `make flow` | synthesis, floorplan, power grid, placement, clock tree, routing, GDS, pictures |
