@@ -49,6 +49,9 @@ S7    release 1.2, ECO revision   sign-off       +29.3     0        +9.1    n/a 
 S7    release 1.2, 1.2 GHz grade  sign-off       +16.8     0        +9.2    1         0     35,695     116,639
 T1    tests for control mutants   mutants check  n/a       n/a      n/a     n/a       n/a   n/a        n/a
 T2    AXI under back-pressure     bench          n/a       n/a      n/a     n/a       n/a   n/a        n/a
+S8    release 1.2, base           sign-off       +24.4     0        +9.1    0         0     35,733     117,018
+S8    release 1.2, ECO revision   sign-off       +29.3     0        +9.1    n/a       0     35,742     117,108
+S8    release 1.2, 1.2 GHz grade  sign-off       +16.8     0        +9.2    1         0     35,695     116,639
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
 Records
@@ -100,7 +103,10 @@ Records
 - ``t2_axi_overlap.rst``: a bench top of its own that drives the AXI port
   with addresses offered while responses wait, and the faulty copies it
   fails on.
-- ``s7_release.rst``: release 1.2 at commit 9a6a7ad, the clean rebuild of
-  the base, the ECO revision and the 1.2 GHz grade with the ``--release``
-  runs of all three, and the base's sign-off run that the out-of-memory
-  killer ended.
+- ``s7_release.rst``: release 1.2's first build at commit 9a6a7ad, the
+  clean rebuild of the base, the ECO revision and the 1.2 GHz grade with the
+  ``--release`` runs of all three, and the base's sign-off run that the
+  out-of-memory killer ended.
+- ``s8_release.rst``: release 1.2 at commit 8eb8c1b, one clean ``make
+  signoff`` of all three configurations alone on the machine, exit 0, and
+  the ``--release`` runs of all three on that build.

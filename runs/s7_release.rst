@@ -1,6 +1,10 @@
 S7: release 1.2, with the 1.2 GHz grade
 =======================================
 
+Run S8 (``s8_release.rst``) repeated this release at commit 8eb8c1b with one
+clean ``make signoff`` that exited 0, and the README marks that commit. This
+record stays as the release's first build.
+
 Run S7 is ``make signoff`` in a fresh clone of commit 9a6a7ad with an empty
 build folder, on 15 cores, in a folder beside the locked limits, followed by
 ``signoff run --release`` on the three configurations on that build, each

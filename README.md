@@ -18,20 +18,22 @@ mesh runs at 1.2 GHz, has the same RTL, outline and pins.
 
 ## Status
 
-**Release 1.2 is commit 9a6a7ad** (run S7, `runs/s7_release.rst`). It adds
+**Release 1.2 is commit 8eb8c1b** (run S8, `runs/s8_release.rst`). It adds
 a 1.2 GHz speed grade of the base revision to the two 1.05 GHz revisions of
-release 1.1. In a fresh clone of that commit with an empty build folder,
-`make signoff` built all three layouts, and every check of our own passed
-on each of them except zero global routing overflow on the grade (1 track,
-listed). Its sign-off runs gave SIGNOFF PASS for the ECO revision (29
-checks) and the grade (28 checks); the base's run was ended by the
-out-of-memory killer when a release run was started beside it, so `make
-signoff` itself exited with a failure. On S7's build `signoff run
---release` gave SIGNOFF PASS for all three (base 29 checks, ECO revision
-30, grade 29), and the base's step of `make signoff`, run again alone on the
-same build, gave SIGNOFF PASS (28 checks). The base's and the ECO revision's figures
-equal those of release 1.1 to the last digit. Later commits add the bench
-files of run T1 (below) and documents.
+release 1.1. In a fresh clone of that commit with an empty build folder and
+nothing else running, `make signoff` exited 0 in 118 minutes: it built all
+three layouts, every check of our own passed on each of them except zero
+global routing overflow on the grade (1 track, listed below), and its three
+sign-off runs ended in SIGNOFF PASS (base 28 checks, ECO revision 29, grade
+28). On the same build `signoff run --release` ended in SIGNOFF PASS for
+all three, each with its own `--out` (base 29 checks, ECO revision
+30, grade 29). Commit 8eb8c1b is commit 9a6a7ad, release 1.2's first
+build (run S7, whose `make signoff` lost the base's step to the
+out-of-memory killer when a release run was started beside it), with the
+bench files of run T1 and documents; no file that the layouts come from
+changed, and every stage and sign-off figure equals S7's except the control
+mutants caught (18 of 20, up from 17). Later commits add the AXI
+back-pressure bench of run T2 and documents.
 
 Changes from release 1.1 (commit bb379aa, runs S5 and S6), which stays
 buildable from its commit:
@@ -51,10 +53,12 @@ buildable from its commit:
 
 ![Routed layout of the 1.2 GHz grade, run S7 (commit 9a6a7ad, make flow-1200 with flow/picture.tcl): the base's floorplan and pins with the grade's own cells and wires](doc/images/oarlock_1200_routed.png)
 
-After release 1.2, run T1 (`runs/t1_control_mutants.rst`) put the bench
+Run T1 (`runs/t1_control_mutants.rst`), part of the release, put the bench
 top into a new module around the locked bench, with port checks in every run
 and a twelfth run of directed cases. That catches mutant 106; mutants 90 and
-91 stay survivors for the reasons below.
+91 stay survivors for the reasons below. After the release, run T2
+(`runs/t2_axi_overlap.rst`) added a bench top of its own for the AXI port
+under back-pressure (`make axi-overlap`).
 
 What stays open is listed in `signoff/pending`:
 
@@ -66,9 +70,10 @@ What stays open is listed in `signoff/pending`:
   without slack weighting were tried and not kept (run R16).
 - `eco_port_budgets` (a fault of the sign-off command, version 1.6d): its
   `sdc` check does not hold the ECO revision to the revision's own line and
-  response budgets (476 and 495 ps). Five tries were made, with four
+  response budgets (476 and 495 ps). Six tries were made, with four
   arrangements of the configuration, and each time the check passed an SDC
-  at 450 and 480 ps (the fifth on the build of run S7). The revision's
+  at 450 and 480 ps (the fifth on the build of run S7). A sixth try, with
+  the fifth's arrangement during run S8, passed it again. The revision's
   SDC carries 476 and 495 ps for the slack check, and our own budget check
   (`make check-budgets`) holds it to them.
 
@@ -123,8 +128,9 @@ five-bank die. The narrower M6 straps of R13 raised the static drop from 1.68% a
 
 ## Targets and results
 
-Figures of run S7 (release 1.2, commit 9a6a7ad; the base and the ECO
-revision repeat runs S5 and S6 to the last digit, and the grade run R16):
+Figures of run S8 (release 1.2, commit 8eb8c1b; equal to run S7's, the
+base and the ECO revision repeat runs S5 and S6 to the last digit, and the
+grade run R16):
 the sign-off command's reports for each configuration, our own checks on the
 same layouts, and the router's figures. The grade is held to its own limits
 (`signoff/oarlock_1200.limits.toml`).
@@ -191,8 +197,8 @@ netlist, our own checks, `signoff run --early` on the placed DEF, and the ECO
 stage with its views and its own checks, and the 1.2 GHz grade's flow, views,
 route check, equivalence, our own checks and `signoff run --early`. The full sign-off runs
 are left to `make signoff` (94 minutes on 15 cores in run S5, 84 in run S6
-for two configurations; in run S7 `make signoff` took 84 minutes with the
-base's run ended early, and that run took 53 minutes alone). With the grade
+for two configurations; in run S8 `make signoff` took 118 minutes for the
+three configurations, alone on the machine). With the grade
 added, `.ci/run` passed in a fresh clone of commit 30d2c05 with an empty HOME
 in 24 minutes while two sign-off runs shared the machine (run S7); on
 release 1.1 it took 13 minutes on an otherwise idle machine (run S6). One earlier CI run, on commit 3a33268, failed in the
