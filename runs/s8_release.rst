@@ -118,4 +118,7 @@ What was not run
 - The bench top of run T2 (``make axi-overlap``) came after commit 8eb8c1b
   and is not part of the sign-off command's bench, so this run did not run
   it.
-- CI (``.ci/run``) is recorded in the README for the commit it ran on.
+- CI (``.ci/run``) ran after the release runs in a fresh clone of commit
+  76a6f31 (8eb8c1b with the bench of run T2) with an empty HOME: exit 0 in
+  23 minutes (02:22 to 02:45), alone on the machine. It was not run on
+  8eb8c1b itself.

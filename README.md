@@ -67,7 +67,10 @@ What stays open is listed in `signoff/pending`:
   the slit between bank 2's waiter queue and line buffer, with free tracks
   there and 0 markers after detailed routing. Placer seeds 2 to 6 give 1, 6,
   11, 224 and 6 tracks. Closing the slits between stacked macros and routing
-  without slack weighting were tried and not kept (run R16).
+  without slack weighting were tried and not kept (run R16). Six of the 14
+  nets over that edge are bank 2's line read data on their way to bank 2's
+  release output registers, five of which the placer put 50 to 90 um west
+  of the buffer's pin edge; that placement is a likely cause and is not changed in release 1.2.
 - `eco_port_budgets` (a fault of the sign-off command, version 1.6d): its
   `sdc` check does not hold the ECO revision to the revision's own line and
   response budgets (476 and 495 ps). Six tries were made, with four
@@ -189,8 +192,9 @@ the GDS merge, Verilator, Python 3 and GNU make. Everything builds into
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
 CI's test command is `bash .ci/run`. It runs `signoff run signoff/oarlock.toml
---only lock,design,bench,mutants`, the reference model's checks and the
-floorplan check's self-test, the flow at full size through detailed routing
+--only lock,design,bench,mutants`, the reference model's checks, the
+floorplan check's self-test, the AXI back-pressure bench (`make
+axi-overlap`), the flow at full size through detailed routing
 and GDS, the views of the base with the hand-off SDC check and its
 self-test, the route check against `signoff/pending`, equivalence of the last
 netlist, our own checks, `signoff run --early` on the placed DEF, and the ECO
@@ -198,9 +202,11 @@ stage with its views and its own checks, and the 1.2 GHz grade's flow, views,
 route check, equivalence, our own checks and `signoff run --early`. The full sign-off runs
 are left to `make signoff` (94 minutes on 15 cores in run S5, 84 in run S6
 for two configurations; in run S8 `make signoff` took 118 minutes for the
-three configurations, alone on the machine). With the grade
-added, `.ci/run` passed in a fresh clone of commit 30d2c05 with an empty HOME
-in 24 minutes while two sign-off runs shared the machine (run S7); on
+three configurations, alone on the machine). `.ci/run` passed
+in a fresh clone of commit 76a6f31 (release 1.2 with the AXI back-pressure
+bench) with an empty HOME in 23 minutes on an otherwise idle machine (run
+S8); with the grade added it passed on commit 30d2c05 in 24 minutes while
+two sign-off runs shared the machine (run S7); on
 release 1.1 it took 13 minutes on an otherwise idle machine (run S6). One earlier CI run, on commit 3a33268, failed in the
 sign-off command's mutants check, which could not start one bench script
 ("Text file busy"); the repeat passed. That fault lies in the command's start of its own scripts
