@@ -28,7 +28,9 @@ help:
 	@echo "make views      hand-off views of the base and the check of their SDCs (views-eco: of the ECO revision)"
 	@echo "make eco        the ECO revision from the base's routed database"
 	@echo "make flow-1200  the 1.2 GHz grade (views-1200, own-checks-1200 as for the base)"
-	@echo "make signoff    a clean rebuild of both revisions and the grade, our own checks and the three sign-off runs"
+	@echo "make flow-dense the dense derivative at 70% (views-dense, own-checks-dense as for the base)"
+	@echo "make signoff    a clean rebuild of both revisions, the grade and the dense derivative, our own checks and the"
+	@echo "                four sign-off runs"
 	@echo "make ci         what CI runs on every landing"
 
 bench: sim axi-overlap
@@ -56,6 +58,31 @@ views-1200:
 own-checks-1200:
 	$(MAKE) own-checks $(GRADE_VARS)
 
+# The dense derivative of the base revision: the same RTL, clocks, budgets and pin edges on an outline
+# at 70% starting utilization, with its own arrangement of tiles
+DENSE_LAYOUT ?= $(BUILD)/oarlock-dense
+DENSE_FLOORPLAN_ARGS ?= --outline dense
+DENSE_PIN_DIR ?= flow/pins/dense
+DENSE_VARS = LAYOUT=$(DENSE_LAYOUT) FLOORPLAN_ARGS="$(DENSE_FLOORPLAN_ARGS)" PIN_DIR=$(DENSE_PIN_DIR) SRAM_CLOCK_PLAN=1 \
+  PDN_M7_PITCH=10.8 \
+  PENDING_SUFFIX=_dense \
+  FLOORPLAN_REVISION=dense CHECKS_BUILD=$(BUILD)/checks-dense EQUIV_BUILD=$(EQUIV_BUILD)-dense \
+  NETLIST=$(DENSE_LAYOUT)/6_final.v
+
+.PHONY: flow-dense views-dense own-checks-dense
+
+flow-dense:
+	$(MAKE) flow $(DENSE_VARS)
+
+views-dense:
+	$(MAKE) -j4 views $(DENSE_VARS)
+
+own-checks-dense:
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks $(DENSE_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-selftest-dense $(DENSE_VARS) || status=1; \
+	exit $$status
+
 .PHONY: own-checks own-checks-eco views-eco
 
 # Views of the ECO revision, with its own constraints
@@ -81,24 +108,30 @@ own-checks-eco:
 # of all three, our own checks on each layout, the added-cell counts and the three sign-off runs. Every
 # step runs, and the target fails if any did.
 signoff:
-	rm -rf $(LAYOUT) $(ECO_LAYOUT) $(GRADE_LAYOUT) $(BUILD)/checks $(BUILD)/checks-eco $(BUILD)/checks-1200 \
-	  $(BUILD)/signoff/$(DESIGN) $(BUILD)/signoff/$(DESIGN)_eco $(BUILD)/signoff/$(DESIGN)_1200
+	rm -rf $(LAYOUT) $(ECO_LAYOUT) $(GRADE_LAYOUT) $(DENSE_LAYOUT) $(BUILD)/checks $(BUILD)/checks-eco \
+	  $(BUILD)/checks-1200 $(BUILD)/checks-dense $(BUILD)/signoff/$(DESIGN) $(BUILD)/signoff/$(DESIGN)_eco \
+	  $(BUILD)/signoff/$(DESIGN)_1200 $(BUILD)/signoff/$(DESIGN)_dense
 	$(MAKE) flow
 	$(MAKE) eco
 	$(MAKE) flow-1200
+	$(MAKE) flow-dense
 	@status=0; \
 	$(MAKE) -j4 views || status=1; \
 	$(MAKE) views-eco || status=1; \
 	$(MAKE) views-1200 || status=1; \
+	$(MAKE) views-dense || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
 	$(MAKE) own-checks-1200 || status=1; \
+	$(MAKE) own-checks-dense || status=1; \
 	$(MAKE) added-cells || status=1; \
 	$(MAKE) added-cells LAYOUT=$(ECO_LAYOUT) || status=1; \
 	$(MAKE) added-cells LAYOUT=$(GRADE_LAYOUT) ADDED_CELLS_BASE=$(GRADE_LAYOUT) || status=1; \
+	$(MAKE) added-cells LAYOUT=$(DENSE_LAYOUT) ADDED_CELLS_BASE=$(DENSE_LAYOUT) || status=1; \
 	signoff run signoff/$(DESIGN).toml --record || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml --record || status=1; \
 	signoff run signoff/$(DESIGN)_1200.toml --record || status=1; \
+	signoff run signoff/$(DESIGN)_dense.toml --record || status=1; \
 	exit $$status
 
 ci:
@@ -116,3 +149,7 @@ ci:
 	$(MAKE) views-1200
 	$(MAKE) route-check equiv checks $(GRADE_VARS)
 	signoff run signoff/$(DESIGN)_1200.toml --early $(GRADE_LAYOUT)/4_place.def
+	$(MAKE) flow-dense
+	$(MAKE) views-dense
+	$(MAKE) route-check equiv checks check-selftest-dense $(DENSE_VARS)
+	signoff run signoff/$(DESIGN)_dense.toml --early $(DENSE_LAYOUT)/4_place.def

@@ -7,6 +7,7 @@ PITCH = 50.0
 # Each bump feeds every strap of its rail that lies fully under its 16 um pad, at three points along it.
 PAD = 16.0
 PAD_POINTS = (-6.0, 0.0, 6.0)
+CORE_INSET = 2.16
 
 
 def read_straps(path, layer):
@@ -60,8 +61,9 @@ def main():
     # indices even and VSS those with both odd, so each rail has its own square array of the full pitch.
     step = PITCH / 2
     x_low, y_low, x_high, y_high = die
-    columns = int((x_high - x_low) // step) + 1
-    rows = int((y_high - y_low) // step) + 1
+    # Every pad lies over the core, inside the die's inset
+    columns = int((x_high - x_low - 2 * CORE_INSET - PAD) // step) + 1
+    rows = int((y_high - y_low - 2 * CORE_INSET - PAD) // step) + 1
     x_first = x_low + (x_high - x_low - (columns - 1) * step) / 2
     y_first = y_low + (y_high - y_low - (rows - 1) * step) / 2
 

@@ -95,6 +95,50 @@ for {set round 0} {$round < 3} {incr round} {
     if {$step <= 0} break
 }
 
+# SRAM clock arrivals are planned at the registers' mean arrival (SRAM_CLOCK_PLAN, dense outline): a
+# macro clocked more than 10 ps before that mean gets delay cells ahead of its clock buffer until it
+# lies within the window. Left to the tree builder, the grade's SRAMs were clocked early on its
+# placement and took its skew to 55.4 ps (run R16).
+proc clock_pin_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} { return "" }
+    sta::time_sta_ui [$path arrival]
+}
+
+if {$::env(SRAM_CLOCK_PLAN)} {
+    set arrivals {}
+    foreach pin [all_registers -clock core_clk -rise_clock core_clk -edge_triggered -clock_pins] {
+        set arrival [clock_pin_arrival $pin]
+        if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set early_window 10.0
+    set delayed 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set buffer [lindex [[$iterm getNet] getITerms] 0]
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isOutputSignal]} { set buffer $load }
+            }
+            set input [get_pins "[[$buffer getInst] getName]/A"]
+            for {set step 0} {$step < 6} {incr step} {
+                set arrival [clock_pin_arrival $pin]
+                if {$arrival eq "" || $arrival >= $register_mean - $early_window} break
+                insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $input -buffer_name sram_clock_delay \
+                    -net_name sram_clock_delay
+                estimate_parasitics -placement
+                incr delayed
+            }
+            puts [format "cts: %s clock at %.1f ps, registers' mean %.1f ps" [get_full_name $pin] \
+                [clock_pin_arrival $pin] $register_mean]
+        }
+    }
+    puts "cts: $delayed delay cells ahead of early SRAM clock buffers"
+}
+
 # SRAM inputs that share a net with a path near the setup wall get a buffer of their own when
 # SRAM_PIN_BUFFERS is 1. The macros want about 50 ps of hold at every pin, and hold repair delays
 # the first driver back from the pin whose setup slack allows it. On a shared net that driver also

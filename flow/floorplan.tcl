@@ -47,7 +47,7 @@ if {$placed != [array size macro_site] || $placed != 5 * $bank_count} {
 
 # Pins in the order of the edge files
 foreach edge {west south north} {
-    set pins [open flow/pins/$edge.pins]
+    set pins [open $::env(PIN_DIR)/$edge.pins]
     while {[gets $pins line] >= 0} {
         if {[string match "#*" $line]} continue
         lassign $line name layer x y
@@ -95,6 +95,24 @@ foreach bank [array names pocket_keepout] {
     set box [lmap value $pocket_keepout($bank) { ord::microns_to_dbu $value }]
     cut_rows {*}$box
     odb::dbBlockage_create $block {*}$box
+}
+
+# Slits between macros, or between a macro and the core's edge, narrower than a useful row are
+# closed to cells and to routing below M5 (dense outline). The routing blockage stops 0.2 um short of
+# each end of the slit, since a macro pin stands 24 nm from the macro's corner.
+set inset [ord::microns_to_dbu 0.2]
+foreach index [array names slit] {
+    lassign [lmap value $slit($index) { ord::microns_to_dbu $value }] x0 y0 x1 y1
+    cut_rows $x0 $y0 $x1 $y1
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    if {$x1 - $x0 > $y1 - $y0} {
+        set wire [list [expr {$x0 + $inset}] $y0 [expr {$x1 - $inset}] $y1]
+    } else {
+        set wire [list $x0 [expr {$y0 + $inset}] $x1 [expr {$y1 - $inset}]]
+    }
+    foreach layer {M1 M2 M3 M4} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$wire
+    }
 }
 
 # Taps; the 1 um row halo keeps the 16.5 um pocket beside the filter wide enough for its taps

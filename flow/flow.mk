@@ -32,9 +32,14 @@ CLOCK_SKEW := 40
 HOLD_MARGIN := 10
 # SRAM inputs on shared nets get a buffer of their own before hold repair (flow/cts.tcl)
 SRAM_PIN_BUFFERS ?= 0
+# SRAM clock arrivals held to the registers' mean (flow/cts.tcl)
+SRAM_CLOCK_PLAN ?= 0
+# Pitch of the M7 straps (flow/pdn.tcl)
+PDN_M7_PITCH ?= 21.6
+export PDN_M7_PITCH
 # The placer's seed; other seeds serve to screen a change (run R15)
 PLACE_SEED ?= 1
-export CLOCK_SKEW HOLD_MARGIN SRAM_PIN_BUFFERS PLACE_SEED
+export CLOCK_SKEW HOLD_MARGIN SRAM_PIN_BUFFERS SRAM_CLOCK_PLAN PLACE_SEED
 
 # The fakeram macros come with no layout, so their cells stay empty in the GDS.
 GDS_ALLOW_EMPTY := fake.*
@@ -63,7 +68,11 @@ define stamp
 endef
 
 S := $(LAYOUT)/stamps
-PIN_FILES := flow/pins/west.pins flow/pins/south.pins flow/pins/north.pins
+# Outline and pin folder: the base's, or the dense derivative's (--outline dense, flow/pins/dense)
+FLOORPLAN_ARGS ?=
+PIN_DIR ?= flow/pins
+export PIN_DIR
+PIN_FILES = $(PIN_DIR)/west.pins $(PIN_DIR)/south.pins $(PIN_DIR)/north.pins
 .PHONY: flow synth floorplan pdn place cts route final picture route-check FORCE
 FORCE:
 
@@ -86,11 +95,11 @@ $(LAYOUT)/synth/synth.v: $(S)/synth
 
 # Floorplan: die, tiles and macros from the netlist, pin order files, then rows, pins, taps and scan flops
 $(S)/plan: $(LAYOUT)/synth/synth.v FORCE
-	$(call stamp,$< flow/floorplan.py flow/pins.py,)
+	$(call stamp,$< flow/floorplan.py flow/pins.py,$(FLOORPLAN_ARGS))
 $(LAYOUT)/floorplan/plan.tcl: $(S)/plan
 	python3 flow/floorplan.py --netlist $(LAYOUT)/synth/synth.v --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	  --out $(LAYOUT)/floorplan
-	python3 flow/pins.py --netlist $(LAYOUT)/synth/synth.v --plan $(LAYOUT)/floorplan/plan.json --out flow/pins
+	  --out $(LAYOUT)/floorplan $(FLOORPLAN_ARGS)
+	python3 flow/pins.py --netlist $(LAYOUT)/synth/synth.v --plan $(LAYOUT)/floorplan/plan.json --out $(PIN_DIR)
 
 $(S)/floorplan: $(LAYOUT)/floorplan/plan.tcl FORCE
 	$(call stamp,$< $(PIN_FILES) flow/floorplan.tcl flow/setup.tcl flow/scan.tcl,$(ROUTER_RUN))
@@ -99,7 +108,7 @@ $(LAYOUT)/2_floorplan.odb: $(S)/floorplan
 
 # Power grid
 $(S)/pdn: $(LAYOUT)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/pdn.tcl flow/setup.tcl,$(ROUTER_RUN))
+	$(call stamp,$< flow/pdn.tcl flow/setup.tcl,$(ROUTER_RUN)$(if $(filter-out 21.6,$(PDN_M7_PITCH)), $(PDN_M7_PITCH)))
 $(LAYOUT)/3_pdn.odb: $(S)/pdn
 	RESULTS=$(LAYOUT) $(ROUTER_RUN) -log $(LAYOUT)/3_pdn.log flow/pdn.tcl
 
@@ -111,7 +120,7 @@ $(LAYOUT)/4_place.odb: $(S)/place
 
 # Clock tree, timing repair at both corners, detailed placement
 $(S)/cts: $(LAYOUT)/4_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/scan.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN) $(CLOCK_SKEW) $(HOLD_MARGIN) $(SRAM_PIN_BUFFERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_REPAIR_SETUP_ARGS) $(FAST_LIB_FILES))
+	$(call stamp,$< flow/cts.tcl flow/scan.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN) $(CLOCK_SKEW) $(HOLD_MARGIN) $(SRAM_PIN_BUFFERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_REPAIR_SETUP_ARGS) $(FAST_LIB_FILES)$(if $(filter-out 0,$(SRAM_CLOCK_PLAN)), $(SRAM_CLOCK_PLAN)))
 $(LAYOUT)/5_cts.odb: $(S)/cts
 	RESULTS=$(LAYOUT) $(ROUTER_RUN) -log $(LAYOUT)/5_cts.log flow/cts.tcl
 

@@ -15,7 +15,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 # M6 is the only east-west signal layer over the macros, so its straps are the narrowest that the
 # kit's M6 width grid allows above the minimum (0.16 um; 0.288 before run R13).
 add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4
+# M7 straps at PDN_M7_PITCH: 21.6 um, or 10.8 um on the dense outline, whose SRAMs crowd closer to each
+# other and to fewer VSS bumps (the specification's section Dense derivative)
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PDN_M7_PITCH) -offset 5.4
 # M8 and M9 carry no signals, so their straps stand at minimum spacing. The kit's M9 is thin, and a
 # 16 um bump pad then lands on two or three straps of its rail.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 6

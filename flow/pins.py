@@ -76,7 +76,10 @@ def main():
         west.append((name, WEST_LAYER, die_x0, on_track(y)))
         y += WEST_PITCH
     spine_middle = (plan["spine"][1] + plan["spine"][3]) / 2
+    low_end = y
     y = max(y + 2.0, spine_middle - len(spine_group) * WEST_PITCH / 2)
+    # On a short edge the gap after the control group closes up to one pitch
+    y = max(min(y, core_y1 - len(spine_group) * WEST_PITCH), low_end + WEST_PITCH)
     if y + len(spine_group) * WEST_PITCH > core_y1:
         raise SystemExit("west edge cannot hold its pins")
     for name in spine_group:
@@ -90,21 +93,42 @@ def main():
     line = take("lin_valid", "lin_credit", "lin_tx_up", "lin_rx_up", "lin_hdr", "lin_data")
     south_row = [(m["x"], m["x"] + m["size"][0]) for m in plan["macros"]
                  if m["use"] == "predictor" and m["y"] < plan["spine"][1]]
-    x = plan["line_channel"][2] - len(line) * EDGE_PITCH
+
+    def under_predictor(x):
+        return any(x0 - PREDICTOR_CLEARANCE <= x <= x1 + PREDICTOR_CLEARANCE for x0, x1 in south_row)
+
     south = []
-    for name in line:
-        while any(x0 - PREDICTOR_CLEARANCE <= x <= x1 + PREDICTOR_CLEARANCE for x0, x1 in south_row):
+    if "lin_pin_pitch" in plan:
+        # Dense outline: the row ends at the line channel's east side and runs west from there, so that
+        # no line pin stands east of the predictor column beyond the channel
+        pitch = plan["lin_pin_pitch"]
+        x = plan["line_channel"][2] - pitch
+        for name in reversed(line):
+            while under_predictor(x):
+                x -= pitch
+            south.insert(0, (name, EDGE_LAYER, on_track(x), die_y0))
+            x -= pitch
+    else:
+        x = plan["line_channel"][2] - len(line) * EDGE_PITCH
+        for name in line:
+            while under_predictor(x):
+                x += EDGE_PITCH
+            south.append((name, EDGE_LAYER, on_track(x), die_y0))
             x += EDGE_PITCH
-        south.append((name, EDGE_LAYER, on_track(x), die_y0))
-        x += EDGE_PITCH
 
     # North edge, east part, ending above the east end of the spine
     response = take("rsp_valid", "rsp_credit", "rsp_tx_up", "rsp_rx_up", "rsp_hdr", "rsp_data")
-    x = core_x1 - 2.0 - len(response) * EDGE_PITCH
+    if "rsp_pin_pitch" in plan:
+        # Dense outline: centred over the collector
+        pitch = plan["rsp_pin_pitch"]
+        x = (plan["collector"][0] + plan["collector"][2]) / 2 - (len(response) - 1) * pitch / 2
+    else:
+        pitch = EDGE_PITCH
+        x = core_x1 - 2.0 - len(response) * pitch
     north = []
     for name in response:
         north.append((name, EDGE_LAYER, on_track(x), die_y1))
-        x += EDGE_PITCH
+        x += pitch
 
     left = sorted(set(ports) - used)
     if left:

@@ -21,6 +21,21 @@ foreach {layer share} $::env(PLACE_ADJUSTMENTS) {
 source $results/floorplan/plan.tcl
 set spine_cap [create_blockage -region $spine_through -max_density 45]
 
+# The collector's registers are held to a band under the response pins while the cells spread. Left
+# free, they settle at the middle of the five banks whose beats they take, and draw the banks' release
+# registers and the AND-OR gates of the beats after them. The placer keeps other cells out of the band.
+set block [ord::get_db_block]
+if {[info exists collector_region]} {
+    set region [odb::dbRegion_create $block collector]
+    odb::dbBox_create $region {*}[lmap value $collector_region { ord::microns_to_dbu $value }]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region collector]
+    foreach inst [$block getInsts] {
+        if {[string match u_rsp_collect.* [$inst getName]]} { $group addInst $inst }
+    }
+    puts "place: [llength [$group getInsts]] collector cells held to the collector region"
+}
+
 # First spread, by wire length alone, for the chain order
 # The placer raises this to the uniform density that the free area allows (0.64), so a
 # lower figure changes nothing (run R14).
@@ -35,6 +50,10 @@ global_connect
 global_placement -incremental -timing_driven -routability_driven -density $density -random_seed $::env(PLACE_SEED)
 
 odb::dbBlockage_destroy $spine_cap
+if {[info exists collector_region]} {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 # Port buffers
 buffer_ports -inputs -outputs

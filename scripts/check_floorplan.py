@@ -24,6 +24,20 @@ BANK_MACROS = {"filter": 1, "predictor": 2, "waiter": 1, "buffer": 1}
 MASTER_OF = {use: master for master, use in MACRO_USES.items()}
 WEST_COLUMN = ("buffer", "waiter", "filter")
 
+# The dense derivative (the specification's section Dense derivative): 70% starting utilization on its
+# own outline, 2 um halos, and the least channel, filter pocket, spine and strip that its tiles leave
+DENSE = {"utilization": 0.70, "band": 0.0045, "halo": 2.0, "channel": 22.5, "south_pocket": 6.0,
+         "north_pocket": 6.0, "spine": 7.5, "strip": 15.0, "line_channel": 10.0, "slit": 3.0}
+# Orientation and pin side of each macro, by bank and use: south row banks 0 and 2 as the base, bank 1
+# mirrored, bank 3 as bank 0 with its filter facing west, bank 4 mirrored with its filter facing west
+DENSE_ORIENT = {
+    0: {"buffer": "FN", "filter": "FN", "waiter": "FN", "predictor": "N"},
+    1: {"buffer": "N", "filter": "N", "waiter": "N", "predictor": "FN"},
+    2: {"buffer": "FN", "filter": "FN", "waiter": "FN", "predictor": "N"},
+    3: {"buffer": "FN", "filter": "N", "waiter": "FN", "predictor": "N"},
+    4: {"buffer": "N", "filter": "N", "waiter": "N", "predictor": "FN"},
+}
+
 # Tile height on the row grid: the west column (46.8 + 0.48 + 42) and one M4 pitch
 TILE_HEIGHT = 89.37
 TILE_SPARE = 1.0
@@ -206,7 +220,7 @@ def def_statements(path):
 def read_def(paths):
     """Reads a DEF and then any fragments, whose statements replace those of the same name."""
     design = {"name": None, "units": None, "die": None, "rows": [], "components": {}, "pins": {},
-              "blockages": [], "hard_blockages": [], "nets": {}, "vias": {}}
+              "blockages": [], "hard_blockages": [], "layer_blockages": [], "nets": {}, "vias": {}}
     for path in paths:
         if not os.path.isfile(path):
             raise InputError(f"DEF {path} not found")
@@ -282,6 +296,11 @@ def read_pin(design, words, path):
 
 
 def read_blockage(design, words, path):
+    if words[1] == "LAYER":
+        numbers = [float(w) / design["units"] for w in words if re.fullmatch(r"-?\d+", w)]
+        for start in range(0, len(numbers) - 3, 4):
+            design["layer_blockages"].append((words[2], numbers[start:start + 4]))
+        return
     if words[1] != "PLACEMENT":
         return
     numbers = [float(w) / design["units"] for w in words if re.fullmatch(r"-?\d+", w)]
@@ -500,7 +519,7 @@ def check_utilization(report, design, masters, core, netlist):
     core_w, core_h = core[2] - core[0], core[3] - core[1]
     core_size = f"{core_w:.2f} x {core_h:.2f} um core"
     low, high = UTILIZATION - UTILIZATION_BELOW, UTILIZATION + UTILIZATION_ABOVE
-    target = f"target {100 * UTILIZATION:.0f}% ({100 * low:.1f} to {100 * high:.1f})"
+    target = f"target {100 * UTILIZATION:.0f}% ({100 * low:.2f} to {100 * high:.2f})"
     if netlist is None:
         report.line("utilization", False, "no synthesized netlist given (--netlist), so the starting "
                     f"utilization is not measured; {target}")
@@ -734,6 +753,125 @@ def check_macros(report, design, masters, core, site_width, stage):
                 f"{spine_figure:.2f}); west strip {strip:.2f} um, east strip {east_strip:.2f} um, line channel "
                 f"{line:.2f} um between banks {after - 1} and {after}"
                 + ("" if not trouble else "; " + "; ".join(trouble[:6])))
+    return macros
+
+
+def check_macros_dense(report, design, masters, core):
+    """Macro orientation, channels, pockets, spine, strip and slits of the dense derivative."""
+    macros = {}
+    banks = defaultdict(lambda: defaultdict(list))
+    problems = []
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if not master["class"].startswith("BLOCK"):
+            continue
+        if component["x"] is None:
+            report.line("macro placement", False, f"{name} is not placed")
+            return None
+        macros[name] = component
+        use, bank = MACRO_USES.get(component["master"]), bank_of(name)
+        if use is None or bank not in DENSE_ORIENT:
+            problems.append(f"{name} belongs to no bank of the dense plan")
+            continue
+        banks[bank][use].append((name, component, cell_box(component, master)))
+    for bank in DENSE_ORIENT:
+        for use, wanted in BANK_MACROS.items():
+            if len(banks[bank][use]) != wanted:
+                problems.append(f"bank {bank} has {len(banks[bank][use])} {use} macros, not {wanted}")
+    if problems:
+        report.line("macro orientation", False, "; ".join(problems[:6]))
+        report.line("macro columns", False, "not checked, since the banks are incomplete")
+        report.line("macro tiles", False, "not checked, since the banks are incomplete")
+        return None
+    for bank, uses in sorted(banks.items()):
+        for use, entries in uses.items():
+            for name, component, box in entries:
+                orient = DENSE_ORIENT[bank][use]
+                if component["orient"] != orient:
+                    problems.append(f"{name} is {component['orient']}, not {orient}")
+                facing = {"E"} if orient == "FN" else {"W"}
+                edges = pin_edges(component, masters[component["master"]])
+                if edges != facing:
+                    problems.append(f"{name} has pins on {''.join(sorted(edges))}, not {''.join(facing)}")
+    report.line("macro orientation", not problems,
+                f"{len(macros)} macros in 5 banks as the dense plan orients them, pins facing the channels "
+                "and pockets" + ("" if not problems else "; " + "; ".join(problems[:6])))
+
+    # Channels between each bank's line buffer and predictors, and the filter pockets
+    trouble = []
+    box = lambda bank, use, index=0: banks[bank][use][index][2]
+    channels = {}
+    for bank in DENSE_ORIENT:
+        buffer, waiter = box(bank, "buffer"), box(bank, "waiter")
+        predictors = [b for _, _, b in banks[bank]["predictor"]]
+        if DENSE_ORIENT[bank]["buffer"] == "FN":
+            channels[bank] = min(b[0] for b in predictors) - max(buffer[2], waiter[2] if bank < 3 else buffer[2])
+        else:
+            channels[bank] = min(buffer[0], waiter[0] if bank < 3 else buffer[0]) - max(b[2] for b in predictors)
+        if channels[bank] < DENSE["channel"]:
+            trouble.append(f"bank {bank}: logic channel {channels[bank]:.2f} um is under {DENSE['channel']}")
+    pockets = {}
+    for bank in (0, 1, 2):
+        filter_box, waiter = box(bank, "filter"), box(bank, "waiter")
+        pockets[bank] = waiter[0] - filter_box[2] if bank != 1 else filter_box[0] - waiter[2]
+        if pockets[bank] < DENSE["south_pocket"]:
+            trouble.append(f"bank {bank}: filter pocket {pockets[bank]:.2f} um is under {DENSE['south_pocket']}")
+    filters = [box(3, "filter"), box(4, "filter")]
+    behind = max(b[2] for _, _, b in banks[3]["predictor"])
+    pockets["north"] = min(f[0] for f in filters) - behind
+    if pockets["north"] < DENSE["north_pocket"]:
+        trouble.append(f"north filter pocket {pockets['north']:.2f} um is under {DENSE['north_pocket']}")
+    report.line("macro columns", not trouble,
+                f"logic channels {min(channels.values()):.2f} to {max(channels.values()):.2f} um (least "
+                f"{DENSE['channel']}), south filter pockets {min(pockets[b] for b in (0, 1, 2)):.2f} um (least "
+                f"{DENSE['south_pocket']}), north filter pocket {pockets['north']:.2f} um (least {DENSE['north_pocket']})"
+                + ("" if not trouble else "; " + "; ".join(trouble[:6])))
+
+    # Rows, spine, strip, line channel, and every slit closed
+    trouble = []
+    south = [b for bank in (0, 1, 2) for uses in [banks[bank]] for entries in uses.values() for _, _, b in entries]
+    north = [b for bank in (3, 4) for uses in [banks[bank]] for entries in uses.values() for _, _, b in entries]
+    south_top, north_bottom = max(b[3] for b in south), min(b[1] for b in north)
+    spine = north_bottom - south_top
+    if spine < DENSE["spine"]:
+        trouble.append(f"spine {spine:.2f} um is under {DENSE['spine']}")
+    strip = min(b[0] for b in south + north) - core[0]
+    if strip < DENSE["strip"] - GRID_SLACK:
+        trouble.append(f"west strip {strip:.2f} um is narrower than {DENSE['strip']}")
+    line = min(b[0] for _, _, b in banks[1]["predictor"]) - max(b[2] for _, _, b in banks[0]["predictor"])
+    if line < DENSE["line_channel"]:
+        trouble.append(f"line channel {line:.2f} um is narrower than {DENSE['line_channel']}")
+    boxes = [b for b in south + north]
+    edges = [(core[0] - 1, core[1], core[0], core[3]), (core[2], core[1], core[2] + 1, core[3]),
+             (core[0], core[1] - 1, core[2], core[1]), (core[0], core[3], core[2], core[3] + 1)]
+    slits = []
+    for i, a in enumerate(boxes):
+        for b in boxes[i + 1:] + edges:
+            x_gap = max(a[0], b[0]) - min(a[2], b[2])
+            y_gap = max(a[1], b[1]) - min(a[3], b[3])
+            if 1e-3 < x_gap < DENSE["slit"] and y_gap < 0:
+                slits.append((min(a[2], b[2]), max(a[1], b[1]), max(a[0], b[0]), min(a[3], b[3])))
+            elif 1e-3 < y_gap < DENSE["slit"] and x_gap < 0:
+                slits.append((max(a[0], b[0]), min(a[3], b[3]), min(a[2], b[2]), max(a[1], b[1])))
+    open_slits = []
+    for slit in slits:
+        placed = any(covers(blockage, slit) for blockage in design["hard_blockages"])
+        along = slit[2] - slit[0] > slit[3] - slit[1]
+        inner = (slit[0] + 0.2, slit[1], slit[2] - 0.2, slit[3]) if along else (slit[0], slit[1] + 0.2, slit[2], slit[3] - 0.2)
+        routed = all(any(layer == wanted and covers(rect, inner) for layer, rect in design["layer_blockages"])
+                     for wanted in ("M2", "M3", "M4"))
+        if not (placed and routed):
+            open_slits.append(f"({slit[0]:.2f}, {slit[1]:.2f}) {'no cell blockage' if not placed else 'open to routing'}")
+    if open_slits:
+        trouble.append(f"{len(open_slits)} of {len(slits)} slits under {DENSE['slit']} um are not closed: " + ", ".join(open_slits[:3]))
+    outside = [b for b in boxes if not covers(core, b)]
+    if outside:
+        trouble.append(f"{len(outside)} macros leave the core")
+    report.line("macro tiles", not trouble,
+                f"3 banks in the south row and 2 in the north row; spine y {south_top:.2f} to {north_bottom:.2f}, "
+                f"{spine:.2f} um (least {DENSE['spine']}); west strip {strip:.2f} um, line channel {line:.2f} um; "
+                f"{len(slits)} slits under {DENSE['slit']} um between macros or at the core's edge, closed to cells "
+                "and to M2 to M4" + ("" if not trouble else "; " + "; ".join(trouble[:6])))
     return macros
 
 
@@ -1092,8 +1230,9 @@ def main():
                         help="a DEF; a second one is a fragment whose statements replace the first's")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--stage", choices=("floorplan", "placed", "routed"), default="placed")
-    parser.add_argument("--revision", choices=("base", "eco"), default="base",
-                        help="the base has the response pins on the north edge, the ECO revision on the east edge")
+    parser.add_argument("--revision", choices=("base", "eco", "dense"), default="base",
+                        help="the base has the response pins on the north edge, the ECO revision on the east edge; "
+                             "the dense derivative has the base's pins on its own outline and tiles")
     parser.add_argument("--netlist", help="the synthesized Verilog netlist, for the starting utilization")
     parser.add_argument("--pending", help="a pending file whose rows floorplan-CHECK let that check's failure stand as listed")
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"),
@@ -1115,8 +1254,15 @@ def main():
         print(f"INFO  {'design':<16} {' + '.join(os.path.basename(p) for p in args.def_files)} at stage {args.stage}: "
               f"{len(design['components'])} instances, {len(design['nets'])} nets, die "
               f"{design['die'][2] - design['die'][0]:.2f} x {design['die'][3] - design['die'][1]:.2f} um")
+        global HALO, UTILIZATION, UTILIZATION_BELOW, UTILIZATION_ABOVE
+        if args.revision == "dense":
+            HALO, UTILIZATION = DENSE["halo"], DENSE["utilization"]
+            UTILIZATION_BELOW = UTILIZATION_ABOVE = DENSE["band"]
         check_pins(report, design, args.revision)
-        macros = check_macros(report, design, masters, core, site_width, args.stage)
+        if args.revision == "dense":
+            macros = check_macros_dense(report, design, masters, core)
+        else:
+            macros = check_macros(report, design, masters, core, site_width, args.stage)
         if macros is not None:
             check_halos(report, design, masters, macros, args.stage)
         else:

@@ -18,7 +18,7 @@ include tools/checks.mk
 BUDGET_SDC ?= $(SDC_FILE)
 BUDGETS ?= req_=333 vrd_=381 lin_=381 rsp_=400 axi_=860
 
-.PHONY: checks check-floorplan check-clock check-budgets check-selftest
+.PHONY: checks check-floorplan check-clock check-budgets check-selftest check-selftest-dense
 
 # Every check runs even when an earlier one fails
 checks:
@@ -92,3 +92,17 @@ check-selftest:
 	expect_fail unread_netlist utilization "netlist not read" --def $$good --netlist $(CHECK_CASES)/missing.v; \
 	expect_fail missing_def input "" --def $(CHECK_CASES)/missing.def --netlist $(CHECK_CASES)/good.v; \
 	exit $$status
+
+# The dense derivative's routed layout with one row added 5 um above its core, which takes the
+# starting utilization under the derivative's band, must fail the utilization check
+check-selftest-dense:
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	@log=$(CHECKS_BUILD)/selftest/dense_outline.log; \
+	if python3 scripts/check_floorplan.py --lef $(CHECK_LEFS) --stage routed --revision dense \
+	  --def $(FLOORPLAN_DEF) --def $(CHECK_CASES)/dense_outline_row.def --netlist $(LAYOUT)/synth/synth.v > $$log 2>&1; then \
+	  echo "FAIL dense_outline: passed"; exit 1; \
+	elif grep '^FAIL  utilization ' $$log | grep -qF 'is below the band'; then \
+	  echo "PASS dense_outline: fails on utilization ($$(grep -o 'starting [0-9.]*%' $$log | head -1))"; \
+	else \
+	  echo "FAIL dense_outline: failed, but not on utilization below the band"; grep '^FAIL' $$log; exit 1; \
+	fi
