@@ -12,7 +12,8 @@ revisions. The base revision has the response port on the north edge. The
 ECO revision, which is made from the base's routed database, has it on the
 east edge and meets tighter budgets on the line and response ports. Nothing
 else differs between them. A 1.2 GHz grade of the base revision has the
-base's outline and pins (section 1.2 GHz grade). The ports, words, handshakes and registers are
+base's outline and pins (section 1.2 GHz grade), and a dense derivative of it has the
+base's pins on a smaller die (section Dense derivative). The ports, words, handshakes and registers are
 given in *Oarlock-SWP interface*.
 
 Pins
@@ -351,6 +352,31 @@ with the same files, the same hand-off SDC per mode and corner and the same
 check as for the base. The grade's global routing ended 1 track over the
 router's reserve at one gcell edge, with no marker after detailed routing;
 ``signoff/pending`` lists it.
+
+Dense derivative
+================
+
+The dense derivative serves the processor version with a tighter mesh
+pitch. It is the base revision on a die of 258.39 x 185.76 um (47,998 um2,
+89% of the base's), with the base's RTL, modes, clocks, budgets, scan ports
+and the same pins in the same order on each edge, at places of its own. Its
+pin order files are ``flow/pins/dense/west.pins``, ``south.pins`` and
+``north.pins``, written by ``flow/pins.py`` from its floorplan. The line and
+rsp pins stand at 0.144 um rather than 0.192 um, the line pins from x 39.66
+to 103.31 um and the rsp pins from x 130.67 to 177.18 um, and the verdict
+and request pins end at y 183.13 um. Its sign-off configuration is
+``signoff/oarlock_dense.toml``, and ``make views-dense`` writes its views into
+``build/oarlock-dense/views`` as for the base.
+
+On the routed layout of run D1 (E2), with its extracted SPEF, core_clk
+reaches 310.0 ps at most and 292.3 ps on average at SS, with 33.1 ps of skew
+at SS and 30.2 ps at FF, and ctrl_clk 285.4 ps at most. The derivative's M7 power straps stand at
+10.8 um, half the base's pitch, because on the base's grid its VSS drop was
+3.24%. With the denser M7 it drops 1.62% on VDD and 2.25% on VSS at SS, on
+20 VDD and 15 VSS bumps of the same 50 um array, so the levels above may
+take about 0.75% of the limit. These figures are estimates, as for the
+base. Its global routing ends a few tracks over the router's reserve, with
+no marker after detailed routing, and ``signoff/pending`` lists it.
 
 Hand-off views
 ==============

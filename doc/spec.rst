@@ -827,6 +827,233 @@ held to the grade:
   own branch. Hold repair keeps the setup slack of the branch it delays, so
   the buffered branch is checked for setup as before (run R16).
 
+Dense derivative
+================
+
+The processor carries 96 slices, so every square micron of the block counts
+96 times. The dense derivative serves a version of the processor with a
+tighter mesh pitch. It is the base revision on a smaller outline, at 70%
+starting utilization instead of 62%, with the same RTL, clocks, modes,
+port budgets, scan ports, pin edges and pin order on each edge, signed off
+at the base's 1.05 GHz targets. It has its own sign-off configuration
+(``oarlock_dense``), limits and assumed bumps, and its layout is built by
+``make flow-dense`` (``views-dense`` and ``own-checks-dense`` as for the
+base). The synthesized netlist is the base's, since the RTL and the
+constraints are the same. There is no ECO revision of the derivative.
+
+Outline
+-------
+
+The outline follows from the netlist frozen at RTL freeze, as the base's
+does. Its 14,307 um2 of cells and 17,963 um2 of macros at 70% need a core
+of 32,270 / 0.70 = 46,101 um2, which at 1.4:1 is 254.05 by 181.46 um, or
+254.07 x 181.44 um on the site and row grid (4,705 sites and 672 rows,
+70.00%). With the base's 2.16 um inset the die is 258.39 x 185.76 um, or
+47,998 um2, 89% of the base's 54,132 um2. The floorplan script computes
+the outline from the frozen figures and the share, so the share is a
+setting, and the floorplan check holds the derivative to 69.55 to 70.45%.
+
+The base's arrangement does not fit this outline. Its two rows of tiles
+are 89.37 um tall each, because the line buffer (46.8 um) stands over the
+filter (42 um), and two such rows take 178.74 of the 181.44 um of core
+height, leaving 2.7 um for the spine. Across the core, the strip, line
+channel and east strip leave (254.07 - 30) / 3 = 74.69 um for a tile
+column, and its channel then comes out 74.69 - 33.25 - 16.72 - 1 = 23.72 um,
+under the 24.0 um that section Derived sizes and margins asks for.
+
+Arrangement
+-----------
+
+The tile that fits two rows on 181.44 um is one without a macro of 42 um
+over the line buffer. Only the waiter queue (33.6 um) fits there, and with
+it the column is 46.8 + 0.48 + 33.6 = 80.88 um tall, against 84.48 um for
+the two predictors. Such a tile has no place for the filter beside its
+channel, so it is wider than the base's. Three of them take 3 x (33.25 +
+22.5 + 16.72 + 1 + 8.36 + 6.0) = 263.5 um with the least channel and
+filter pocket, over the core width without the strip. The south row
+therefore keeps the base's tile, and the north row takes two short tiles
+with the filters of both north banks in one column between them.
+
+==================  ======================  ======================================
+Region              Place (um)              Contents
+==================  ======================  ======================================
+Die                 258.39 x 185.76, core   core 254.07 x 181.44
+                    inset 2.16
+West strip          x 2.16 to 17.16         req_front, verdict_merge, ctrl_regs,
+                                            reset synchronizers
+South row           y 2.16 to 91.53         banks 0, 1, 2 in the base's tiles,
+                                            76.36 um wide, bank 1 mirrored
+Line channel        x 93.47 to 103.46,      line wires north and the pin registers
+                    south edge to spine     of the pins under it, between the
+                                            predictor columns of banks 0 and 1
+                                            (13.87 um)
+Spine               y 91.53 to 99.09        request and verdict buses, line
+                                            distribution, release buses
+North row           y 99.09 to 183.6        bank 3 over bank 0, the filters of
+                                            banks 3 and 4 in one column, bank 4
+                                            mirrored over bank 1
+Collector band      x 131.54 to 176.34,     collector and rsp pin registers, under
+                    y 172.8 to 183.6        the rsp pins
+North-east          x 188.15 to 256.23,     logic of banks 2 and 4, the clock's
+                    y 99.09 to 183.6        farthest sinks
+==================  ======================  ======================================
+
+The south row is the base's, from the west strip east: bank 0, the line
+channel, bank 1 mirrored as a whole so that the line channel runs between
+two predictor columns, and bank 2. There is no free strip on the east edge,
+because the derivative has no ECO revision that moves pins there.
+
+A north tile has the line buffer at the spine end and the waiter queue
+above it at the tile's outer side. The waiter queue faces the widened top
+of the channel, between it and the predictor column across the channel.
+Bank 3 stands over bank 0 and is laid out as bank 0 is. Behind its
+predictors a pocket of 9.0 um is faced by one column that holds the
+filters of banks 3 and 4, stacked and turned to face west. Bank 4 follows,
+mirrored as a whole, so that its channel lies over bank 1's. The line
+buffers of banks 1 and 4 then both face channels that meet across the
+spine, as in the base.
+
+The banks' response beats meet where the channels of banks 1 and 4 meet,
+because that is near the middle of the five line buffers' read pins. So the
+collector stands at the north edge above bank 4's channel and the top of
+its tile, under the rsp pins, and the merged beat runs north through the
+channel. In the base the collector took the free north-east tile, and its
+registers settled where the beats meet, about 100 um from the pins. In the
+derivative the collector's own cells (its registers, the rsp pin registers
+and their clock gates, 585 cells) are held to a band of 44.8 x 10.8 um
+under the pins while the cells spread, which leaves them at about half
+density. The band stands between the halos of bank 4's predictors and
+waiter queue, since the placer keeps other cells out of it while the cells
+spread, and those macros' pins need their registers beside them. Repair and
+legalization may place other cells in it afterwards. The north row's east
+part, beyond bank 4, has no macros and takes logic of banks 2 and 4.
+
+Sizes and margins
+-----------------
+
+**Halos.** The base keeps 5 um on every pin edge. On the derivative's
+outline that would take 206.4 um of pin edges a bank, 5,160 um2 in all, and
+leave the cells of the routed base (about 17,800 um2 with taps, scan flops,
+buffers and repair) at 80% of the free rows. The derivative keeps 2 um,
+which leaves them at about 71%. The halo serves pin access only, since the
+rows are cut there. With 2 um halos, detailed routing left no marker at a
+macro pin in the runs of run D1, except where a routing blockage in a slit
+came within spacing of a corner pin (fixed there) and in one candidate that
+failed for other reasons.
+
+**Channels.** The channel holds the two halos and the rows for about 1,000
+pin registers and gates, 13.8 um at 0.60 placement density, which is 17.8 um
+with 2 um halos. The vertical tracks for those wires, 22.4 um at about 45
+tracks per um, now bind, so a channel must be at least 22.5 um. The south
+tiles are (254.07 - 15 - 10) / 3 = 76.36 um wide on the site grid, so the
+nominal channel is 76.36 - 33.25 - 16.72 - 1 = 25.39 um. The M5 strap rule
+of section Derived sizes and margins moves macros by up to 2.16 um, and the
+channels come out 22.88 to 25.36 um. The north channels take the same
+nominal width.
+
+**Pockets.** A south pocket holds the filter's 2 um halo and 2.2 um of rows
+for its 75 signal pins, under 5.6 um of M5 tracks for their wires, so the
+tracks bind and it must be at least 6.0 um (nominally 16.53 um, as in the
+base, with the same keep-out beside the waiter queue). The north pocket
+faces two filters, one over the other, so each 42 um of it serves 75 pins,
+and it is held to the same 6.0 um (9.0 um nominally, 8.96 um after the strap
+rule). Its long sides are macros and its ends are the spine and the north
+edge, so its wires leave east or west over the macros on M6. Bank 3's filter
+is 25.7 um from its channel, as the base's filter is from its own. Bank 4's
+faces away from its channel, and its wires cross the filter column, the
+closed slit and bank 4's predictors, about 32 um of M6, which costs about
+1 ps. That M6 carried 377 to 386 nets at x 105 to 120 um in the routed
+layout of run D1, of about 590 tracks clear of the straps.
+
+**Spine.** The rows leave 181.44 - 89.37 - 84.51 = 7.56 um for the spine,
+where the north tile is the predictor column (84.48 um) on the row grid.
+In the base's routed layout (run S8) at most 333 nets crossed the spine at
+any point, while 1,300 to 1,430 crossed over the macros of both rows on M6,
+the only east-west layer there. After the routing reserve the 7.56 um
+offer about 320 tracks on M2, M4 and M6, which is less than the base's
+spine carried, so the derivative's spine carries its buses only if its own
+cells take few of its tracks. Where a south macro and a north macro face each
+other across it, the spine therefore has no rows, since a cell there
+reaches other logic only along the spine. That keeps 96.2 um of the spine
+for wires, 727 um2, and the spine's other parts keep the base's density cap
+while the cells spread. In the routed layout of run D1 the spine carried
+229 nets at its busiest point (x 150 um).
+
+**Slits.** Two macros closer than 3 um, or a macro that close to the core's
+edge, leave a gap that holds no useful row, and the global router counts
+tracks in it that lead nowhere. The grade's listed overflow sits at one. Every such gap is closed to cells and to routing on
+M1 to M4. The routing blockage stops 0.2 um short of each end, since a
+macro pin stands 24 nm from the macro's corner and the router reads the
+blockage as metal. That covers the 0.48 um gaps between stacked macros, the
+gaps where two tiles' macros stand back to back (0.73, 1.84 and 2.98 um)
+and the 1.09 um between bank 2's predictors and the east edge, 20 in all.
+
+**West strip.** The strip is 15 x 181.44 = 2,722 um2 and holds the same
+2,100 flops outside the banks (about 760 um2) as in the base.
+
+Pins
+----
+
+The pins keep the base's edges and order on each edge, on the
+derivative's die. The west edge is 11.61 um shorter, so the verdict and
+request group, 94.08 um at the 0.48 um pitch, is moved down until it ends
+under the core's top edge, and the gap after the control group becomes
+2.35 um (2.45 um in the base). The line pins stand at 0.144 um, three M5
+tracks, and the row ends at the line channel's east side and runs west from
+there, stepping over bank 0's predictor column as in the base, from x 39.66
+to 103.31 um. Of the 324 pins, 250 stand over bank 0's channel and the
+corridor under its waiter queue, and 74 east of its predictors, 69 of them
+over the line channel. Their wires share bank 0's channel with the macro
+pins' wires. By the channel rule above that channel would need 28 um of
+vertical tracks for about 1,250 wires, which overstates it, since most
+macro pins end at a register beside them. In the routed layout of run D1,
+34.5 vertical wires per um ran in bank 0's channel, against about 45 per um
+of supply. At the base's 0.192 um the row ran on east past bank 1's
+predictors, and their registers then reached the line channel through the
+4.8 um corridor under those macros (run D1). The rsp pins stand at the same
+0.144 um, centred over the collector band, from x 130.67 to 177.18 um.
+
+Routing
+-------
+
+Global routing ends 24 tracks over the adjusted capacity at the flow's
+seed, on edges that all have free tracks, and detailed routing leaves no
+marker (run D1). Most lie in and beside the spine by the north-west corner
+of bank 1's line buffer, where the banks' response beats meet, and the rest
+are single tracks, most on M6 at macro pin edges. Zero overflow is therefore
+not met on the derivative, and the miss is listed with its figures. Over
+placer seeds 1 to 6 the overflow is 9 to 24 tracks, with a median of 10.5.
+
+Clock, power and bumps
+----------------------
+
+The clock tree, its cells and its targets are the base's: 380 ps of
+insertion for core_clk and 450 ps for ctrl_clk, with 60 ps of skew at SS on
+extracted wires, and the SLVT share at most 28%. The farthest sink is about
+434 um from the southwest corner by Manhattan distance, against 460 um in
+the base. On the routed layout of run D1 (E2) core_clk reaches 310.0 ps at
+most and 292.3 ps on average at SS, with 33.1 ps of skew at SS and 30.2 ps at
+FF, and the SLVT share is 9.2%. The SRAM clock pins' arrival is planned at the registers' mean
+arrival. The tree builder balances each SRAM's clock buffer with the
+registers as in the base, and the tree stage then checks every SRAM clock
+pin on placement estimates: a macro clocked more than 10 ps before the
+registers' mean gets delay cells ahead of its buffer. A macro clocked late
+is left as it is, since the registers around it span it.
+
+The assumed bumps keep the base's array of 50 um for each rail, centred on
+the die with every 16 um pad over the core, which gives 20 VDD and 15 VSS
+bumps on the derivative's die (24 and 20 in the base). On the base's grid
+the derivative's static drop at SS was 2.67% on VDD and 3.24% on VSS
+(20.4 mV at bank 1's waiter queue), over the 3% limit, because the same
+SRAM and cell currents are closer together and the southern VSS row of bumps
+stands 40.7 um from the core's edge (run D1). So the derivative's M7 straps
+stand at 10.8 um instead of 21.6 um, and an SRAM's current runs a shorter way
+on the 0.16 um M6 straps to the next M7 strap. With that grid the drop is
+1.62% on VDD and 2.25% on VSS, 4.7 mV under the limit. The M7 straps take
+15% of M7's tracks instead of 7.6%, and M7 carries about a third of the
+signal wiring's capacity at the end of global routing, so no overflow moved
+there.
+
 Protocol models
 ===============
 
