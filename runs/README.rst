@@ -52,6 +52,11 @@ T2    AXI under back-pressure     bench          n/a       n/a      n/a     n/a 
 S8    release 1.2, base           sign-off       +24.4     0        +9.1    0         0     35,733     117,018
 S8    release 1.2, ECO revision   sign-off       +29.3     0        +9.1    n/a       0     35,742     117,108
 S8    release 1.2, 1.2 GHz grade  sign-off       +16.8     0        +9.2    1         0     35,695     116,639
+D1    dense, first arrangement    routing        +18.8     0        +10.2   27        0     35,702     116,218
+D1    dense, collector over bank  routing        +26.2     0        +9.3    32        0     35,552     114,650
+      4's channel
+D1    dense, spine keep-outs      sign-off       +23.8     0        +6.2    10        0     35,585     115,299
+D1    dense, M7 at 10.8 um        routing        +8.7      0        +10.4   24        0     35,680     115,890
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
 Records
@@ -110,3 +115,7 @@ Records
 - ``s8_release.rst``: release 1.2 at commit 8eb8c1b, one clean ``make
   signoff`` of all three configurations alone on the machine, exit 0, and
   the ``--release`` runs of all three on that build.
+- ``d1_dense_derivative.rst``: the dense derivative's floorplan candidates
+  judged at global routing and over placer seeds, its first sign-off run and
+  the static drop that set its M7 pitch, the larger outlines measured, and
+  the grade's overflow read again at its cause.

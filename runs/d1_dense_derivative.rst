@@ -100,6 +100,17 @@ tracks, with setup after the tree of +4.8, +21.2, +23.0, +18.0, +23.2 and
 +18.0 ps, and 0 markers after detailed routing in each. E2 is the
 derivative's floorplan and grid.
 
+**F.** A last candidate turned bank 1's tile over, with its line buffer at
+the south edge and its filter and waiter queue at the spine end, so that
+bank 1's pocket opens onto the spine where the beats meet, and the keep-out
+beside that waiter queue goes. It was built on a scratch copy of E2. Seeds 1
+to 6 gave 13, 3, 13, 8, 8 and 16 tracks, with setup after the tree of +15.0,
++25.1, +20.7, +25.4, +28.6 and +20.6 ps and 0 markers after detailed
+routing. The spine's hot spot went, and the excess moved to the gap between
+bank 1's line buffer and waiter queue and to bank 1's pin edge. Its median
+equals E2's (10.5 tracks), so it was not taken, although its worst seed and
+its setup margin are better.
+
 ================  ==================  ==================================
 Candidate         Seeds 1 to 6        Median
 ================  ==================  ==================================
@@ -111,6 +122,8 @@ E                 10, 8, 15, 11, 9,   10.5
                   27
 E2                24, 13, 10, 11, 9,  10.5
                   9
+F (not taken)     13, 3, 13, 8, 8,    10.5
+                  16
 ================  ==================  ==================================
 
 Detailed routing left 0 markers and 0 opens in every seed of C2, D, E and
@@ -158,6 +171,50 @@ estimates, the registers' mean was 282.9 ps and the 30 SRAM clock pins lay at
 and core_clk skew is 53.5 ps at SS and 42.2 ps at FF, set by the registers.
 On E2 at seed 1 the plan again added no cell, and on extracted wires core_clk
 reaches 310.0 ps at most with 33.1 ps of skew at SS and 30.2 ps at FF.
+
+The grade's listed overflow
+---------------------------
+
+The grade's row ``route_overflow_1200`` named bank 2's release output
+registers, placed 50 to 90 um west of its line buffer, as a likely cause.
+Reading run S8's grade database showed why. The placer sets the collector's
+AND-OR trees near the middle of the five line buffers' read pins, in bank
+1's channel at x about 142 um, and each bank's release output stage follows
+them: at each output mux the one net from the bank's own line buffer is
+outnumbered by nets shared with the other banks (the staged line beat,
+which reaches the staged registers of all five banks, and the merge trees).
+244 of bank 2's 256 output registers stand outside its tile in the grade,
+and 250 in the base, which ends at 0 tracks by about two nets. The same
+cause shows in the derivative (candidate C above). Timing-driven weights,
+scan stitching and the clock gates were ruled out: a first spread with
+neither weights nor stitching already puts the registers at x 145 um.
+
+Three changes at that cause were built on the grade through global routing
+(placement, tree and global routing only, 4 threads). Each cleared the slit
+edge and moved more overflow elsewhere, so none was kept, and the grade is
+unchanged:
+
+=================================================  ======  ============  ==========
+Change                                             Seed    Tree (ps)     Overflow
+=================================================  ======  ============  ==========
+none (reproduces run S8)                           1, 2,   +9.6, -16.2,  1, 1, 7
+                                                   3       -4.4
+weight 4 on each line buffer's read nets and on    1, 2,   -9.0, -22.3,  22, 41, 45
+its output registers' inputs                       3       -11.3
+that weight and the collector's cells in a band    1       -42.7         82
+at the north edge
+that weight and the collector's cells in a band    1       -23.4         418
+along the spine
+the weight on bank 2 alone                         1, 2    +5.8, -14.3   95, 13
+=================================================  ======  ============  ==========
+
+With each stage held at its own line buffer, banks 0 and 3 send their
+buses out of clustered registers into the predictor gaps and the edge of
+bank 1's channel. Moving the merge point east brings about 1,000 bus wires
+past the line buffers of banks 1 and 4 through the spine. On the base's
+floorplan the placer's own merge point routes best of those tried. In the
+derivative the collector band over bank 4's channel (candidate D) is the
+change at this cause that was kept.
 
 What was not run
 ----------------
