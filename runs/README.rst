@@ -57,6 +57,10 @@ D1    dense, collector over bank  routing        +26.2     0        +9.3    32  
       4's channel
 D1    dense, spine keep-outs      sign-off       +23.8     0        +6.2    10        0     35,585     115,299
 D1    dense, M7 at 10.8 um        routing        +8.7      0        +10.4   24        0     35,680     115,890
+S9    4 configurations, base      sign-off       +24.4     0        +9.1    0         0     35,733     117,018
+S9    ECO revision                sign-off       +29.3     0        +9.1    n/a       0     35,742     117,108
+S9    1.2 GHz grade               sign-off       +16.8     0        +9.2    1         0     35,695     116,639
+S9    dense derivative            sign-off       +25.1     0        +9.7    24        0     35,680     115,865
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
 Records
@@ -119,3 +123,6 @@ Records
   judged at global routing and over placer seeds, its first sign-off run and
   the static drop that set its M7 pitch, the larger outlines measured, and
   the grade's overflow read again at its cause.
+- ``s9_signoff.rst``: one clean ``make signoff`` of the base, the ECO
+  revision, the 1.2 GHz grade and the dense derivative at commit ba53cc3,
+  the derivative's area against the base's, and its release runs.

@@ -18,6 +18,29 @@ mesh runs at 1.2 GHz, has the same RTL, outline and pins.
 
 ## Status
 
+**After release 1.2: the dense derivative** (run D1,
+`runs/d1_dense_derivative.rst`; the specification's section Dense
+derivative). A derivative of the base revision for a processor version with
+a tighter mesh pitch has the same RTL, clocks, modes, budgets, pin edges and
+pin order on an outline at 70% starting utilization: a die of 258.39 x
+185.76 um (47,998 um2, 89% of the base's), with its own arrangement of
+tiles. Every check of our own passes on its layout except zero global
+routing overflow, which it misses by 24 tracks at the flow's seed (listed as
+`route_overflow_dense`, with five changes tried at causes and larger
+outlines measured). Release 1.3, with all four configurations, is not marked
+yet. In a fresh clone of commit ba53cc3 with an empty build folder and
+nothing else running, `make signoff` (run S9, `runs/s9_signoff.rst`)
+exited 0 in 151 minutes: it built all four layouts, every check of our own
+passed on each of them except zero global routing overflow on the grade (1
+track) and the derivative (24 tracks), both listed below, and its four
+sign-off runs ended in SIGNOFF PASS (base 28 checks, ECO revision 29, grade
+28, dense derivative 28). The base, the ECO revision and the grade came out
+equal to release 1.2's byte for byte. On the same build `signoff run
+--release` ended in SIGNOFF PASS for the base (29 checks) and the dense
+derivative (29 checks), side by side with `-j 4`. The ECO revision's and the
+grade's release runs are still to run, so release 1.3 is not marked, and
+release 1.2 below is the current release.
+
 **Release 1.2 is commit 8eb8c1b** (run S8, `runs/s8_release.rst`). It adds
 a 1.2 GHz speed grade of the base revision to the two 1.05 GHz revisions of
 release 1.1. In a fresh clone of that commit with an empty build folder and
@@ -70,7 +93,21 @@ What stays open is listed in `signoff/pending`:
   without slack weighting were tried and not kept (run R16). Six of the 14
   nets over that edge are bank 2's line read data on their way to bank 2's
   release output registers, five of which the placer put 50 to 90 um west
-  of the buffer's pin edge; that placement is a likely cause and is not changed in release 1.2.
+  of the buffer's pin edge. Run D1 read why: the placer sets the
+  collector's merge trees near the middle of the five line buffers' read
+  pins, and each bank's output stage follows them. Three changes at that
+  cause (a placement weight on the release stage, the collector fenced in a
+  band, the weight on bank 2 alone) cleared that edge but moved 13 to 418
+  tracks elsewhere, so the grade is unchanged.
+- `route_overflow_dense`: the dense derivative's global routing ends 24
+  tracks over the adjusted capacity at the flow's seed, with free tracks on
+  every such edge and 0 markers after detailed routing. Most lie in the
+  spine by bank 1's line buffer, where the banks' response beats meet, and
+  the rest are single tracks on M6 at macro pin edges. Seeds 1 to 6 give 24,
+  13, 10, 11, 9 and 9 tracks. Five changes at causes took the median from 58
+  to 10.5 tracks, and a sixth gave the same median (run D1). The same
+  arrangement at 64 to 68% still ends 3 to 11 tracks over, so the densest
+  outline measured at 0 tracks is the base's 62%.
 - `eco_port_budgets` (a fault of the sign-off command, version 1.6d): its
   `sdc` check does not hold the ECO revision to the revision's own line and
   response budgets (476 and 495 ps). Six tries were made, with four
@@ -116,6 +153,11 @@ Weaknesses outside that list:
   this placement. Its static drop on VSS is 2.87%, 0.8 mV under the limit.
 - The grade's SRAM input buffers are held to the grade; the base keeps the
   release's seven hold buffers described next.
+- The dense derivative's line wires share bank 0's channel with the wires of
+  its macro pins (34.5 vertical wires per um against about 45 of supply in
+  run D1), and bank 4's filter faces away from its channel, about 32 um of
+  M6 from it. Its grid differs from the base's in one setting, M7 straps at
+  10.8 um, without which its VSS drop was 3.24%.
 - The worst setup path of the base (+10.3 ps after routing) passes seven
   hold buffers that fix hold into an SRAM write data pin with about 45 ps to
   spare at FF (run S5's record). They were left in place.
@@ -129,42 +171,45 @@ five-bank die. The narrower M6 straps of R13 raised the static drop from 1.68% a
 
 ![Routed base layout of run S5 (commit bb379aa, make picture): the signal wires over the SRAM columns, with the pins on the west, south and north edges](doc/images/oarlock_routed.png)
 
+![Placed dense derivative of run S9 (commit ba53cc3, make flow-dense with flow/picture.tcl): the base's tiles in the south row, two short tiles and one filter column in the north row, the collector band under the rsp pins at the north edge, and the closed slits in dark green](doc/images/oarlock_dense_placed.png)
+
 ## Targets and results
 
-Figures of run S8 (release 1.2, commit 8eb8c1b; equal to run S7's, the
-base and the ECO revision repeat runs S5 and S6 to the last digit, and the
-grade run R16):
-the sign-off command's reports for each configuration, our own checks on the
-same layouts, and the router's figures. The grade is held to its own limits
-(`signoff/oarlock_1200.limits.toml`).
+Figures of run S9 (commit ba53cc3), which equal run S8's (release 1.2,
+commit 8eb8c1b) for the base, the ECO revision and the grade to the last
+digit: the sign-off command's reports for each configuration, our own checks
+on the same layouts, and the router's figures. The grade and the dense
+derivative are held to their own limits (`signoff/oarlock_1200.limits.toml`,
+`signoff/oarlock_dense.limits.toml`), and the derivative's limits are the
+base's with its own outline and utilization.
 
-| Target (requirements) | Limit | Base | ECO revision | 1.2 GHz grade (its own limits) |
-|---|---|---|---|---|
-| Core clock at SS, OCV 5%, 30 ps setup uncertainty | 952 ps | setup slack +24.4 ps | setup slack +29.3 ps; worst rsp output +72.4 ps | 833 ps: setup slack +16.8 ps |
-| Hold at FF and SS, 8 ps uncertainty | 0 ps | hold slack +9.1 ps | hold slack +9.1 ps | hold slack +9.2 ps |
-| Request and verdict budgets | 333 and 381 ps | met (sdc, slack) | met (sdc, slack) | 292 and 334 ps: met (sdc, slack) |
-| Line data budget, in and out | 381 ps (ECO 476 ps) | met (sdc, slack, own check) | met (slack, own check) | 334 ps: met (sdc, slack, own check) |
-| Response budget, out and in | 400 ps (ECO 495 ps) | met (sdc, slack, own check) | met (slack, own check) | 350 ps: met (sdc, slack, own check) |
-| Control (AXI) budget | 860 ps | met | met | 753 ps: met |
-| Core insertion delay at SS | 380 ps | 324.2 ps max, 300.8 mean (extracted, late arrival with 5% OCV) | 324.2 ps max, 300.9 mean | 325.2 ps max, 308.2 mean (extracted) |
-| Control insertion delay at SS | 450 ps | 317.9 ps max, 316.9 mean (extracted) | 317.9 ps max, 316.9 mean | 315.7 ps max, 313.4 mean (extracted) |
-| Clock skew over registers and SRAM clock pins | 60 ps | 39.9 ps at SS, 34.2 at FF (own report); 34.3 ps (sign-off) | 39.3 at SS, 34.0 at FF; 34.0 ps (sign-off) | 55.4 ps at SS, 39.5 at FF (own report) |
-| SLVT share of cells | 28% | 8.2% | 8.2% | 14.5% |
-| Static IR drop per rail (SRAMs at 1.2 mW, estimate) | 3% | 2.26% VDD, 2.50% VSS | 2.26% VDD, 2.50% VSS | SRAMs at 1.38 mW: 2.58% VDD, 2.87% VSS |
-| Power on the workload (estimate) | none | 148.9 mW | 149.0 mW | 170.5 mW at 833 ps |
-| Outline, fixed at RTL freeze | 54,050 to 54,215 um2 | 54,132 um2 (274.266 x 197.37 um) | same | same outline and pins |
-| Starting utilization | 62% (61.5 to 63.5) | 61.92% | same netlist | 62.00% (its own netlist) |
-| Request, line and response rate | 0.99 | 1.00, 1.00, 1.00 | 1.00, 1.00, 1.00 | 1.00, 1.00, 1.00 (same bench) |
-| Verdict latency | 7 cycles | 6 | 6 | 6 |
-| Release latency (first beat) | 6 cycles | 5 | 5 | 5 |
-| Cells as placed (planned about 85,000) | nearest legal BANKS | 117,018 placed, 97,718 synthesized | 117,108 placed | 116,639 placed, 98,220 synthesized |
-| Touched cells (added, resized, moved) | 2,500 | n/a | 374 (90 added, 284 moved) | n/a |
-| Signal layers | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Router markers, sign-off DRC and LVS | clean | 0, drc and lvs pass | 0, drc and lvs pass | 0, drc and lvs pass |
-| Global routing overflow | 0 | 0 tracks | not rerouted globally | 1 track (open, `route_overflow_1200`) |
-| Equivalence with the RTL | proved | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (run T1) | same bench | same bench |
-| Line and branch coverage | 90% | 99.6% and 99.2% | same bench | same bench |
+| Target (requirements) | Limit | Base | ECO revision | 1.2 GHz grade (its own limits) | Dense derivative (its own limits) |
+|---|---|---|---|---| --- |
+| Core clock at SS, OCV 5%, 30 ps setup uncertainty | 952 ps | setup slack +24.4 ps | setup slack +29.3 ps; worst rsp output +72.4 ps | 833 ps: setup slack +16.8 ps | setup slack +25.1 ps |
+| Hold at FF and SS, 8 ps uncertainty | 0 ps | hold slack +9.1 ps | hold slack +9.1 ps | hold slack +9.2 ps | hold slack +9.7 ps |
+| Request and verdict budgets | 333 and 381 ps | met (sdc, slack) | met (sdc, slack) | 292 and 334 ps: met (sdc, slack) | met (sdc, slack) |
+| Line data budget, in and out | 381 ps (ECO 476 ps) | met (sdc, slack, own check) | met (slack, own check) | 334 ps: met (sdc, slack, own check) | met (sdc, slack, own check) |
+| Response budget, out and in | 400 ps (ECO 495 ps) | met (sdc, slack, own check) | met (slack, own check) | 350 ps: met (sdc, slack, own check) | met (sdc, slack, own check) |
+| Control (AXI) budget | 860 ps | met | met | 753 ps: met | met |
+| Core insertion delay at SS | 380 ps | 324.2 ps max, 300.8 mean (extracted, late arrival with 5% OCV) | 324.2 ps max, 300.9 mean | 325.2 ps max, 308.2 mean (extracted) | 310.0 ps max, 292.3 mean (extracted) |
+| Control insertion delay at SS | 450 ps | 317.9 ps max, 316.9 mean (extracted) | 317.9 ps max, 316.9 mean | 315.7 ps max, 313.4 mean (extracted) | 285.4 ps max, 283.8 mean (extracted) |
+| Clock skew over registers and SRAM clock pins | 60 ps | 39.9 ps at SS, 34.2 at FF (own report); 34.3 ps (sign-off) | 39.3 at SS, 34.0 at FF; 34.0 ps (sign-off) | 55.4 ps at SS, 39.5 at FF (own report) | 33.1 ps at SS, 30.2 at FF (own report); 32.5 ps (sign-off) |
+| SLVT share of cells | 28% | 8.2% | 8.2% | 14.5% | 9.2% |
+| Static IR drop per rail (SRAMs at 1.2 mW, estimate) | 3% | 2.26% VDD, 2.50% VSS | 2.26% VDD, 2.50% VSS | SRAMs at 1.38 mW: 2.58% VDD, 2.87% VSS | 1.62% VDD, 2.25% VSS (M7 straps at 10.8 um) |
+| Power on the workload (estimate) | none | 148.9 mW | 149.0 mW | 170.5 mW at 833 ps | 148.9 mW |
+| Outline, fixed at RTL freeze | 54,050 to 54,215 um2 | 54,132 um2 (274.266 x 197.37 um) | same | same outline and pins | 47,700 to 48,300 um2: 47,999 um2 (258.39 x 185.76 um) |
+| Starting utilization | 62% (61.5 to 63.5) | 61.92% | same netlist | 62.00% (its own netlist) | 70% (69.55 to 70.45): 70.00%, the base's netlist |
+| Request, line and response rate | 0.99 | 1.00, 1.00, 1.00 | 1.00, 1.00, 1.00 | 1.00, 1.00, 1.00 (same bench) | 1.00, 1.00, 1.00 (same bench) |
+| Verdict latency | 7 cycles | 6 | 6 | 6 | 6 |
+| Release latency (first beat) | 6 cycles | 5 | 5 | 5 | 5 |
+| Cells as placed (planned about 85,000) | nearest legal BANKS | 117,018 placed, 97,718 synthesized | 117,108 placed | 116,639 placed, 98,220 synthesized | 115,865 placed, 97,718 synthesized |
+| Touched cells (added, resized, moved) | 2,500 | n/a | 374 (90 added, 284 moved) | n/a | n/a |
+| Signal layers | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| Router markers, sign-off DRC and LVS | clean | 0, drc and lvs pass | 0, drc and lvs pass | 0, drc and lvs pass | 0, drc and lvs pass |
+| Global routing overflow | 0 | 0 tracks | not rerouted globally | 1 track (open, `route_overflow_1200`) | 24 tracks (open, `route_overflow_dense`) |
+| Equivalence with the RTL | proved | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (run T1) | same bench | same bench | same bench |
+| Line and branch coverage | 90% | 99.6% and 99.2% | same bench | same bench | same bench |
 
 ## Building
 
@@ -183,12 +228,13 @@ the GDS merge, Verilator, Python 3 and GNU make. Everything builds into
 | `make flow` | synthesis, floorplan, power grid, placement, clock tree, routing, GDS, pictures |
 | `make eco` | the ECO revision from the base's routed database |
 | `make flow-1200`, `make views-1200`, `make own-checks-1200` | the 1.2 GHz grade's layout, views and our own checks, in `build/oarlock-1200` |
+| `make flow-dense`, `make views-dense`, `make own-checks-dense` | the dense derivative's layout, views and our own checks (with the floorplan check's failure on an outline outside 69.55 to 70.45%), in `build/oarlock-dense` |
 | `make path-classes` | a stage's worst setup paths at SS grouped by unit, endpoint and cause (`PATH_STAGE`, with the configuration's variables) |
 | `make views`, `make views-eco` | GDS, LEF, Liberty and SPEF at SS and FF, netlist, and the hand-off SDC of each mode and corner with its check against the sign-off SDC, for each revision |
 | `make views-selftest` | the hand-off SDC check on a copy with a changed budget, which must fail |
 | `make added-cells` | the cells that the flow adds after synthesis, by kind and stage (`LAYOUT=build/oarlock-eco` for the revision) |
 | `make own-checks`, `make own-checks-eco` | floorplan and scan targets, clock figures, scan flush, port budgets, route check, equivalence, four-state run |
-| `make signoff` | a clean rebuild of both revisions and the grade, our own checks and the three sign-off runs |
+| `make signoff` | a clean rebuild of both revisions, the grade and the dense derivative, our own checks and the four sign-off runs |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
 CI's test command is `bash .ci/run`. It runs `signoff run signoff/oarlock.toml
@@ -199,10 +245,12 @@ and GDS, the views of the base with the hand-off SDC check and its
 self-test, the route check against `signoff/pending`, equivalence of the last
 netlist, our own checks, `signoff run --early` on the placed DEF, and the ECO
 stage with its views and its own checks, and the 1.2 GHz grade's flow, views,
-route check, equivalence, our own checks and `signoff run --early`. The full sign-off runs
+route check, equivalence, our own checks and `signoff run --early`, and the same for the dense derivative. The full sign-off runs
 are left to `make signoff` (94 minutes on 15 cores in run S5, 84 in run S6
 for two configurations; in run S8 `make signoff` took 118 minutes for the
-three configurations, alone on the machine). `.ci/run` passed
+three configurations, and in run S9 151 minutes for the four, alone on the
+machine). With the dense derivative, CI was not run by hand; its part of
+`make ci` was run step by step on a development build (run S9's record). `.ci/run` passed
 in a fresh clone of commit 76a6f31 (release 1.2 with the AXI back-pressure
 bench) with an empty HOME in 23 minutes on an otherwise idle machine (run
 S8); with the grade added it passed on commit 30d2c05 in 24 minutes while
@@ -220,11 +268,11 @@ and was seen once.
 | `tb/` | the self-checking testbench with its bench top, port checks and directed cases, the release tail check and the scan flush bench |
 | `model/` | the Murphi protocol and pipeline models, and the Python reference model |
 | `constraints/` | `func.sdc` and `shift.sdc` of the base; `1200/func.sdc` of the 1.2 GHz grade |
-| `flow/` | the layout stages, floorplan, pin, bump, view and GDS scripts, and the pin order files in `flow/pins/` |
+| `flow/` | the layout stages, floorplan, pin, bump, view and GDS scripts, and the pin order files in `flow/pins/` (the dense derivative's in `flow/pins/dense/`) |
 | `eco/` | the ECO script, its SDCs and the east pin order generator |
 | `tools/` | everything that names a tool: make includes, the synthesis script, report readers |
 | `scripts/` | our own checks: floorplan and scan targets, clock figures, port budgets |
-| `signoff/` | the locked limits, the sign-off configurations of both revisions and of the grade, the bump list, `pending` |
+| `signoff/` | the locked limits, the sign-off configurations of both revisions, the grade and the dense derivative, the bump lists, `pending` |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tests/cases/` | inputs our checks must pass or fail on |
