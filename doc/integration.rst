@@ -167,7 +167,9 @@ Line sender        Drives lin_tx_up high while out of reset. Clears its credits
                    lin_credit high. Starts a line only with at least 2 credits
                    and sends its two beats in consecutive cycles. It sustains
                    one beat per cycle if it registers lin_credit and launches a
-                   beat on the following edge.
+                   beat on the following edge. A line that its reset cuts
+                   between the beats is dropped, and the waiters of the parking
+                   it matched get RETURN verdicts.
 Response receiver  Drives rsp_rx_up high while out of reset. Grants its slots
                    as rsp_credit pulses when rsp_tx_up rises, or when it comes
                    out of reset while rsp_tx_up is high. Forgets what it

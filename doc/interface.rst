@@ -186,6 +186,13 @@ beat 1 in consecutive cycles, with the same header apart from the beat bit.
 Every copy is two beats in the same way. A credit is one cycle of lin_credit
 or rsp_credit high.
 
+A line whose beat 1 is not taken at the edge after its beat 0, because
+lin_tx_up fell or lin_valid was low, is cut. A cut line is dropped and counted
+in DROPPED. It sends no copy and does not count as a writeback for the
+writeback window. A PARKED entry that it matches goes RETURNING, as for a
+SNOOP_NODATA, so its waiters get RETURN verdicts (*Oarlock-SWP
+specification*, section Line rules).
+
 Each side shows with an up level that it is out of reset. Credit counts start
 at zero after any reset, and the receiving side grants its initial credits
 only when it sees both levels high.
@@ -488,8 +495,8 @@ A request meeting its entry leaving
 -----------------------------------
 
 When a miss reaches DEC at the same edge at which its entry leaves PARKED (by
-release, SNOOP_NODATA, a line with no slot or a timeout), it gets FORWARD and
-is not appended. With beat 0 of a SNOOP_DATA for A at 12 (LM at
+release, SNOOP_NODATA, a cut line, a line with no slot or a timeout), it gets
+FORWARD and is not appended. With beat 0 of a SNOOP_DATA for A at 12 (LM at
 14), MISS A at 10 gets FORWARD at 16. MISS A at 11 finds no entry at 15 and
 may start a new parking.
 
@@ -506,8 +513,9 @@ Our core reset, partners up    lin_rx_up and rsp_tx_up fall. The line sender
                                rise, we owe 4 line credits and the receiver
                                grants its slots.
 Line sender reset alone        lin_tx_up falls, we ignore lin_valid and clear
-                               the owed count. When it rises again we owe 4
-                               credits.
+                               the owed count. A line whose beat 1 the reset
+                               stops is cut (section Credits). When lin_tx_up
+                               rises again we owe 4 credits.
 Response receiver reset alone  rsp_rx_up falls and we clear our credit count.
                                No copy starts. Beats already taken from the
                                banks go out for up to 4 more edges, and the

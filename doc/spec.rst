@@ -191,7 +191,7 @@ RETURNING   waiters are being sent back as RETURN verdicts, then FREE
 
 An entry goes from FREE to PARKED at DEC. It leaves PARKED either to FREE at
 LM, when its line starts release, or to RETURNING on a timeout, a CANCEL, a
-SNOOP_NODATA or a line that finds no free buffer slot. So all 24 entries can
+SNOOP_NODATA, a cut line or a line that finds no free buffer slot. So all 24 entries can
 serve parked lines while up to 32 lines drain.
 
 Verdict rules
@@ -201,7 +201,8 @@ At DEC a MISS to line A is decided by the first rule that applies. DEC
 matches against the table as it stood before the edge, so an entry or a
 waiter row freed at an edge is not used again at that edge.
 
-1. The bank took a WRITEBACK of A at an edge j with k-4 <= j <= k+2. The
+1. The bank took a complete WRITEBACK of A (section Line rules) at an edge
+   j with k-4 <= j <= k+2. The
    answer is FORWARD, because the line has already gone home. A writeback at
    j >= k+3 sees the new entry at its own compare and releases it instead.
 2. A matches an entry that is RETURNING, or PARKED and leaving PARKED at this
@@ -268,6 +269,13 @@ Line rules
   at that same edge does not count as free. A match with no free slot drops
   the line and moves the entry to RETURNING.
 * A line write wins the bank's single buffer port, and release reads wait.
+* A line acts only if its beat 1 is taken at the edge after its beat 0, which
+  the bank sees in the LX cycle of beat 0. A line whose beat 1 is not taken
+  (lin_tx_up low, or no beat) is cut. A cut line is dropped and counted in
+  DROPPED. It writes no slot, sends no copy and does not enter the writeback
+  window of verdict rule 1. A PARKED entry that it matches goes RETURNING at
+  LM, as for a SNOOP_NODATA, so its waiters go back to the home. A cut
+  SNOOP_NODATA thus does to its entry what a complete one does.
 
 The compare at LX uses the entry state as of edge j+1. If the same entry would
 also leave PARKED at edge j+2 through a timeout, a CANCEL or a SNOOP_NODATA,

@@ -33,6 +33,7 @@ module bank
   input  logic                   lx_tag_gen,
   input  logic [ADDR_W-1:0]      lx_addr,
   input  logic [BEAT_W-1:0]      lx_data,
+  input  logic                   lx_second,
 
   // verdict
   output logic                   bv_valid,
@@ -259,6 +260,7 @@ module bank
     .line_tag_entry  (line_tag_entry),
     .line_tag_gen    (line_tag_gen),
     .line_address    (line_addr),
+    .line_second     (lx_second),
     .line_slot_ok    (line_slot_ok),
     .line_release    (line_release),
     .line_drop       (line_drop),

@@ -3,7 +3,9 @@
 // beat. Four initial credits are granted as pulses each time both ends of the
 // link come up, and beats are ignored while the sender is down. Lines that
 // no bank can match (reserved kind, or a snoop tag of another bank) are
-// dropped here.
+// dropped here. lx_second tells every bank, in the LX cycle of a beat 0,
+// whether beat 1 was taken at the next edge; a line whose beat 1 was not
+// taken (lin_tx_up low, or no beat) is cut and releases nothing.
 module line_in
   import oarlock_pkg::*;
 #(
@@ -28,6 +30,7 @@ module line_in
   output logic lx_tag_gen,
   output logic [ADDR_W-1:0] lx_addr,
   output logic [BEAT_W-1:0] lx_data,
+  output logic lx_second,
 
   output logic line_filtered,
   output logic line_releasing,
@@ -62,6 +65,7 @@ module line_in
   assign taken = pin_valid & sender_up & lin_rx_up;
   assign deliver = (lx_kind == LINE_WRITEBACK)
                  | ((lx_kind != 2'd3) & (tag_bank == address_bank));
+  assign lx_second = taken & lx_beat;
   assign line_filtered = taken & ~deliver & ~lx_beat;
   assign line_releasing = taken & deliver & ~lx_beat
                         & ((lx_kind == LINE_WRITEBACK) | (lx_kind == LINE_SNOOP_DATA));

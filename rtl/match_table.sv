@@ -2,8 +2,11 @@
 // PARKED or RETURNING. The request port decides a verdict and allocates or appends in one cycle (DEC),
 // using entry compares made a cycle earlier and corrected for the entry allocated at the last edge. The
 // line port does the same with the address arriving at LX, and moves a matched entry on at the edge
-// after LX, so a request meeting that entry in the same cycle is forwarded. RETURNING entries hand
-// their waiters back one at a time as RETURN verdicts and then become FREE.
+// after LX, so a request meeting that entry in the same cycle is forwarded. A line acts only once its
+// beat 1 has been taken in the cycle after beat 0 (line_second, in the LX cycle of beat 0): a cut line
+// releases nothing, writes no history and counts as dropped, and a PARKED entry that it matches goes
+// RETURNING. RETURNING entries hand their waiters back one at a time as RETURN verdicts and then become
+// FREE.
 module match_table
   import oarlock_pkg::*;
 #(
@@ -54,6 +57,7 @@ module match_table
   input  logic [ENTRY_W-1:0]     line_tag_entry,
   input  logic                   line_tag_gen,
   input  logic [ADDR_W-1:0]      line_address,
+  input  logic                   line_second,
   input  logic                   line_slot_ok,
   output logic                   line_release,
   output logic                   line_drop,
@@ -126,6 +130,7 @@ module match_table
   logic                line_writeback;
   logic                line_snoop;
   logic                line_data;
+  logic                history_write;
   logic [ENTRIES-1:0]  line_hit;
 
   // history of writebacks
@@ -154,7 +159,7 @@ module match_table
     for (int e = 0; e < ENTRIES; e++) begin
       read_match[e] = address[e] == read_address_group[e * COMPARE_GROUPS / ENTRIES];
     end
-    history_read_hit = line_writeback && line_address == read_address;
+    history_read_hit = history_write && line_address == read_address;
     for (int i = 0; i < HISTORY_DEPTH; i++) begin
       if (history_age[i] < 3'(HISTORY_AGE_LIMIT) && history_address[i] == read_address) begin
         history_read_hit = 1'b1;
@@ -195,6 +200,7 @@ module match_table
   assign line_writeback = line_first && line_kind == LINE_WRITEBACK;
   assign line_snoop = line_first && (line_kind == LINE_SNOOP_DATA || line_kind == LINE_SNOOP_NODATA);
   assign line_data = line_first && (line_kind == LINE_WRITEBACK || line_kind == LINE_SNOOP_DATA);
+  assign history_write = line_writeback && line_second;
 
   always_comb begin
     line_head = '0;
@@ -210,8 +216,8 @@ module match_table
     end
   end
 
-  assign line_release = line_hit != '0 && line_data && line_slot_ok;
-  assign line_drop = line_first && (line_hit == '0 || (line_data && !line_slot_ok));
+  assign line_release = line_hit != '0 && line_data && line_slot_ok && line_second;
+  assign line_drop = line_first && (line_hit == '0 || (line_data && !line_slot_ok) || !line_second);
 
   // entries leaving PARKED at this edge
   always_comb begin
@@ -235,7 +241,7 @@ module match_table
 
   assign any_hit = request_hit != '0;
   assign parked_hit = (request_hit & is_parked & ~leaving) != '0;
-  assign history_hit = history_early || (line_writeback && line_same_as_request);
+  assign history_hit = history_early || (history_write && line_same_as_request);
 
   // lowest free entry
   always_comb begin
@@ -374,7 +380,7 @@ module match_table
   // writeback history
   clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (line_writeback),
+    .enable      (history_write),
     .test_enable (scan_en),
     .gated_clk   (history_clock)
   );
@@ -390,7 +396,7 @@ module match_table
     for (int i = 0; i < HISTORY_DEPTH; i++) begin
       if (rst) begin
         history_age[i] <= 3'(HISTORY_AGE_LIMIT);
-      end else if (line_writeback) begin
+      end else if (history_write) begin
         history_age[i] <= (i == 0) ? 3'd0 : history_age[i - 1] + 3'(history_age[i - 1] < 3'(HISTORY_AGE_LIMIT));
       end else if (history_age[i] < 3'(HISTORY_AGE_LIMIT)) begin
         history_age[i] <= history_age[i] + 3'd1;

@@ -103,6 +103,7 @@ module oarlock
   logic lx_tag_gen;
   logic [ADDR_W-1:0] lx_addr;
   logic [BEAT_W-1:0] lx_data;
+  logic lx_second;
 
   // bank verdicts and returns
   logic [BANKS-1:0] bv_valid;
@@ -187,6 +188,7 @@ module oarlock
     .lx_tag_gen(lx_tag_gen),
     .lx_addr(lx_addr),
     .lx_data(lx_data),
+    .lx_second(lx_second),
     .line_filtered(line_filtered),
     .line_releasing(line_releasing),
     .sender_up(sender_up)
@@ -224,6 +226,7 @@ module oarlock
       .lx_tag_gen(lx_tag_gen),
       .lx_addr(lx_addr),
       .lx_data(lx_data),
+    .lx_second(lx_second),
       .cp_take(cp_take[b]),
       .ret_ready(ret_ready[b]),
       .bv_valid(bv_valid[b]),
