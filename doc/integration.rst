@@ -167,16 +167,20 @@ Line sender        Drives lin_tx_up high while out of reset. Clears its credits
                    lin_credit high. Starts a line only with at least 2 credits
                    and sends its two beats in consecutive cycles. It sustains
                    one beat per cycle if it registers lin_credit and launches a
-                   beat on the following edge. A line that its reset cuts
-                   between the beats is dropped, and the waiters of the parking
-                   it matched get RETURN verdicts.
+                   beat on the following edge. Its own reset lasts at least 12
+                   core cycles. A line that its reset cuts between the beats is
+                   dropped, and the waiters of the parking it matched get
+                   RETURN verdicts.
 Response receiver  Drives rsp_rx_up high while out of reset. Grants its slots
                    as rsp_credit pulses when rsp_tx_up rises, or when it comes
                    out of reset while rsp_tx_up is high. Forgets what it
                    granted while rsp_tx_up is low. Returns one pulse for each
                    beat it frees, and never has more than 15 outstanding.
                    Drops the beats that still arrive, up to 4 edges after the
-                   block samples rsp_rx_up low.
+                   block samples rsp_rx_up low. Its own reset lasts at least 12
+                   core cycles, and is asserted only with the home agent's
+                   reset, because the copies that it drops leave their
+                   requesters' misses unanswered.
 =================  ============================================================
 
 The order in which the block and its partners leave reset does not matter.
@@ -201,7 +205,9 @@ section Protocol models).
 * The snoop tag of a PARK_SNOOP verdict is copied into the header of the
   snoop answer.
 * At most one snoop is outstanding for a line, and its answer does not arrive
-  after the same entry has parked that line twice more.
+  after the same entry has parked that line twice more. A PARK_SNOOP that
+  comes while a snoop of its line is outstanding gets its own snoop once that
+  answer has arrived.
 * core_rst_n is asserted only with the home's reset (section Resets).
 
 Resets

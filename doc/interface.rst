@@ -246,7 +246,9 @@ Latency
 req_ready high), and edge v first loads the vrd pin register with its
 verdict, which is the edge after which vrd_valid shows it. The design gives
 exactly 6 while vrd_ready has kept the verdict FIFO from backing up. The
-limit is 7.
+limit is 7. A backed-up FIFO loads its next verdict at the edge that
+transfers the one ahead, so it sends a verdict in every cycle with vrd_ready
+high.
 
 **Release latency** is r - j. Edge j takes beat 0 of a returning line, and
 edge r loads the rsp pin register with beat 0 of that line's first copy. The
@@ -299,9 +301,11 @@ can miss the events of the last few cycles. Unwritten bits of the rw
 registers read 0, and writes honour wstrb. A write to a read-only register, or any access to an unmapped address,
 answers SLVERR and changes nothing. Mapped accesses answer OKAY. AW and W may
 arrive in either order. A write to CTRL or TIMEOUT is stored at the control
-edge W that raises axi_bvalid, and the banks decide with the new value from
-core edge W+2 on. A request whose DEC edge (k+4) is W+1 or earlier is decided
-with the old value.
+edge W that raises axi_bvalid. The banks use the new park_enable and
+park_all for requests whose DEC edge (k+4) is W+3 or later, and the new
+TIMEOUT at ticks from core edge W+3 on. The new CTRL.threshold reaches
+requests whose DEC edge is W+4 or later. For example, with CTRL = 0x20 stored
+at W = 86 after 0x23, a MISS taken at edge 84 (DEC 88) still gets PARK_SNOOP.
 
 The slave takes one write and one read at a time. Once it has taken a write
 address or write data, axi_awready or axi_wready stays low at least until the
@@ -372,7 +376,9 @@ so it may start a new parking. A SNOOP_NODATA moves its entry to RETURNING at
 j+2. The request then gets FORWARD while the entry returns, or starts a new
 parking if the entry has already become FREE. Which of the two depends on how
 fast the RETURNs leave, so the order is free, and no waiter is lost in either
-case.
+case. The entry becomes FREE at the edge that loads its last RETURN into the
+bank's RETURN register, and DEC can allocate it from the next edge on, so the
+new parking's verdict can leave ahead of the old waiters' last RETURN.
 
 A writeback around a request
 ----------------------------
@@ -466,8 +472,11 @@ Buffer-port conflicts
 A bank's line buffer has one port. A line write wins and release reads wait.
 A buffered copy bids at the collector only once both of its beats are held in
 the bank, so the two beats of every copy leave in consecutive cycles. The
-copies of one line leave in arrival order. How copies of different lines and
-banks interleave is free.
+copies of one line leave in arrival order. Each bank goes round-robin over
+its lines in release, one copy per turn. The collector takes first copies
+first, then buffered copies round-robin among the banks. A newly released
+line joins its bank's turns at the next choice, when the bank may already
+have chosen up to two copies of other lines whose beat 0 has not left.
 
 Verdict FIFO full
 -----------------
@@ -521,6 +530,14 @@ Response receiver reset alone  rsp_rx_up falls and we clear our credit count.
                                banks go out for up to 4 more edges, and the
                                receiver drops them, so those waiters lose
                                their copies. Lines in release wait until the
-                               receiver grants its slots again.
+                               receiver grants its slots again. The receiver
+                               may therefore be reset only with the home
+                               agent, as core_rst_n is.
 Control reset                  no effect on the links.
 =============================  ================================================
+
+A partner's own reset (lin_tx_up or rsp_rx_up low) must last at least 12 core
+cycles. That covers the edge at which we sample its level, the 4 edges of
+beats that we still send after sampling rsp_rx_up low, and up to 3 cycles of
+wire and registers in each direction, so every beat and credit already on its
+way arrives while the partner is still in reset.

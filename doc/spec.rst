@@ -96,9 +96,12 @@ credits (LINE_CREDITS from us, RSP_CREDITS from the mesh), as set out in
 *Oarlock-SWP interface*, section Credits.
 
 The control fields reach the core domain through registers that reload
-every cycle, and each bank keeps its own registered copy. A CTRL or TIMEOUT
-write stored at control edge W is used by the banks' decisions from core edge
-W+2 on. The defaults after a control reset reach the banks in the same way.
+every cycle, and each bank keeps its own registered copy a cycle later. A
+CTRL or TIMEOUT write stored at control edge W decides park_enable and
+park_all for requests whose DEC edge is W+3 or later, and the timeout at
+ticks from edge W+3 on. CTRL.threshold is applied when the predictor's read is
+registered at CMP, so it reaches requests whose DEC edge is W+4 or later. The
+defaults after a control reset reach the banks in the same way.
 
 There are two modes. ``func`` runs both clocks at speed with scan_en and
 test_mode at 0. ``shift`` runs both clock pins at 10 ns (100 MHz) with scan_en
@@ -191,8 +194,17 @@ RETURNING   waiters are being sent back as RETURN verdicts, then FREE
 
 An entry goes from FREE to PARKED at DEC. It leaves PARKED either to FREE at
 LM, when its line starts release, or to RETURNING on a timeout, a CANCEL, a
-SNOOP_NODATA, a cut line or a line that finds no free buffer slot. So all 24 entries can
-serve parked lines while up to 32 lines drain.
+SNOOP_NODATA, a cut line or a line that finds no free buffer slot. So all 24
+entries can serve parked lines while up to 32 lines drain.
+
+A RETURNING entry becomes FREE at the edge that loads the RETURN of its last
+waiter into the bank's RETURN register, and DEC can allocate it from the next
+edge on. That RETURN may still wait at the verdict merge, so a new parking of
+the same line can get its verdict ahead of the old waiters' last RETURN. A
+waiter row is freed at the edge that hands its record on, to a copy or to the
+RETURN register, and a list's empty tail row with its last record. DEC can
+use a freed row from the second edge after that, once the row queue has
+taken it.
 
 Verdict rules
 =============
@@ -208,7 +220,9 @@ waiter row freed at an edge is not used again at that edge.
 2. A matches an entry that is RETURNING, or PARKED and leaving PARKED at this
    same edge. The answer is FORWARD and no waiter is appended.
 3. A matches a PARKED entry. The waiter is appended and the answer is PARK,
-   if the waiter queue has a free row. Otherwise it is FORWARD.
+   if the waiter queue has a free row. Otherwise it is FORWARD. A parked list
+   holds one row per waiter and one empty row at its tail, so a bank holds
+   128 - L waiters on L parked lines.
 4. No entry matches. If park_enable is set, park_all is set or the predictor
    predicts A, a FREE entry exists and the waiter queue has two free rows,
    the lowest-numbered FREE entry is allocated with its generation toggled
@@ -367,8 +381,9 @@ unchanged, or else falls by one (not below 0), and the way takes the
 request's owner. If no way holds the tag, an invalid way or else the way with
 the lowest confidence is taken, the lowest-numbered on a tie, and it starts
 with the request's owner and confidence 0. A line is predicted when a valid
-way holding its tag has confidence at or above CTRL.threshold, as read at RD
-(with the write buffer's bypass) before the request's own update.
+way holding its tag has confidence at or above CTRL.threshold, compared when the read is
+registered at CMP (with the write buffer's bypass) before the request's own
+update.
 
 A line that draws a miss every 8 cycles or slower from one owner therefore
 trains from its third miss and is predicted from miss number 4 plus the
