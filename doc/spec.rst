@@ -1225,11 +1225,18 @@ test=xcheck, which ``make xcheck`` runs as a four-state simulation.
                      taken at the edge before core_rst_n falls, which
                      allocates entry 21 at the first edge of the bank's
                      reset, and every entry of bank 0 parked after the reset
+   test=cut_line     a WRITEBACK, a SNOOP_DATA and a SNOOP_NODATA for a line
+                     with 3 waiters, each cut after beat 0 by lin_tx_up
+                     falling for 20 to 40 cycles with other data on lin_data,
+                     after a complete line through the same buffer slot and
+                     with a miss at DEC at the cut line's LM, then a complete
+                     line for the same parking (dropped), and cut WRITEBACKs
+                     of an unparked line with misses right after them
    test=xcheck       short traffic in which no control output may be unknown
                      after reset
    ================  ==========================================================
 
-The bench top is ``oarlock_bench``. It holds the locked bench ``oarlock_tb``
+The bench top is ``oarlock_bench``. It holds the bench ``oarlock_tb``
 and, beside it, the port checks (``tb/port_checks.sv``) and the directed cases
 (``tb/directed_cases.sv``), because a module bound into the bench would count
 as reaching into the design. The port checks run in every run and read only
@@ -1241,7 +1248,7 @@ because that run leaves the core ports idle while it works the registers.
 
 A second bench top, ``axi_overlap_tb`` (``tb/axi_overlap_tb.sv``, ``make
 axi-overlap``), drives the AXI port alone with the core ports idle, because
-the locked bench's master never offers an address while a response waits
+the main bench's master never offers an address while a response waits
 and its own rule forbids a transfer then. Its master offers addresses and
 write data at random and holds axi_bready and axi_rready low at random, for
 up to 16 control cycles. It checks from the ports that a waiting response

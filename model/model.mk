@@ -40,9 +40,10 @@ model: $(MODEL_BUILD)/protocol $(MODEL_BUILD)/pipeline
 	  fi; \
 	done
 
-# the good trace must pass; each bad trace must fail with the disagreement named in its expect line
+# the good traces must pass; each bad trace must fail with the disagreement named in its expect line
 model-check:
 	$(PYTHON) model/reference.py tests/cases/reference_park_release.trace
+	$(PYTHON) model/reference.py tests/cases/reference_cut_line.trace
 	@for trace in tests/cases/reference_bad_*.trace; do \
 	  expect=$$(sed -n 's/^# expect: //p' $$trace); \
 	  output=$$($(PYTHON) model/reference.py $$trace); \

@@ -143,9 +143,8 @@ class Model:
         return used
 
     # line port: compare at j+1, entry update at j+2
-    def line(self, lm, kind, tag, addr, data):
+    def line_match(self, kind, tag, addr):
         bank = self.bank[self.bank_of(addr)]
-        self.settle(lm)
         group = None
         if kind == WRITEBACK:
             for candidate in bank.entry:
@@ -158,6 +157,20 @@ class Model:
                 candidate = bank.entry[entry]
                 if candidate is not None and candidate.state == "parked" and candidate.gen == gen and candidate.addr == addr:
                     group = candidate
+        return group
+
+    def cut(self, lm, kind, tag, addr):
+        """A line whose beat 1 was not taken returns the entry that it matches, as a SNOOP_NODATA does."""
+        self.settle(lm)
+        group = self.line_match(kind, tag, addr)
+        if group is not None:
+            group.leave_edge = lm
+            group.state = "returning"
+
+    def line(self, lm, kind, tag, addr, data):
+        bank = self.bank[self.bank_of(addr)]
+        self.settle(lm)
+        group = self.line_match(kind, tag, addr)
         if group is None:
             return
         group.leave_edge = lm
@@ -423,7 +436,7 @@ def check(stream, banks, entries, slots, rows, park_all, complete):
     requests = []
     verdicts = []
     schedule = []
-    first_beats = {}
+    beats = []
     last = 0
     for number, edge, kind, values in parse(stream):
         last = max(last, edge)
@@ -435,21 +448,31 @@ def check(stream, banks, entries, slots, rows, park_all, complete):
             else:
                 verdicts.append((edge, number, values))
         elif kind == "LIN":
-            line_kind, beat, tag, addr, data = values
-            if beat == 0:
-                first_beats[(line_kind, tag, addr)] = (edge, data, number)
-            else:
-                first = first_beats.pop((line_kind, tag, addr), None)
-                if first is None or first[0] != edge - 1:
-                    model.error(edge, f"line beat 1 of {addr:x} without beat 0 in the cycle before")
-                    continue
-                schedule.append((first[0] + LM_AFTER_LINE, 1, first[2], "LINE", (line_kind, tag, addr, [first[1], data])))
+            beats.append((edge, number, values))
         elif kind == "CSR":
             schedule.append((edge, 0, number, "CSR", values))
         elif kind == "RSP":
             schedule.append((edge, 3, number, "RSP", values))
-    for edge, data, number in first_beats.values():
-        model.error(edge, "line beat 0 without beat 1")
+
+    # A line is complete when its beat 1 is taken at the edge after its beat 0, and cut otherwise
+    first = None
+    for edge, number, (line_kind, beat, tag, addr, data) in sorted(beats):
+        if first is not None and (edge > first[0] + 1 or beat == 0):
+            schedule.append((first[0] + LM_AFTER_LINE, 1, first[1], "CUT", first[2:5]))
+            first = None
+        if beat == 0:
+            first = (edge, number, line_kind, tag, addr, data)
+        elif first is None or first[2:5] != (line_kind, tag, addr):
+            model.error(edge, f"line beat 1 of {addr:x} without beat 0 in the cycle before")
+            first = None
+        else:
+            schedule.append((first[0] + LM_AFTER_LINE, 1, first[1], "LINE", (line_kind, tag, addr, [first[5], data])))
+            first = None
+    if first is not None:
+        if last > first[0]:
+            schedule.append((first[0] + LM_AFTER_LINE, 1, first[1], "CUT", first[2:5]))
+        else:
+            model.error(first[0], f"trace ends between the beats of line {first[4]:x}")
 
     # request verdicts leave in request order, so the n-th verdict answers the n-th request
     requests.sort()
@@ -472,6 +495,8 @@ def check(stream, banks, entries, slots, rows, park_all, complete):
             if line_kind == WRITEBACK:
                 model.bank[model.bank_of(addr)].history.append((addr, edge - LM_AFTER_LINE))
             model.line(edge, line_kind, tag, addr, data)
+        elif kind == "CUT":
+            model.cut(edge, *values)
         elif kind == "DEC":
             model.verdict(*values)
         elif kind == "RETURN":

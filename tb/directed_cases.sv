@@ -1,4 +1,4 @@
-// Directed cases that the locked bench has no run for, driven through its own tasks so that its model checks every outcome
+// Directed cases that the main bench has no run for, driven through its own tasks so that its model checks every outcome
 `timescale 1ns / 1ps
 
 module directed_cases;

@@ -1,4 +1,4 @@
-// Bench top around the locked oarlock_tb, with port checks and directed cases beside it, because a bind counts as reaching into the design
+// Bench top around oarlock_tb, with port checks and directed cases beside it, because a bind counts as reaching into the design
 `timescale 1ns / 1ps
 
 module oarlock_bench;

@@ -14,6 +14,7 @@ module oarlock_tb;
   localparam int VERDICT_LIMIT = 7;
   localparam int RELEASE_LIMIT = 6;
   localparam int RESET_CYCLES = 32;
+  localparam int CUT_WAITERS = 3;
 
   localparam logic [2:0] OP_MISS = 3'd0;
   localparam logic [2:0] OP_CANCEL = 3'd1;
@@ -286,6 +287,7 @@ module oarlock_tb;
   logic [255:0] l_data0 [int];
   logic [255:0] l_data1 [int];
   int l_forced [int];
+  bit l_cut [int];
   int line_park [int];
   int line_count;
 
@@ -424,6 +426,8 @@ module oarlock_tb;
   bit sender_hold;
   bit sender_up;
   bit sender_garbage;
+  int sender_mimic;
+  int mimic_beats;
 
   function automatic int line_push(input logic [1:0] kind, input logic [9:0] tag, input logic [45:0] addr);
     int id;
@@ -459,6 +463,13 @@ module oarlock_tb;
       sender_credits = 0;
       sender_mid = 1'b0;
       if (!sender_up && sender_garbage) lin_valid = $urandom % 2 == 0;
+      // Headers of the line just given up, so that a beat ignored while the sender is down looks like its
+      // beat 1. The first one comes at once, at the edge where beat 1 was due.
+      if (!sender_up && sender_garbage && sender_mimic >= 0) begin
+        if (mimic_beats == 0) lin_valid = 1'b1;
+        lin_hdr = line_header(sender_mimic, mimic_beats == 0 || $urandom % 2 == 0);
+        mimic_beats++;
+      end
     end else if (sender_mid) begin
       lin_valid = 1'b1;
       lin_hdr = line_header(sender_cur, 1'b1);
@@ -732,13 +743,15 @@ module oarlock_tb;
     if (up && lin_pulses > LINE_CREDITS + lin_beats)
       fail($sformatf("%0d line credits granted for %0d beats taken", lin_pulses, lin_beats));
 
-    if (!(lin_valid && lin_tx_up && lin_rx_up)) begin
-      if (line_mid) begin
-        line_mid = 1'b0;
-        if (model_on && !core_void_window(cycle)) fail("line broken after its first beat");
+    // a beat 0 whose beat 1 is not taken at the next edge is a cut line
+    if (line_mid && !(lin_valid && lin_tx_up && lin_rx_up && lin_hdr[2])) begin
+      line_mid = 1'b0;
+      if (!core_void_window(cycle)) begin
+        l_cut[line_count] = 1'b1;
+        line_count++;
       end
-      return;
     end
+    if (!(lin_valid && lin_tx_up && lin_rx_up)) return;
     id = sender_cur;
     lin_beats++;
     stat_line_beats++;
@@ -753,6 +766,7 @@ module oarlock_tb;
       l_data0[line_count] = lin_data;
       l_data1[line_count] = '0;
       l_forced[line_count] = -1;
+      l_cut[line_count] = 1'b0;
       line_mid = 1'b1;
     end else begin
       if (!line_mid) fail("line beat 1 without beat 0");
@@ -1012,7 +1026,7 @@ module oarlock_tb;
   function automatic bit writeback_near(input int b, input logic [45:0] addr, input longint t);
     for (int i = line_count - 1; i >= 0; i--) begin
       if (l_j[i] < t - 8) break;
-      if (l_j[i] <= t - 2 && l_kind[i] == WRITEBACK && l_bank[i] == b && l_addr[i] == addr) return 1'b1;
+      if (l_j[i] <= t - 2 && l_kind[i] == WRITEBACK && !l_cut[i] && l_bank[i] == b && l_addr[i] == addr) return 1'b1;
     end
     return 1'b0;
   endfunction
@@ -1181,6 +1195,14 @@ module oarlock_tb;
     int low;
     int high;
     bit unsure;
+    // A cut line is dropped and counted once. The entry it matches returns its waiters, with no copy and no
+    // writeback history, whether or not a CANCEL or the timeout took the entry at the same edge.
+    if (l_cut[li]) begin
+      line_park[li] = -1;
+      cnt_dropped_sure++;
+      if (p >= 0) entry_leaves(p, FATE_RETURN);
+      return;
+    end
     line_park[li] = p;
     if (p < 0) begin
       cnt_dropped_sure++;
@@ -3111,6 +3133,141 @@ module oarlock_tb;
     check_counters();
   endtask
 
+  // Lines cut between their beats. The sender goes down right after beat 0 of a line for the parking p
+  // (or for address addr with no parking when p < 0), repeats that line's headers while it is down and
+  // comes back after down cycles. li is the line's place in the line log.
+  task automatic cut_after_first(input int p, input logic [1:0] kind, input logic [45:0] addr, input int down,
+                                 input int joins, output int li);
+    int id;
+    int probe;
+    logic [9:0] tag;
+    tag = (p >= 0) ? {1'(p_gen[p]), 5'(p_entry[p]), 4'(p_bank[p])} : 10'($urandom);
+    // a miss of the parked line taken two edges ahead of beat 0 reaches DEC at the cut line's LM
+    probe = -1;
+    if (p >= 0) begin
+      probe = req_push(OP_MISS, 7'($urandom), 7'(4), p_addr[p]);
+      steps(2);
+    end
+    id = line_push(kind, (kind == WRITEBACK) ? 10'($urandom) : tag, (p >= 0) ? p_addr[p] : addr);
+    while (!(sender_mid && sender_cur == id)) step();
+    li = line_count;
+    sender_up = 1'b0;
+    sender_garbage = 1'b1;
+    sender_mimic = id;
+    mimic_beats = 0;
+    // misses of the same line taken one and two edges after beat 0 meet the writeback history if a cut
+    // writeback wrote it
+    repeat (joins) void'(req_push(OP_MISS, 7'($urandom), 7'(3), (p >= 0) ? p_addr[p] : addr));
+    steps(down);
+    sender_up = 1'b1;
+    sender_garbage = 1'b0;
+    sender_mimic = -1;
+    wait_link_up();
+    if (!l_cut.exists(li) || !l_cut[li] || l_addr[li] != ((p >= 0) ? p_addr[p] : addr))
+      fail($sformatf("line %0d was not seen cut after its first beat", li));
+    if (probe >= 0) begin
+      wait_verdicts();
+      if (r_k[probe] != l_j[li] - 2)
+        fail($sformatf("miss of %h taken at %0d, not two edges before beat 0 at %0d",
+                       p_addr[p], trace_edge(r_k[probe]), trace_edge(l_j[li])));
+      else if (r_code[probe] != FORWARD)
+        fail($sformatf("miss of %h at the LM of its cut line got verdict %0d, expected FORWARD", p_addr[p], r_code[probe]));
+    end
+  endtask
+
+  // A complete line for a parking whose cut line returned it is dropped
+  task automatic late_line(input int p, input logic [1:0] kind);
+    int li;
+    li = line_count;
+    if (kind == WRITEBACK) release_line(p, 1'b0);
+    else void'(line_push(kind, {1'(p_gen[p]), 5'(p_entry[p]), 4'(p_bank[p])}, p_addr[p]));
+    while (lsend_q.size() > 0 || sender_mid) step();
+    steps(8);
+    if (line_count <= li || l_addr[li] != p_addr[p] || l_cut[li])
+      fail($sformatf("complete line for %h was not taken", p_addr[p]));
+    else if (!line_park.exists(li) || line_park[li] != -1)
+      fail($sformatf("complete line for %h after its cut line was not dropped", p_addr[p]));
+  endtask
+
+  task automatic dropped_delta(input logic [31:0] dropped_start, input int expected, input string what);
+    logic [31:0] value;
+    steps(16);
+    axi_read(REG_DROPPED, value);
+    if (value - dropped_start != 32'(expected))
+      fail($sformatf("%s: DROPPED went up by %0d, expected %0d", what, value - dropped_start, expected));
+  endtask
+
+  task automatic test_cut_line();
+    logic [1:0] kinds [3];
+    logic [31:0] dropped_start;
+    int b;
+    int p;
+    int previous;
+    int li;
+    int returned;
+    int guard;
+    power_up();
+    wait_link_up();
+    setup_registers(32'h0000_0023, 32'h0000_0000);
+    latency_checked = 1'b1;
+    kinds = '{WRITEBACK, SNOOP_DATA, SNOOP_NODATA};
+    b = seed % banks;
+
+    for (int round = 0; round < 6; round++) begin
+      logic [1:0] kind;
+      kind = kinds[round % 3];
+
+      // a complete line through the buffer slot first, so that stale data of it would show in a copy
+      park_line(fresh_address(b), CUT_WAITERS, previous);
+      if (previous < 0) fail("line did not park ahead of the cut line");
+      else release_line(previous, round % 2 == 1);
+      drain();
+
+      park_line(fresh_address(b), CUT_WAITERS, p);
+      wait_verdicts();
+      steps(8);
+      if (p < 0 || p_count[p] != CUT_WAITERS) begin
+        fail($sformatf("round %0d: line did not park with %0d waiters", round, CUT_WAITERS));
+        continue;
+      end
+      axi_read(REG_DROPPED, dropped_start);
+      cut_after_first(p, kind, '0, 20 + $urandom % 21, 0, li);
+      guard = 0;
+      while (p_unobs[p] > 0 && guard < 200) begin
+        step();
+        guard++;
+      end
+      if (line_park[li] != -1 || p_fate[p] != FATE_RETURN)
+        fail($sformatf("round %0d: cut line of kind %0d did not return its parking", round, kind));
+      returned = 0;
+      foreach (w_park[s]) if (w_park[s] == p && w_out[s] == OUT_RETURN) returned++;
+      if (returned != CUT_WAITERS)
+        fail($sformatf("round %0d: %0d of %0d waiters of the cut line got RETURN", round, returned, CUT_WAITERS));
+      late_line(p, kind);
+      dropped_delta(dropped_start, 2, $sformatf("round %0d, cut line of kind %0d and the complete line after it", round, kind));
+    end
+
+    // A cut writeback of a line that is not parked writes no history, so misses of that line taken
+    // right after it still park
+    for (int round = 0; round < 2; round++) begin
+      logic [45:0] a;
+      int first;
+      a = fresh_address(b);
+      axi_read(REG_DROPPED, dropped_start);
+      first = next_seq;
+      cut_after_first(-1, WRITEBACK, a, 20 + $urandom % 21, 2, li);
+      wait_verdicts();
+      if (r_code[first] != PARK_SNOOP)
+        fail($sformatf("miss after a cut writeback got verdict %0d, expected PARK_SNOOP", r_code[first]));
+      dropped_delta(dropped_start, 1, "cut writeback of a line not parked");
+      drain();
+    end
+
+    drain();
+    check_line_credits_settled();
+    check_counters();
+  endtask
+
   task automatic test_xcheck();
     power_up();
     wait_link_up();
@@ -3138,6 +3295,7 @@ module oarlock_tb;
       "random": test_random();
       "predict": test_predict();
       "release": test_release();
+      "cut_line": test_cut_line();
       "xcheck": test_xcheck();
       default: fail($sformatf("unknown test %s", name));
     endcase
@@ -3217,6 +3375,8 @@ module oarlock_tb;
     sender_hold = 1'b0;
     sender_up = 1'b0;
     sender_garbage = 1'b0;
+    sender_mimic = -1;
+    mimic_beats = 0;
     rsp_credit = 1'b0;
     rsp_rx_up = 1'b0;
     rcv_outstanding = 0;
