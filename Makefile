@@ -102,6 +102,7 @@ own-checks-eco:
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || { echo "FAIL checks (ECO)"; status=1; }; \
 	$(MAKE) --no-print-directory equiv NETLIST=$(ECO_LAYOUT)/6_final.v EQUIV_BUILD=$(EQUIV_BUILD)-eco \
 	  || { echo "FAIL equiv (ECO)"; status=1; }; \
+	$(MAKE) --no-print-directory check-eco-frozen check-eco-frozen-selftest || { echo "FAIL frozen list (ECO)"; status=1; }; \
 	exit $$status
 
 # From a clean build: the base to GDS, the ECO revision from its database, the 1.2 GHz grade, the views

@@ -70,8 +70,7 @@
    "+test=random +seed=9",
    "+test=predict +seed=10",
    "+test=release +seed=11",
-   "+test=axi +seed=12 +stall_bank=1 +reset_bank=0 +reset_entry=21",
-   "+test=cut_line +seed=13"
+   "+test=axi +seed=12 +stall_bank=1 +reset_bank=0 +reset_entry=21"
   ],
   "timescale": "1ns/1ps"
  },

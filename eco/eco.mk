@@ -36,3 +36,27 @@ $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb flow/gds.py
 	$(GDS_RUN) -rd def_in=$(ECO_LAYOUT)/6_final.def -rd top=$(DESIGN) -rd tech=$(LAYER_MAP) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -rd out=$@ -r flow/gds.py > $(ECO_LAYOUT)/6_gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/6_gds.log; exit 1; }
+
+# The frozen exceptions of the revision name the response port's buffers in the base layout
+.PHONY: eco-frozen-list check-eco-frozen check-eco-frozen-selftest
+
+eco-frozen-list:
+	python3 scripts/rsp_port_buffers.py --def $(BASE)/6_final.def --toml signoff/oarlock_eco.toml
+
+check-eco-frozen:
+	python3 scripts/rsp_port_buffers.py --def $(BASE)/6_final.def --toml signoff/oarlock_eco.toml --check
+
+# A list with one line port buffer added must fail
+check-eco-frozen-selftest:
+	@mkdir -p $(BUILD)/checks-eco
+	@name=$$(python3 scripts/rsp_port_buffers.py --def $(BASE)/6_final.def --toml signoff/oarlock_eco.toml \
+	  --prefix lin_ --list | head -1); \
+	test -n "$$name" || { echo "FAIL check-eco-frozen-selftest: no line port buffer found"; exit 1; }; \
+	sed "s/^except = \[\"rsp_\*\",/except = [\"rsp_*\", \"$$name\",/" signoff/oarlock_eco.toml \
+	  > $(BUILD)/checks-eco/frozen_lin_buffer.toml; \
+	grep -q "\"$$name\"" $(BUILD)/checks-eco/frozen_lin_buffer.toml \
+	  || { echo "FAIL check-eco-frozen-selftest: $$name not added"; exit 1; }; \
+	if python3 scripts/rsp_port_buffers.py --def $(BASE)/6_final.def \
+	  --toml $(BUILD)/checks-eco/frozen_lin_buffer.toml --check; then \
+	  echo "FAIL check-eco-frozen passed a list with line port buffer $$name"; exit 1; \
+	else echo "PASS check-eco-frozen fails on a list with line port buffer $$name"; fi

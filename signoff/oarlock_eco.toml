@@ -19,8 +19,46 @@ gds = "$eco/6_final.gds"
 [frozen]
 start = "$base/6_final.def"
 keep = ["logic", "clock_tree", "outline", "pin_order", "placement"]
-except = ["rsp_*", "input*", "output*", "rebuffer14393"]
-reason = "the response port moves from the north edge to the east edge, and its port buffers follow it: input* and output* from the base's buffer_ports, and rebuffer14393, which the base's repair on the global routes put between rsp_credit and its input buffer, so that it is that port's only load and the buffer the ECO moves (run S3)"
+# begin generated: scripts/rsp_port_buffers.py from the base's 6_final.def
+except = ["rsp_*",
+  "input14870", "input14871", "output14942", "output14943", "output14944", "output14945", "output14946", "output14947",
+  "output14948", "output14949", "output14950", "output14951", "output14952", "output14953", "output14954", "output14955",
+  "output14956", "output14957", "output14958", "output14959", "output14960", "output14961", "output14962", "output14963",
+  "output14964", "output14965", "output14966", "output14967", "output14968", "output14969", "output14970", "output14971",
+  "output14972", "output14973", "output14974", "output14975", "output14976", "output14977", "output14978", "output14979",
+  "output14980", "output14981", "output14982", "output14983", "output14984", "output14985", "output14986", "output14987",
+  "output14988", "output14989", "output14990", "output14991", "output14992", "output14993", "output14994", "output14995",
+  "output14996", "output14997", "output14998", "output14999", "output15000", "output15001", "output15002", "output15003",
+  "output15004", "output15005", "output15006", "output15007", "output15008", "output15009", "output15010", "output15011",
+  "output15012", "output15013", "output15014", "output15015", "output15016", "output15017", "output15018", "output15019",
+  "output15020", "output15021", "output15022", "output15023", "output15024", "output15025", "output15026", "output15027",
+  "output15028", "output15029", "output15030", "output15031", "output15032", "output15033", "output15034", "output15035",
+  "output15036", "output15037", "output15038", "output15039", "output15040", "output15041", "output15042", "output15043",
+  "output15044", "output15045", "output15046", "output15047", "output15048", "output15049", "output15050", "output15051",
+  "output15052", "output15053", "output15054", "output15055", "output15056", "output15057", "output15058", "output15059",
+  "output15060", "output15061", "output15062", "output15063", "output15064", "output15065", "output15066", "output15067",
+  "output15068", "output15069", "output15070", "output15071", "output15072", "output15073", "output15074", "output15075",
+  "output15076", "output15077", "output15078", "output15079", "output15080", "output15081", "output15082", "output15083",
+  "output15084", "output15085", "output15086", "output15087", "output15088", "output15089", "output15090", "output15091",
+  "output15092", "output15093", "output15094", "output15095", "output15096", "output15097", "output15098", "output15099",
+  "output15100", "output15101", "output15102", "output15103", "output15104", "output15105", "output15106", "output15107",
+  "output15108", "output15109", "output15110", "output15111", "output15112", "output15113", "output15114", "output15115",
+  "output15116", "output15117", "output15118", "output15119", "output15120", "output15121", "output15122", "output15123",
+  "output15124", "output15125", "output15126", "output15127", "output15128", "output15129", "output15130", "output15131",
+  "output15132", "output15133", "output15134", "output15135", "output15136", "output15137", "output15138", "output15139",
+  "output15140", "output15141", "output15142", "output15143", "output15144", "output15145", "output15146", "output15147",
+  "output15148", "output15149", "output15150", "output15151", "output15152", "output15153", "output15154", "output15155",
+  "output15156", "output15157", "output15158", "output15159", "output15160", "output15161", "output15162", "output15163",
+  "output15164", "output15165", "output15166", "output15167", "output15168", "output15169", "output15170", "output15171",
+  "output15172", "output15173", "output15174", "output15175", "output15176", "output15177", "output15178", "output15179",
+  "output15180", "output15181", "output15182", "output15183", "output15184", "output15185", "output15186", "output15187",
+  "output15188", "output15189", "output15190", "output15191", "output15192", "output15193", "output15194", "output15195",
+  "output15196", "output15197", "output15198", "output15199", "output15200", "output15201", "output15202", "output15203",
+  "output15204", "output15205", "output15206", "output15207", "output15208", "output15209", "output15210", "output15211",
+  "output15212", "output15213", "output15214", "output15215", "output15216", "output15217", "output15218", "output15219",
+  "output15220", "output15221", "output15222", "output15223"]
+# end generated
+reason = "the response port moves from the north edge to the east edge, and the buffers between its pins and their registers follow it; the list names each buffer that the base has on an rsp_ port's net and on through single buffers up to that port's own input or output buffer, generated from the base's routed layout by scripts/rsp_port_buffers.py and checked against it by make check-eco-frozen"
 
 # Modes, with the revision's own budgets
 [[mode]]
