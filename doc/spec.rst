@@ -1216,7 +1216,14 @@ test=xcheck, which ``make xcheck`` runs as a four-state simulation.
                      a change of owner, and two lines meeting in one filter
                      row or sharing a predictor tag
    test=release      one bank draining alone, 10 waiters in 20 response
-                     cycles, in the last bank and in bank 0
+                     cycles, in the last bank and in bank 0, then cut lines:
+                     a WRITEBACK, a SNOOP_DATA and a SNOOP_NODATA for a line
+                     with 3 waiters, each cut after beat 0 by lin_tx_up
+                     falling for 20 to 40 cycles with other data on lin_data,
+                     after a complete line through the same buffer slot and
+                     with a miss at DEC at the cut line's LM, then a complete
+                     line for the same parking (dropped), and cut WRITEBACKs
+                     of an unparked line with misses right after them
    axi, seed 12      test=axi with the directed cases (+stall_bank=1
                      +reset_bank=0 +reset_entry=21): every entry of bank 1
                      parked and released while response credits are
@@ -1225,13 +1232,6 @@ test=xcheck, which ``make xcheck`` runs as a four-state simulation.
                      taken at the edge before core_rst_n falls, which
                      allocates entry 21 at the first edge of the bank's
                      reset, and every entry of bank 0 parked after the reset
-   test=cut_line     a WRITEBACK, a SNOOP_DATA and a SNOOP_NODATA for a line
-                     with 3 waiters, each cut after beat 0 by lin_tx_up
-                     falling for 20 to 40 cycles with other data on lin_data,
-                     after a complete line through the same buffer slot and
-                     with a miss at DEC at the cut line's LM, then a complete
-                     line for the same parking (dropped), and cut WRITEBACKs
-                     of an unparked line with misses right after them
    test=xcheck       short traffic in which no control output may be unknown
                      after reset
    ================  ==========================================================

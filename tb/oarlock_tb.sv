@@ -3131,6 +3131,7 @@ module oarlock_tb;
     drain_rate();
     check_line_credits_settled();
     check_counters();
+    cut_lines();
   endtask
 
   // Lines cut between their beats. The sender goes down right after beat 0 of a line for the parking p
@@ -3197,7 +3198,9 @@ module oarlock_tb;
       fail($sformatf("%s: DROPPED went up by %0d, expected %0d", what, value - dropped_start, expected));
   endtask
 
-  task automatic test_cut_line();
+  // Cut lines after the release run's drain: six parked lines, each cut after beat 0 and then sent
+  // whole, and two cut writebacks of lines that are not parked
+  task automatic cut_lines();
     logic [1:0] kinds [3];
     logic [31:0] dropped_start;
     int b;
@@ -3206,10 +3209,6 @@ module oarlock_tb;
     int li;
     int returned;
     int guard;
-    power_up();
-    wait_link_up();
-    setup_registers(32'h0000_0023, 32'h0000_0000);
-    latency_checked = 1'b1;
     kinds = '{WRITEBACK, SNOOP_DATA, SNOOP_NODATA};
     b = seed % banks;
 
@@ -3263,6 +3262,28 @@ module oarlock_tb;
       drain();
     end
 
+    // A complete writeback of a line that is not parked, taken two edges after a miss of that line,
+    // meets the miss at DEC in the writeback's LX cycle and makes it FORWARD, in every bank
+    for (int bank = 0; bank < banks; bank++) begin
+      logic [45:0] a;
+      int probe;
+      a = fresh_address(bank);
+      probe = req_push(OP_MISS, 7'($urandom), 7'(3), a);
+      steps(2);
+      li = line_count;
+      void'(line_push(WRITEBACK, 10'($urandom), a));
+      while (lsend_q.size() > 0 || sender_mid) step();
+      wait_verdicts();
+      if (line_count <= li || l_addr[li] != a)
+        fail($sformatf("writeback of %h in bank %0d was not taken", a, bank));
+      else if (r_k[probe] != l_j[li] - 2)
+        fail($sformatf("miss of %h taken at %0d, not two edges before the writeback at %0d",
+                       a, trace_edge(r_k[probe]), trace_edge(l_j[li])));
+      else if (r_code[probe] != FORWARD)
+        fail($sformatf("miss of %h two edges before its writeback got verdict %0d, expected FORWARD", a, r_code[probe]));
+      drain();
+    end
+
     drain();
     check_line_credits_settled();
     check_counters();
@@ -3295,7 +3316,6 @@ module oarlock_tb;
       "random": test_random();
       "predict": test_predict();
       "release": test_release();
-      "cut_line": test_cut_line();
       "xcheck": test_xcheck();
       default: fail($sformatf("unknown test %s", name));
     endcase
