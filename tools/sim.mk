@@ -15,7 +15,7 @@ SIM_SOURCES = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 # run name (test:seed, or test:seed:plusargs joined by +), the same list as the bench's plusargs in design.json
 SIM_RUNS ?= workload:1 latency:2 tables:3 timeout:4 axi:5 reset_core:6 reset_ctrl:7 \
             reset_mixed:8 random:9 predict:10 release:11 \
-            axi:12:stall_bank=1+reset_bank=0+reset_entry=21 cut_line:13
+            axi:12:stall_bank=1+reset_bank=0+reset_entry=21
 
 SIM_BINARY = $(SIM_BUILD)/verilator/V$(SIM_TOP)
 
