@@ -61,6 +61,11 @@ S9    4 configurations, base      sign-off       +24.4     0        +9.1    0   
 S9    ECO revision                sign-off       +29.3     0        +9.1    n/a       0     35,742     117,108
 S9    1.2 GHz grade               sign-off       +16.8     0        +9.2    1         0     35,695     116,639
 S9    dense derivative            sign-off       +25.1     0        +9.7    24        0     35,680     115,865
+T3    lines cut between beats     bench          n/a       n/a      n/a     n/a       n/a   n/a        n/a
+S10   cut-line RTL, base          sign-off       +24.3     0        +8.7    2         0     35,744     117,288
+S10   ECO revision                sign-off       +25.5     0        +8.7    n/a       0     35,763     117,479
+S10   1.2 GHz grade               sign-off       +8.8      0        +4.1    2         0     35,766     117,601
+S10   dense derivative            routing        +11.4     0        +10.1   21        0     35,615     115,940
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
 Records
@@ -126,3 +131,9 @@ Records
 - ``s9_signoff.rst``: one clean ``make signoff`` of the base, the ECO
   revision, the 1.2 GHz grade and the dense derivative at commit ba53cc3,
   the derivative's area against the base's, and its release runs.
+- ``t3_cut_line.rst``: a line cut between its beats by the line sender's
+  reset, the mend that makes a line act only once its beat 1 is taken, and
+  its test in the release run.
+- ``s10_signoff.rst``: the four configurations rebuilt from the mended RTL at
+  commit 486075a, sign-off of the base, the ECO revision and the grade, and
+  the derivative's run that the out-of-memory killer ended.

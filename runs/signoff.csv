@@ -5,38 +5,38 @@ oarlock,bench_release_latency,5
 oarlock,bench_request_rate,1
 oarlock,bench_response_rate,1
 oarlock,bench_verdict_latency,6
-oarlock,cell_area_um2,17770.3
+oarlock,cell_area_um2,17781.3
 oarlock,core_area_um2,52113.1
 oarlock,die_area_um2,54131.9
 oarlock,excepted_endpoints,628
 oarlock,exceptions,8
-oarlock,hold_slack_ns,0.009101
+oarlock,hold_slack_ns,0.008729
 oarlock,max_delays_ns,5.476
 oarlock,period_ns,0.952
-oarlock,power_mw,148.939
-oarlock,setup_slack_ns,0.024397
-oarlock,synth_cells,97718
+oarlock,power_mw,149.702
+oarlock,setup_slack_ns,0.024272
+oarlock,synth_cells,97819
 oarlock,timed_endpoints,100759
-oarlock,wire_length_um,1.2043e+06
+oarlock,wire_length_um,1.20731e+06
 oarlock_1200,bench_cycles,3000
 oarlock_1200,bench_line_rate,1
 oarlock_1200,bench_release_latency,5
 oarlock_1200,bench_request_rate,1
 oarlock_1200,bench_response_rate,1
 oarlock_1200,bench_verdict_latency,6
-oarlock_1200,cell_area_um2,17732.1
+oarlock_1200,cell_area_um2,17803.3
 oarlock_1200,core_area_um2,52113.1
 oarlock_1200,die_area_um2,54131.9
 oarlock_1200,excepted_endpoints,628
 oarlock_1200,exceptions,8
-oarlock_1200,hold_slack_ns,0.009192
+oarlock_1200,hold_slack_ns,0.004134
 oarlock_1200,max_delays_ns,5.417
 oarlock_1200,period_ns,0.833
-oarlock_1200,power_mw,170.548
-oarlock_1200,setup_slack_ns,0.016764
-oarlock_1200,synth_cells,98220
+oarlock_1200,power_mw,169.767
+oarlock_1200,setup_slack_ns,0.008824
+oarlock_1200,synth_cells,98087
 oarlock_1200,timed_endpoints,100759
-oarlock_1200,wire_length_um,1.18783e+06
+oarlock_1200,wire_length_um,1.19492e+06
 oarlock_dense,bench_cycles,3000
 oarlock_dense,bench_line_rate,1
 oarlock_dense,bench_release_latency,5
@@ -62,17 +62,17 @@ oarlock_eco,bench_release_latency,5
 oarlock_eco,bench_request_rate,1
 oarlock_eco,bench_response_rate,1
 oarlock_eco,bench_verdict_latency,6
-oarlock_eco,cell_area_um2,17779.1
+oarlock_eco,cell_area_um2,17800.2
 oarlock_eco,core_area_um2,52113.1
 oarlock_eco,die_area_um2,54131.9
-oarlock_eco,eco_touched_cells,374
+oarlock_eco,eco_touched_cells,475
 oarlock_eco,excepted_endpoints,628
 oarlock_eco,exceptions,8
-oarlock_eco,hold_slack_ns,0.009101
+oarlock_eco,hold_slack_ns,0.008705
 oarlock_eco,max_delays_ns,5.476
 oarlock_eco,period_ns,0.952
-oarlock_eco,power_mw,149.046
-oarlock_eco,setup_slack_ns,0.029339
-oarlock_eco,synth_cells,97718
+oarlock_eco,power_mw,149.841
+oarlock_eco,setup_slack_ns,0.025485
+oarlock_eco,synth_cells,97819
 oarlock_eco,timed_endpoints,100759
-oarlock_eco,wire_length_um,1.21261e+06
+oarlock_eco,wire_length_um,1.21634e+06

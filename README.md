@@ -18,28 +18,50 @@ mesh runs at 1.2 GHz, has the same RTL, outline and pins.
 
 ## Status
 
-**After release 1.2: the dense derivative** (run D1,
-`runs/d1_dense_derivative.rst`; the specification's section Dense
-derivative). A derivative of the base revision for a processor version with
-a tighter mesh pitch has the same RTL, clocks, modes, budgets, pin edges and
-pin order on an outline at 70% starting utilization: a die of 258.39 x
-185.76 um (47,998 um2, 89% of the base's), with its own arrangement of
-tiles. Every check of our own passes on its layout except zero global
-routing overflow, which it misses by 24 tracks at the flow's seed (listed as
+**After release 1.2: lines cut between their beats** (runs T3 and S10,
+`runs/t3_cut_line.rst` and `runs/s10_signoff.rst`). A line now acts only
+once its beat 1 is taken at the edge after its beat 0. Before commit
+d4d4a19 a line whose beat 1 the line sender's reset had stopped was still
+released, and its waiters got copies with a beat 1 that was never sent as
+that line. A cut line is now dropped and counted in DROPPED, and a parked
+entry that it matches returns its waiters (the specification's section Line
+rules). The bench's release run cuts lines after its drain and fails on the
+RTL before the mend. The ECO revision's frozen check now excepts only the
+response port's pins and buffers, listed from the base's routed layout by
+`scripts/rsp_port_buffers.py` and held to it by `make check-eco-frozen`.
+
+All four configurations were rebuilt from this RTL in a fresh clone of
+commit 486075a with an empty build folder (run S10). `make signoff` built
+the four layouts, their views, our own checks and the added-cell counts in
+32 minutes. Every check of our own passed except zero global routing
+overflow, listed for all three full layouts: the base now ends 2 tracks
+over (`route_overflow`, new, since the base's zero held at this seed only),
+the grade 2 and the dense derivative 21. The base's sign-off run, inside
+`make signoff`, ended in SIGNOFF PASS with 28 checks. Its `sdc` check alone
+took 62 minutes on this machine, so the rest of make's sequence was stopped
+(make then exited 2), and the other three runs were started by hand on the
+same build with `--record` and `-j 4`, side by side. The ECO revision ended in SIGNOFF PASS with 29 checks,
+its frozen check included (its first run was ended by the out-of-memory
+killer while the grade's run shared the machine, and was repeated), and the
+grade with 28. The dense derivative's run did not finish: the out-of-memory
+killer ended it twice beside the others, and no time was left in the
+session for a run of its own, so the derivative is not signed off on this
+RTL. Release
+1.3 is not marked, because no `--release` run was made on this build.
+Release 1.2 below is the current release.
+
+**The dense derivative** (run D1, `runs/d1_dense_derivative.rst`; the
+specification's section Dense derivative). A derivative of the base
+revision for a processor version with a tighter mesh pitch has the same RTL,
+clocks, modes, budgets, pin edges and pin order on an outline at 70%
+starting utilization: a die of 258.39 x 185.76 um (47,998 um2, 89% of the
+base's), with its own arrangement of tiles. Every check of our own passes on
+its layout except zero global routing overflow, which it misses by 21
+tracks at the flow's seed in run S10 (24 in run S9, listed as
 `route_overflow_dense`, with five changes tried at causes and larger
-outlines measured). Release 1.3, with all four configurations, is not marked
-yet. In a fresh clone of commit ba53cc3 with an empty build folder and
-nothing else running, `make signoff` (run S9, `runs/s9_signoff.rst`)
-exited 0 in 151 minutes: it built all four layouts, every check of our own
-passed on each of them except zero global routing overflow on the grade (1
-track) and the derivative (24 tracks), both listed below, and its four
-sign-off runs ended in SIGNOFF PASS (base 28 checks, ECO revision 29, grade
-28, dense derivative 28). The base, the ECO revision and the grade came out
-equal to release 1.2's byte for byte. On the same build `signoff run
---release` ended in SIGNOFF PASS for the base (29 checks) and the dense
-derivative (29 checks), side by side with `-j 4`. The ECO revision's and the
-grade's release runs are still to run, so release 1.3 is not marked, and
-release 1.2 below is the current release.
+outlines measured). Run S9 (`runs/s9_signoff.rst`), a clean `make signoff`
+of commit ba53cc3 before the cut-line change, signed off all four
+configurations, with `--release` passing for the base and the derivative.
 
 **Release 1.2 is commit 8eb8c1b** (run S8, `runs/s8_release.rst`). It adds
 a 1.2 GHz speed grade of the base revision to the two 1.05 GHz revisions of
@@ -74,7 +96,7 @@ buildable from its commit:
   the placer's seed is a setting for screens.
 - `make signoff` and CI build and check the grade beside both revisions.
 
-![Routed layout of the 1.2 GHz grade, run S7 (commit 9a6a7ad, make flow-1200 with flow/picture.tcl): the base's floorplan and pins with the grade's own cells and wires](doc/images/oarlock_1200_routed.png)
+![Routed layout of the 1.2 GHz grade, run S10 (commit 486075a, make flow-1200 with flow/picture.tcl): the base's floorplan and pins with the grade's own cells and wires](doc/images/oarlock_1200_routed.png)
 
 Run T1 (`runs/t1_control_mutants.rst`), part of the release, put the bench
 top into a new module around the locked bench, with port checks in every run
@@ -85,8 +107,16 @@ under back-pressure (`make axi-overlap`).
 
 What stays open is listed in `signoff/pending`:
 
-- `route_overflow_1200`: the grade's global routing ends 1 track over the
-  adjusted capacity at the flow's seed, on one M4 gcell edge at the mouth of
+- `route_overflow` (new in run S10): the base's global routing ends 2 tracks
+  over the adjusted capacity at the flow's seed, on two M2 gcell edges in
+  the die margin over bank 4's filter macro, which reaches the core's north
+  edge. The response collector's beat crosses there from its registers
+  west of the macro to its pins east of it. Detailed routing leaves 0
+  markers. Holding the collector under its pins moved 82 to 418 tracks
+  elsewhere on the grade (run D1), so it was not tried again.
+- `route_overflow_1200`: the grade's global routing ends 2 tracks over in
+  run S10, on two gcell edges in the spine after the repair on the global
+  routes. Before the cut-line change it ended 1 track over, on one M4 gcell edge at the mouth of
   the slit between bank 2's waiter queue and line buffer, with free tracks
   there and 0 markers after detailed routing. Placer seeds 2 to 6 give 1, 6,
   11, 224 and 6 tracks. Closing the slits between stacked macros and routing
@@ -99,8 +129,9 @@ What stays open is listed in `signoff/pending`:
   cause (a placement weight on the release stage, the collector fenced in a
   band, the weight on bank 2 alone) cleared that edge but moved 13 to 418
   tracks elsewhere, so the grade is unchanged.
-- `route_overflow_dense`: the dense derivative's global routing ends 24
-  tracks over the adjusted capacity at the flow's seed, with free tracks on
+- `route_overflow_dense`: the dense derivative's global routing ends 21
+  tracks over the adjusted capacity at the flow's seed in run S10 (24 in
+  run S9), with free tracks on
   every such edge and 0 markers after detailed routing. Most lie in the
   spine by bank 1's line buffer, where the banks' response beats meet, and
   the rest are single tracks on M6 at macro pin edges. Seeds 1 to 6 give 24,
@@ -110,25 +141,28 @@ What stays open is listed in `signoff/pending`:
   outline measured at 0 tracks is the base's 62%.
 - `eco_port_budgets` (a fault of the sign-off command, version 1.6d): its
   `sdc` check does not hold the ECO revision to the revision's own line and
-  response budgets (476 and 495 ps). Six tries were made, with four
+  response budgets (476 and 495 ps). Seven tries were made, with four
   arrangements of the configuration, and each time the check passed an SDC
   at 450 and 480 ps (the fifth on the build of run S7). A sixth try, with
-  the fifth's arrangement during run S8, passed it again. The revision's
-  SDC carries 476 and 495 ps for the slack check, and our own budget check
+  the fifth's arrangement during run S8, passed it again, and so did a
+  seventh on a build of the cut-line RTL (3,983 s). The revision's SDC
+  carries 476 and 495 ps for the slack check, and our own budget check
   (`make check-budgets`) holds it to them.
 
 Weaknesses outside that list:
 
-- Zero overflow holds at the flow's placer seed. At seeds 2 to 6 the same
-  flow ends global routing 6, 3, 9, 2 and 3 tracks over (run R15's 4-thread
-  screen), so a change that moves the placement can bring a few tracks back.
+- The base's zero overflow held only at the flow's placer seed (at seeds 2
+  to 6, 6, 3, 9, 2 and 3 tracks in run R15's 4-thread screen), and the
+  cut-line change, which moved the placement, brought 2 tracks back (listed
+  as `route_overflow`).
   M6's reserve of 0.10 is an average over a gcell: in 1% of S3's gcells via
   landings took two or more of the 8.9 M6 tracks, and detailed routing is
   the judge there (0 markers in every run since R15).
-- The ECO configuration's frozen check names one base cell, rebuffer14393,
-  among its exceptions, so a rebuild of the base that names its repair
-  buffers otherwise needs that entry checked again (S5's base kept the
-  name).
+- The ECO configuration's frozen check names the base's response port
+  buffers by instance name (284 of them). A rebuild of the base that names
+  its buffers otherwise needs `make eco-frozen-list` and a new commit of
+  the list; `make check-eco-frozen`, part of `make own-checks-eco`, fails
+  until then.
 - The hand-off SDC names the reference register that the views' timer finds
   nearest the mean clock arrival. The sign-off command's own timer chose
   other registers, and with those the worst slack of a port group moved by
@@ -141,16 +175,16 @@ Weaknesses outside that list:
   which the ports show only after a core reset shorter than the specified
   minimum; and `read_done` stuck at 0 in the AXI read-address ready, which
   moves only the cycle at which axi_arready rises again, a cycle that the
-  interface leaves free. The locked bench's AXI master never presents an
+  interface leaves free. The main bench's AXI master never presents an
   address while a response waits, and its own rule there is stricter than
   the interface (run T1's record). The AXI port under back-pressure is
   tested by a separate bench top, `make axi-overlap` (run T2), which the
   sign-off command's bench and mutants checks do not run.
-- The grade meets its clock with less margin than the base: setup +16.8 ps
-  at sign-off, and at placer seeds 2 to 6 the tree stage misses by up to
-  33.5 ps before routing repairs it (run R16). Its core clock skew is 55.4 ps
-  at SS against 60 ps, because the tree builder clocks the SRAMs early on
-  this placement. Its static drop on VSS is 2.87%, 0.8 mV under the limit.
+- The grade meets its clock with less margin than the base: setup +8.8 ps
+  and hold +4.1 ps at sign-off in run S10 (+16.8 and +9.2 before the
+  cut-line change), and at placer seeds 2 to 6 the tree stage missed by up
+  to 33.5 ps before routing repaired it (run R16). Its static drop on VSS is
+  2.88%, about 0.8 mV under the limit.
 - The grade's SRAM input buffers are held to the grade; the base keeps the
   release's seven hold buffers described next.
 - The dense derivative's line wires share bank 0's channel with the wires of
@@ -169,46 +203,48 @@ because the tree builder's SLVT tree meets the insertion budget on the
 five-bank die. The narrower M6 straps of R13 raised the static drop from 1.68% and
 1.96% to 2.26% and 2.50% (limit 3%).
 
-![Routed base layout of run S5 (commit bb379aa, make picture): the signal wires over the SRAM columns, with the pins on the west, south and north edges](doc/images/oarlock_routed.png)
+![Routed base layout of run S10 (commit 486075a, make flow with flow/picture.tcl): the signal wires over the SRAM columns, with the pins on the west, south and north edges](doc/images/oarlock_routed.png)
 
 ![Placed dense derivative of run S9 (commit ba53cc3, make flow-dense with flow/picture.tcl): the base's tiles in the south row, two short tiles and one filter column in the north row, the collector band under the rsp pins at the north edge, and the closed slits in dark green](doc/images/oarlock_dense_placed.png)
 
 ## Targets and results
 
-Figures of run S9 (commit ba53cc3), which equal run S8's (release 1.2,
-commit 8eb8c1b) for the base, the ECO revision and the grade to the last
-digit: the sign-off command's reports for each configuration, our own checks
-on the same layouts, and the router's figures. The grade and the dense
+Figures of run S10 (commit 486075a) for the base, the ECO revision and the
+grade: the sign-off command's reports for each configuration, our own checks
+on the same layouts, and the router's figures. The dense derivative's
+sign-off run did not finish on that build, so its sign-off figures are run
+S9's (commit ba53cc3, before the cut-line change) and are marked so, while
+its own checks and router figures are S10's. The grade and the dense
 derivative are held to their own limits (`signoff/oarlock_1200.limits.toml`,
 `signoff/oarlock_dense.limits.toml`), and the derivative's limits are the
 base's with its own outline and utilization.
 
 | Target (requirements) | Limit | Base | ECO revision | 1.2 GHz grade (its own limits) | Dense derivative (its own limits) |
 |---|---|---|---|---| --- |
-| Core clock at SS, OCV 5%, 30 ps setup uncertainty | 952 ps | setup slack +24.4 ps | setup slack +29.3 ps; worst rsp output +72.4 ps | 833 ps: setup slack +16.8 ps | setup slack +25.1 ps |
-| Hold at FF and SS, 8 ps uncertainty | 0 ps | hold slack +9.1 ps | hold slack +9.1 ps | hold slack +9.2 ps | hold slack +9.7 ps |
-| Request and verdict budgets | 333 and 381 ps | met (sdc, slack) | met (sdc, slack) | 292 and 334 ps: met (sdc, slack) | met (sdc, slack) |
-| Line data budget, in and out | 381 ps (ECO 476 ps) | met (sdc, slack, own check) | met (slack, own check) | 334 ps: met (sdc, slack, own check) | met (sdc, slack, own check) |
-| Response budget, out and in | 400 ps (ECO 495 ps) | met (sdc, slack, own check) | met (slack, own check) | 350 ps: met (sdc, slack, own check) | met (sdc, slack, own check) |
-| Control (AXI) budget | 860 ps | met | met | 753 ps: met | met |
-| Core insertion delay at SS | 380 ps | 324.2 ps max, 300.8 mean (extracted, late arrival with 5% OCV) | 324.2 ps max, 300.9 mean | 325.2 ps max, 308.2 mean (extracted) | 310.0 ps max, 292.3 mean (extracted) |
-| Control insertion delay at SS | 450 ps | 317.9 ps max, 316.9 mean (extracted) | 317.9 ps max, 316.9 mean | 315.7 ps max, 313.4 mean (extracted) | 285.4 ps max, 283.8 mean (extracted) |
-| Clock skew over registers and SRAM clock pins | 60 ps | 39.9 ps at SS, 34.2 at FF (own report); 34.3 ps (sign-off) | 39.3 at SS, 34.0 at FF; 34.0 ps (sign-off) | 55.4 ps at SS, 39.5 at FF (own report) | 33.1 ps at SS, 30.2 at FF (own report); 32.5 ps (sign-off) |
-| SLVT share of cells | 28% | 8.2% | 8.2% | 14.5% | 9.2% |
-| Static IR drop per rail (SRAMs at 1.2 mW, estimate) | 3% | 2.26% VDD, 2.50% VSS | 2.26% VDD, 2.50% VSS | SRAMs at 1.38 mW: 2.58% VDD, 2.87% VSS | 1.62% VDD, 2.25% VSS (M7 straps at 10.8 um) |
-| Power on the workload (estimate) | none | 148.9 mW | 149.0 mW | 170.5 mW at 833 ps | 148.9 mW |
+| Core clock at SS, OCV 5%, 30 ps setup uncertainty | 952 ps | setup slack +24.3 ps | setup slack +25.5 ps | 833 ps: setup slack +8.8 ps | S9: setup slack +25.1 ps; S10 router +11.4 ps |
+| Hold at FF and SS, 8 ps uncertainty | 0 ps | hold slack +8.7 ps | hold slack +8.7 ps | hold slack +4.1 ps | S9: hold slack +9.7 ps; S10 router +10.1 ps |
+| Request and verdict budgets | 333 and 381 ps | met (sdc, slack) | met (sdc, slack) | 292 and 334 ps: met (sdc, slack) | met (own check; S9 sdc, slack) |
+| Line data budget, in and out | 381 ps (ECO 476 ps) | met (sdc, slack, own check) | met (slack, own check) | 334 ps: met (sdc, slack, own check) | met (own check; S9 sdc, slack) |
+| Response budget, out and in | 400 ps (ECO 495 ps) | met (sdc, slack, own check) | met (slack, own check) | 350 ps: met (sdc, slack, own check) | met (own check; S9 sdc, slack) |
+| Control (AXI) budget | 860 ps | met | met | 753 ps: met | met (own check) |
+| Core insertion delay at SS | 380 ps | 326.2 ps max, 308.3 mean (own report, extracted) | 326.1 ps max, 308.4 mean | 318.4 ps max, 301.4 mean | 323.3 ps max, 299.5 mean |
+| Control insertion delay at SS | 450 ps | 322.3 ps max, 319.6 mean | 322.3 ps max, 319.6 mean | 313.8 ps max, 312.8 mean | 293.0 ps max, 289.8 mean |
+| Clock skew over registers and SRAM clock pins | 60 ps | 33.1 ps at SS, 21.2 at FF (own report); 30.1 ps (sign-off) | 33.1 at SS, 21.0 at FF; 30.2 ps (sign-off) | 34.8 ps at SS, 25.6 at FF; 33.4 ps (sign-off) | 38.9 ps at SS, 32.0 at FF (own report) |
+| SLVT share of cells | 28% | 8.8% | 8.8% | 11.4% | 8.1% |
+| Static IR drop per rail (SRAMs at 1.2 mW, estimate) | 3% | 2.26% VDD, 2.51% VSS | 2.26% VDD, 2.51% VSS | SRAMs at 1.38 mW: 2.59% VDD, 2.88% VSS | S9: 1.62% VDD, 2.25% VSS (M7 straps at 10.8 um) |
+| Power on the workload (estimate) | none | 149.7 mW | 149.8 mW | 169.8 mW at 833 ps | S9: 148.9 mW |
 | Outline, fixed at RTL freeze | 54,050 to 54,215 um2 | 54,132 um2 (274.266 x 197.37 um) | same | same outline and pins | 47,700 to 48,300 um2: 47,999 um2 (258.39 x 185.76 um) |
-| Starting utilization | 62% (61.5 to 63.5) | 61.92% | same netlist | 62.00% (its own netlist) | 70% (69.55 to 70.45): 70.00%, the base's netlist |
-| Request, line and response rate | 0.99 | 1.00, 1.00, 1.00 | 1.00, 1.00, 1.00 | 1.00, 1.00, 1.00 (same bench) | 1.00, 1.00, 1.00 (same bench) |
+| Starting utilization | 62% (61.5 to 63.5) | 61.94% | same netlist | 62.02% (its own netlist) | 70% (69.55 to 70.45): 70.02%, the base's netlist |
+| Request, line and response rate | 0.99 | 1.00, 1.00, 1.00 | 1.00, 1.00, 1.00 | 1.00, 1.00, 1.00 (same bench) | same bench |
 | Verdict latency | 7 cycles | 6 | 6 | 6 | 6 |
 | Release latency (first beat) | 6 cycles | 5 | 5 | 5 | 5 |
-| Cells as placed (planned about 85,000) | nearest legal BANKS | 117,018 placed, 97,718 synthesized | 117,108 placed | 116,639 placed, 98,220 synthesized | 115,865 placed, 97,718 synthesized |
-| Touched cells (added, resized, moved) | 2,500 | n/a | 374 (90 added, 284 moved) | n/a | n/a |
+| Cells as placed (planned about 85,000) | nearest legal BANKS | 117,288 placed, 97,819 synthesized | 117,479 placed | 117,601 placed, 98,087 synthesized | 115,940 placed, 97,819 synthesized |
+| Touched cells (added, resized, moved) | 2,500 | n/a | 475 (191 added, 284 moved) | n/a | n/a |
 | Signal layers | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Router markers, sign-off DRC and LVS | clean | 0, drc and lvs pass | 0, drc and lvs pass | 0, drc and lvs pass | 0, drc and lvs pass |
-| Global routing overflow | 0 | 0 tracks | not rerouted globally | 1 track (open, `route_overflow_1200`) | 24 tracks (open, `route_overflow_dense`) |
-| Equivalence with the RTL | proved | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (run T1) | same bench | same bench | same bench |
+| Router markers, sign-off DRC and LVS | clean | 0, drc and lvs pass | 0, drc and lvs pass | 0, drc and lvs pass | 0 markers (S10); S9 drc and lvs pass |
+| Global routing overflow | 0 | 2 tracks (open, `route_overflow`) | not rerouted globally | 2 tracks (open, `route_overflow_1200`) | 21 tracks (open, `route_overflow_dense`) |
+| Equivalence with the RTL | proved | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass | exit 0 (own check); S9 equiv and rtl pass |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | same bench | same bench | same bench |
 | Line and branch coverage | 90% | 99.6% and 99.2% | same bench | same bench | same bench |
 
 ## Building
@@ -249,7 +285,8 @@ route check, equivalence, our own checks and `signoff run --early`, and the same
 are left to `make signoff` (94 minutes on 15 cores in run S5, 84 in run S6
 for two configurations; in run S8 `make signoff` took 118 minutes for the
 three configurations, and in run S9 151 minutes for the four, alone on the
-machine). With the dense derivative, CI was not run by hand; its part of
+machine; in run S10 the base's sign-off run alone took 62 minutes, most of it
+in the `sdc` check, so the other three were run by hand side by side). With the dense derivative, CI was not run by hand; its part of
 `make ci` was run step by step on a development build (run S9's record). `.ci/run` passed
 in a fresh clone of commit 76a6f31 (release 1.2 with the AXI back-pressure
 bench) with an empty HOME in 23 minutes on an otherwise idle machine (run
