@@ -65,7 +65,7 @@ T3    lines cut between beats     bench          n/a       n/a      n/a     n/a 
 S10   cut-line RTL, base          sign-off       +24.3     0        +8.7    2         0     35,744     117,288
 S10   ECO revision                sign-off       +25.5     0        +8.7    n/a       0     35,763     117,479
 S10   1.2 GHz grade               sign-off       +8.8      0        +4.1    2         0     35,766     117,601
-S10   dense derivative            routing        +11.4     0        +10.1   21        0     35,615     115,940
+S10   dense derivative            sign-off       +23.3     0        +10.0   21        0     35,615     115,940
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
 Records

@@ -19,8 +19,11 @@ killer at 21:13, 53 minutes in, while the grade's run shared the machine
 (42 GB in use), and was started again at 21:19. The dense derivative's run
 was started twice beside them, with a higher out-of-memory score so that the
 killer would take it first, and the killer ended it both times, about 7
-minutes in. No time was left in the session for a run of its own,
-so the derivative is not signed off on this build.
+minutes in. It was run again alone on the same build and in the same clone
+the next day, started at 00:13 UTC on 2026-12-26, and took 94 minutes. Only
+an ``--only sdc`` run of the ECO revision (the eco_port_budgets row in
+``signoff/pending``, tried an eighth time) and short simulator runs shared
+the machine, and memory peaked at 38.2 GB.
 
 Results
 -------
@@ -30,6 +33,7 @@ Results
    SIGNOFF PASS oarlock: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS oarlock_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS oarlock_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS oarlock_dense: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Every check of our own passed on each layout except zero global routing
 overflow, which the route check reads as listed on all three full
@@ -80,13 +84,30 @@ overflow (tracks)           0                2                n/a              n
 
 The grade lost 8 ps of setup and 5 ps of hold margin, and its skew fell by
 20 ps, because its placement and tree came out differently. Its worst
-paths were not read again in this run. The dense derivative's own figures
-in run S10 are 11.4 ps of setup and 10.1 ps of hold on the router's timer,
-38.9 ps of skew at SS, 8.1% SLVT and 115,940 placed cells.
+paths were not read again in this run.
+
+The dense derivative, against run S9 at its own limits:
+
+==========================  ===============  ===============
+Figure                      Dense S9         Dense S10
+==========================  ===============  ===============
+setup slack (ps)            +25.1            +23.3
+hold slack (ps)             +9.7             +10.0
+clock skew, sign-off (ps)   32.5             38.0
+VSS drop                    2.25%            2.23%
+power (mW)                  148.9            148.1
+placed cells                115,865          115,940
+overflow (tracks)           24               21
+==========================  ===============  ===============
+
+Its own clock report reads 38.9 ps of skew at SS and 32.0 at FF, and 8.1%
+of its cells are SLVT. Its router figures were 11.4 ps of setup and 10.1 ps
+of hold, so sign-off read 12 ps more setup margin than the router's timer
+on this layout. Its mutants draw caught 29 of 30 and 18 of 20 in control, with coverage of
+99.6% of lines and 99.2% of branches, as on the base.
 
 The ECO revision moved the same 284 response port buffers as before, and
 its repair added 191 cells (90 in S9), with none resized.
 
-``runs/signoff.csv`` holds the base's, the ECO revision's and the grade's
-figures as ``--record`` wrote them in this run. The derivative's rows are
-still run S9's.
+``runs/signoff.csv`` holds the four configurations' figures as
+``--record`` wrote them in this run.

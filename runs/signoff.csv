@@ -43,19 +43,19 @@ oarlock_dense,bench_release_latency,5
 oarlock_dense,bench_request_rate,1
 oarlock_dense,bench_response_rate,1
 oarlock_dense,bench_verdict_latency,6
-oarlock_dense,cell_area_um2,17716.5
+oarlock_dense,cell_area_um2,17652.2
 oarlock_dense,core_area_um2,46098.5
 oarlock_dense,die_area_um2,47998.5
 oarlock_dense,excepted_endpoints,628
 oarlock_dense,exceptions,8
-oarlock_dense,hold_slack_ns,0.009737
+oarlock_dense,hold_slack_ns,0.010023
 oarlock_dense,max_delays_ns,5.476
 oarlock_dense,period_ns,0.952
-oarlock_dense,power_mw,148.922
-oarlock_dense,setup_slack_ns,0.02511
-oarlock_dense,synth_cells,97718
+oarlock_dense,power_mw,148.107
+oarlock_dense,setup_slack_ns,0.023293
+oarlock_dense,synth_cells,97819
 oarlock_dense,timed_endpoints,100759
-oarlock_dense,wire_length_um,1.16558e+06
+oarlock_dense,wire_length_um,1.15127e+06
 oarlock_eco,bench_cycles,3000
 oarlock_eco,bench_line_rate,1
 oarlock_eco,bench_release_latency,5

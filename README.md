@@ -43,10 +43,10 @@ took 62 minutes on this machine, so the rest of make's sequence was stopped
 same build with `--record` and `-j 4`, side by side. The ECO revision ended in SIGNOFF PASS with 29 checks,
 its frozen check included (its first run was ended by the out-of-memory
 killer while the grade's run shared the machine, and was repeated), and the
-grade with 28. The dense derivative's run did not finish: the out-of-memory
-killer ended it twice beside the others, and no time was left in the
-session for a run of its own, so the derivative is not signed off on this
-RTL. Release
+grade with 28. The dense derivative's run was ended twice by the
+out-of-memory killer beside the others, and was run again alone on the same
+build the next day: SIGNOFF PASS with 28 checks (setup +23.3 ps, hold
++10.0 ps). So all four configurations are signed off on this RTL. Release
 1.3 is not marked, because no `--release` run was made on this build.
 Release 1.2 below is the current release.
 
@@ -209,30 +209,29 @@ five-bank die. The narrower M6 straps of R13 raised the static drop from 1.68% a
 
 ## Targets and results
 
-Figures of run S10 (commit 486075a) for the base, the ECO revision and the
-grade: the sign-off command's reports for each configuration, our own checks
-on the same layouts, and the router's figures. The dense derivative's
-sign-off run did not finish on that build, so its sign-off figures are run
-S9's (commit ba53cc3, before the cut-line change) and are marked so, while
-its own checks and router figures are S10's. The grade and the dense
+Figures of run S10 (commit 486075a) for all four configurations: the
+sign-off command's reports for each configuration, our own checks on the
+same layouts, and the router's figures. The derivative's sign-off run on
+that build was repeated alone after two runs that the out-of-memory killer
+ended (`runs/s10_signoff.rst`). The grade and the dense
 derivative are held to their own limits (`signoff/oarlock_1200.limits.toml`,
 `signoff/oarlock_dense.limits.toml`), and the derivative's limits are the
 base's with its own outline and utilization.
 
 | Target (requirements) | Limit | Base | ECO revision | 1.2 GHz grade (its own limits) | Dense derivative (its own limits) |
 |---|---|---|---|---| --- |
-| Core clock at SS, OCV 5%, 30 ps setup uncertainty | 952 ps | setup slack +24.3 ps | setup slack +25.5 ps | 833 ps: setup slack +8.8 ps | S9: setup slack +25.1 ps; S10 router +11.4 ps |
-| Hold at FF and SS, 8 ps uncertainty | 0 ps | hold slack +8.7 ps | hold slack +8.7 ps | hold slack +4.1 ps | S9: hold slack +9.7 ps; S10 router +10.1 ps |
-| Request and verdict budgets | 333 and 381 ps | met (sdc, slack) | met (sdc, slack) | 292 and 334 ps: met (sdc, slack) | met (own check; S9 sdc, slack) |
-| Line data budget, in and out | 381 ps (ECO 476 ps) | met (sdc, slack, own check) | met (slack, own check) | 334 ps: met (sdc, slack, own check) | met (own check; S9 sdc, slack) |
-| Response budget, out and in | 400 ps (ECO 495 ps) | met (sdc, slack, own check) | met (slack, own check) | 350 ps: met (sdc, slack, own check) | met (own check; S9 sdc, slack) |
-| Control (AXI) budget | 860 ps | met | met | 753 ps: met | met (own check) |
+| Core clock at SS, OCV 5%, 30 ps setup uncertainty | 952 ps | setup slack +24.3 ps | setup slack +25.5 ps | 833 ps: setup slack +8.8 ps | setup slack +23.3 ps |
+| Hold at FF and SS, 8 ps uncertainty | 0 ps | hold slack +8.7 ps | hold slack +8.7 ps | hold slack +4.1 ps | hold slack +10.0 ps |
+| Request and verdict budgets | 333 and 381 ps | met (sdc, slack) | met (sdc, slack) | 292 and 334 ps: met (sdc, slack) | met (sdc, slack) |
+| Line data budget, in and out | 381 ps (ECO 476 ps) | met (sdc, slack, own check) | met (slack, own check) | 334 ps: met (sdc, slack, own check) | met (sdc, slack, own check) |
+| Response budget, out and in | 400 ps (ECO 495 ps) | met (sdc, slack, own check) | met (slack, own check) | 350 ps: met (sdc, slack, own check) | met (sdc, slack, own check) |
+| Control (AXI) budget | 860 ps | met | met | 753 ps: met | met |
 | Core insertion delay at SS | 380 ps | 326.2 ps max, 308.3 mean (own report, extracted) | 326.1 ps max, 308.4 mean | 318.4 ps max, 301.4 mean | 323.3 ps max, 299.5 mean |
 | Control insertion delay at SS | 450 ps | 322.3 ps max, 319.6 mean | 322.3 ps max, 319.6 mean | 313.8 ps max, 312.8 mean | 293.0 ps max, 289.8 mean |
-| Clock skew over registers and SRAM clock pins | 60 ps | 33.1 ps at SS, 21.2 at FF (own report); 30.1 ps (sign-off) | 33.1 at SS, 21.0 at FF; 30.2 ps (sign-off) | 34.8 ps at SS, 25.6 at FF; 33.4 ps (sign-off) | 38.9 ps at SS, 32.0 at FF (own report) |
+| Clock skew over registers and SRAM clock pins | 60 ps | 33.1 ps at SS, 21.2 at FF (own report); 30.1 ps (sign-off) | 33.1 at SS, 21.0 at FF; 30.2 ps (sign-off) | 34.8 ps at SS, 25.6 at FF; 33.4 ps (sign-off) | 38.9 ps at SS, 32.0 at FF (own report); 38.0 ps (sign-off) |
 | SLVT share of cells | 28% | 8.8% | 8.8% | 11.4% | 8.1% |
-| Static IR drop per rail (SRAMs at 1.2 mW, estimate) | 3% | 2.26% VDD, 2.51% VSS | 2.26% VDD, 2.51% VSS | SRAMs at 1.38 mW: 2.59% VDD, 2.88% VSS | S9: 1.62% VDD, 2.25% VSS (M7 straps at 10.8 um) |
-| Power on the workload (estimate) | none | 149.7 mW | 149.8 mW | 169.8 mW at 833 ps | S9: 148.9 mW |
+| Static IR drop per rail (SRAMs at 1.2 mW, estimate) | 3% | 2.26% VDD, 2.51% VSS | 2.26% VDD, 2.51% VSS | SRAMs at 1.38 mW: 2.59% VDD, 2.88% VSS | 1.62% VDD, 2.23% VSS (M7 straps at 10.8 um) |
+| Power on the workload (estimate) | none | 149.7 mW | 149.8 mW | 169.8 mW at 833 ps | 148.1 mW |
 | Outline, fixed at RTL freeze | 54,050 to 54,215 um2 | 54,132 um2 (274.266 x 197.37 um) | same | same outline and pins | 47,700 to 48,300 um2: 47,999 um2 (258.39 x 185.76 um) |
 | Starting utilization | 62% (61.5 to 63.5) | 61.94% | same netlist | 62.02% (its own netlist) | 70% (69.55 to 70.45): 70.02%, the base's netlist |
 | Request, line and response rate | 0.99 | 1.00, 1.00, 1.00 | 1.00, 1.00, 1.00 | 1.00, 1.00, 1.00 (same bench) | same bench |
@@ -241,10 +240,10 @@ base's with its own outline and utilization.
 | Cells as placed (planned about 85,000) | nearest legal BANKS | 117,288 placed, 97,819 synthesized | 117,479 placed | 117,601 placed, 98,087 synthesized | 115,940 placed, 97,819 synthesized |
 | Touched cells (added, resized, moved) | 2,500 | n/a | 475 (191 added, 284 moved) | n/a | n/a |
 | Signal layers | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Router markers, sign-off DRC and LVS | clean | 0, drc and lvs pass | 0, drc and lvs pass | 0, drc and lvs pass | 0 markers (S10); S9 drc and lvs pass |
+| Router markers, sign-off DRC and LVS | clean | 0, drc and lvs pass | 0, drc and lvs pass | 0, drc and lvs pass | 0, drc and lvs pass |
 | Global routing overflow | 0 | 2 tracks (open, `route_overflow`) | not rerouted globally | 2 tracks (open, `route_overflow_1200`) | 21 tracks (open, `route_overflow_dense`) |
-| Equivalence with the RTL | proved | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass | exit 0 (own check); S9 equiv and rtl pass |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | same bench | same bench | same bench |
+| Equivalence with the RTL | proved | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | same bench | same bench | 29 of 30, 18 of 20 |
 | Line and branch coverage | 90% | 99.6% and 99.2% | same bench | same bench | same bench |
 
 ## Building
