@@ -1223,7 +1223,14 @@ test=xcheck, which ``make xcheck`` runs as a four-state simulation.
                      after a complete line through the same buffer slot and
                      with a miss at DEC at the cut line's LM, then a complete
                      line for the same parking (dropped), and cut WRITEBACKs
-                     of an unparked line with misses right after them
+                     of an unparked line with misses right after them, then
+                     cut lines of each kind for lines with 2 to 4 waiters,
+                     their LM from 3 edges before to 3 after the DEC edge of
+                     a CANCEL of the same line, and the same against the
+                     entry's timeout at TIMEOUT[15:8] = 1, and at the tick
+                     with TIMEOUT[15:8] = 2, each followed by a complete line
+                     (dropped) and a DROPPED read. The tick is found from
+                     misses of a parked line deciding one per edge around it
    axi, seed 12      test=axi with the directed cases (+stall_bank=1
                      +reset_bank=0 +reset_entry=21): every entry of bank 1
                      parked and released while response credits are

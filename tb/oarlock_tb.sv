@@ -15,6 +15,8 @@ module oarlock_tb;
   localparam int RELEASE_LIMIT = 6;
   localparam int RESET_CYCLES = 32;
   localparam int CUT_WAITERS = 3;
+  localparam int TICK_CYCLES = 256;
+  localparam int TICK_SEARCH = 24;
 
   localparam logic [2:0] OP_MISS = 3'd0;
   localparam logic [2:0] OP_CANCEL = 3'd1;
@@ -3132,6 +3134,27 @@ module oarlock_tb;
     check_line_credits_settled();
     check_counters();
     cut_lines();
+    cut_line_races();
+  endtask
+
+  // The sender goes down right after the edge that took beat 0 of its current line and repeats that line's
+  // headers while it is down. li is the line's place in the line log.
+  function automatic void sender_cut(output int li);
+    li = line_count;
+    sender_up = 1'b0;
+    sender_garbage = 1'b1;
+    sender_mimic = sender_cur;
+    mimic_beats = 0;
+  endfunction
+
+  task automatic sender_back(input int down, input int li, input logic [45:0] addr);
+    steps(down);
+    sender_up = 1'b1;
+    sender_garbage = 1'b0;
+    sender_mimic = -1;
+    wait_link_up();
+    if (!l_cut.exists(li) || !l_cut[li] || l_addr[li] != addr)
+      fail($sformatf("line %0d was not seen cut after its first beat", li));
   endtask
 
   // Lines cut between their beats. The sender goes down right after beat 0 of a line for the parking p
@@ -3151,21 +3174,11 @@ module oarlock_tb;
     end
     id = line_push(kind, (kind == WRITEBACK) ? 10'($urandom) : tag, (p >= 0) ? p_addr[p] : addr);
     while (!(sender_mid && sender_cur == id)) step();
-    li = line_count;
-    sender_up = 1'b0;
-    sender_garbage = 1'b1;
-    sender_mimic = id;
-    mimic_beats = 0;
+    sender_cut(li);
     // misses of the same line taken one and two edges after beat 0 meet the writeback history if a cut
     // writeback wrote it
     repeat (joins) void'(req_push(OP_MISS, 7'($urandom), 7'(3), (p >= 0) ? p_addr[p] : addr));
-    steps(down);
-    sender_up = 1'b1;
-    sender_garbage = 1'b0;
-    sender_mimic = -1;
-    wait_link_up();
-    if (!l_cut.exists(li) || !l_cut[li] || l_addr[li] != ((p >= 0) ? p_addr[p] : addr))
-      fail($sformatf("line %0d was not seen cut after its first beat", li));
+    sender_back(down, li, (p >= 0) ? p_addr[p] : addr);
     if (probe >= 0) begin
       wait_verdicts();
       if (r_k[probe] != l_j[li] - 2)
@@ -3190,6 +3203,28 @@ module oarlock_tb;
       fail($sformatf("complete line for %h after its cut line was not dropped", p_addr[p]));
   endtask
 
+  // Every waiter of the parking p gets one RETURN and no copy, and its cut line li leaves no parking
+  task automatic check_cut_returned(input int p, input int li, input int waiters, input string what);
+    int guard;
+    int returned;
+    int copies;
+    guard = 0;
+    while (p_unobs[p] > 0 && guard < 200) begin
+      step();
+      guard++;
+    end
+    if (!line_park.exists(li) || line_park[li] != -1 || p_fate[p] != FATE_RETURN)
+      fail($sformatf("%s did not return its parking", what));
+    returned = 0;
+    copies = 0;
+    foreach (w_park[s]) begin
+      if (w_park[s] == p && w_out[s] == OUT_RETURN) returned++;
+      if (w_park[s] == p && (w_out[s] == OUT_DATA || w_out[s] == OUT_LOST)) copies++;
+    end
+    if (returned != waiters || copies != 0)
+      fail($sformatf("%s: %0d of %0d waiters got RETURN and %0d got a copy", what, returned, waiters, copies));
+  endtask
+
   task automatic dropped_delta(input logic [31:0] dropped_start, input int expected, input string what);
     logic [31:0] value;
     steps(16);
@@ -3207,8 +3242,6 @@ module oarlock_tb;
     int p;
     int previous;
     int li;
-    int returned;
-    int guard;
     kinds = '{WRITEBACK, SNOOP_DATA, SNOOP_NODATA};
     b = seed % banks;
 
@@ -3231,17 +3264,7 @@ module oarlock_tb;
       end
       axi_read(REG_DROPPED, dropped_start);
       cut_after_first(p, kind, '0, 20 + $urandom % 21, 0, li);
-      guard = 0;
-      while (p_unobs[p] > 0 && guard < 200) begin
-        step();
-        guard++;
-      end
-      if (line_park[li] != -1 || p_fate[p] != FATE_RETURN)
-        fail($sformatf("round %0d: cut line of kind %0d did not return its parking", round, kind));
-      returned = 0;
-      foreach (w_park[s]) if (w_park[s] == p && w_out[s] == OUT_RETURN) returned++;
-      if (returned != CUT_WAITERS)
-        fail($sformatf("round %0d: %0d of %0d waiters of the cut line got RETURN", round, returned, CUT_WAITERS));
+      check_cut_returned(p, li, CUT_WAITERS, $sformatf("round %0d, cut line of kind %0d", round, kind));
       late_line(p, kind);
       dropped_delta(dropped_start, 2, $sformatf("round %0d, cut line of kind %0d and the complete line after it", round, kind));
     end
@@ -3284,6 +3307,176 @@ module oarlock_tb;
       drain();
     end
 
+    drain();
+    check_line_credits_settled();
+    check_counters();
+  endtask
+
+  // Beat 0 of a line of this kind for the parking p is taken at edge line_edge and the line is cut after it.
+  // A CANCEL of the same line is taken at edge cancel_edge unless that is negative.
+  task automatic cut_line_at(input int p, input logic [1:0] kind, input longint line_edge, input longint cancel_edge,
+                             output int li, output int cancel);
+    int id;
+    logic [9:0] tag;
+    tag = (kind == WRITEBACK) ? 10'($urandom) : {1'(p_gen[p]), 5'(p_entry[p]), 4'(p_bank[p])};
+    cancel = (cancel_edge >= 0) ? req_new(OP_CANCEL, 7'($urandom), 7'(5), p_addr[p]) : -1;
+    id = -1;
+    li = -1;
+    if (line_edge <= cycle || (cancel >= 0 && cancel_edge <= cycle)) begin
+      fail($sformatf("cut line of %h scheduled at %0d, which has passed", p_addr[p], trace_edge(line_edge)));
+      return;
+    end
+
+    while (cycle < line_edge || cycle < cancel_edge) begin
+      if (cycle + 1 == line_edge) id = line_push(kind, tag, p_addr[p]);
+      if (cancel >= 0 && cycle + 1 == cancel_edge) req_q.push_back(cancel);
+      step();
+      if (cycle == line_edge) begin
+        if (!(sender_mid && sender_cur == id)) begin
+          fail($sformatf("beat 0 of the line for %h was not taken at %0d", p_addr[p], trace_edge(line_edge)));
+          return;
+        end
+        sender_cut(li);
+      end
+    end
+
+    sender_back(20 + $urandom % 21, li, p_addr[p]);
+    if (cancel >= 0 && r_k[cancel] != cancel_edge)
+      fail($sformatf("CANCEL of %h taken at %0d, not at %0d", p_addr[p], trace_edge(r_k[cancel]), trace_edge(cancel_edge)));
+  endtask
+
+  // Edge of a timeout tick while TIMEOUT[15:8] is 1. A line parks and its RETURN marks the tick roughly.
+  // A second line parks, and misses of it decide one per edge around the next tick. A miss that decides
+  // before the tick joins the line, and the first one at the tick is forwarded, as the entry leaves PARKED
+  // at that edge.
+  task automatic find_tick(input int b, output longint tick);
+    int p;
+    int first;
+    int guard;
+    longint returned;
+    tick = -1;
+    park_line(fresh_address(b), 1, p);
+    guard = 0;
+    while (p >= 0 && p_unobs[p] > 0 && guard < 2 * TICK_CYCLES) begin
+      step();
+      guard++;
+    end
+    if (p < 0 || p_unobs[p] > 0) begin
+      fail("line parked under a timeout of one tick did not return");
+      return;
+    end
+    returned = cycle;
+
+    park_line(fresh_address(b), 1, p);
+    if (p < 0) begin
+      fail("line did not park for the tick search");
+      return;
+    end
+    while (cycle + 5 < returned + TICK_CYCLES - TICK_SEARCH) step();
+    first = next_seq;
+    repeat (TICK_SEARCH + 4) void'(req_push(OP_MISS, 7'($urandom), 7'(6), p_addr[p]));
+    wait_verdicts();
+    for (int s = first; s < next_seq; s++) begin
+      if (r_code[s] == PARK) continue;
+      if (s > first && r_k[s] == r_k[s - 1] + 1) tick = r_k[s] + 4;
+      break;
+    end
+    if (tick < 0)
+      fail($sformatf("no timeout tick found among misses deciding from %0d to %0d",
+                     trace_edge(r_k[first] + 4), trace_edge(r_k[next_seq - 1] + 4)));
+    drain();
+  endtask
+
+  // Cut lines meeting a CANCEL of the same line and the timeout of its entry. The offset is the cut line's
+  // LM edge less the CANCEL's DEC edge or the tick edge, from -3 to 3. Whichever comes first, every waiter
+  // gets one RETURN, the cut line counts once in DROPPED and a complete line after it finds no parking.
+  task automatic cut_line_races();
+    logic [1:0] kinds [3];
+    logic [31:0] dropped_start;
+    longint tick;
+    longint later_tick;
+    longint line_edge;
+    int offset;
+    int waiters;
+    int phase;
+    int ticks;
+    int p;
+    int li;
+    int cancel;
+    string what;
+    kinds = '{WRITEBACK, SNOOP_DATA, SNOOP_NODATA};
+
+    // against a CANCEL, with the timeout off
+    for (int round = 0; round < 21; round++) begin
+      logic [1:0] kind;
+      kind = kinds[round % 3];
+      offset = round / 3 - 3;
+      waiters = 2 + (round / 3) % 3;
+      what = $sformatf("cut line of kind %0d at offset %0d from a CANCEL", kind, offset);
+      park_line(fresh_address((seed + round) % banks), waiters, p);
+      wait_verdicts();
+      steps(8);
+      if (p < 0 || p_count[p] != waiters) begin
+        fail($sformatf("%s: line did not park with %0d waiters", what, waiters));
+        continue;
+      end
+      axi_read(REG_DROPPED, dropped_start);
+      line_edge = cycle + 8;
+      cut_line_at(p, kind, line_edge, line_edge - 2 - offset, li, cancel);
+      if (li < 0) continue;
+      wait_verdicts();
+      if (r_code[cancel] != CANCEL_DONE) fail($sformatf("%s: CANCEL got verdict %0d", what, r_code[cancel]));
+      check_cut_returned(p, li, waiters, what);
+      late_line(p, kind);
+      dropped_delta(dropped_start, 2, what);
+    end
+    drain();
+
+    // against the timeout, 21 rounds at one tick and three at two ticks
+    axi_write(REG_TIMEOUT, 32'h0000_0100, 4'hF);
+    steps(10);
+    find_tick((seed + 1) % banks, tick);
+    for (int round = 0; round < 24 && tick >= 0; round++) begin
+      logic [1:0] kind;
+      kind = kinds[round % 3];
+      offset = (round < 21) ? round / 3 - 3 : 0;
+      ticks = (round < 21) ? 1 : 2;
+      waiters = 2 + (round / 3) % 3;
+      what = $sformatf("cut line of kind %0d at offset %0d from a timeout of %0d ticks", kind, offset, ticks);
+      if (round == 21) begin
+        axi_write(REG_TIMEOUT, 32'h0000_0200, 4'hF);
+        steps(10);
+      end
+
+      // park early between two ticks, so that the entry times out at the ticks-th tick from here
+      do begin
+        step();
+        phase = int'((cycle - tick) % TICK_CYCLES);
+      end while (phase < 8 || phase > 160);
+      line_edge = cycle - phase + ticks * TICK_CYCLES + offset - 2;
+      park_line(fresh_address((seed + round) % banks), waiters, p);
+      wait_verdicts();
+      steps(8);
+      if (p < 0 || p_count[p] != waiters) begin
+        fail($sformatf("%s: line did not park with %0d waiters", what, waiters));
+        continue;
+      end
+      axi_read(REG_DROPPED, dropped_start);
+      cut_line_at(p, kind, line_edge, -1, li, cancel);
+      if (li < 0) continue;
+      check_cut_returned(p, li, waiters, what);
+      late_line(p, kind);
+      dropped_delta(dropped_start, 2, what);
+    end
+
+    // the ticks kept their phase through the rounds
+    axi_write(REG_TIMEOUT, 32'h0000_0100, 4'hF);
+    steps(10);
+    find_tick((seed + 2) % banks, later_tick);
+    if (tick >= 0 && later_tick >= 0 && (later_tick - tick) % TICK_CYCLES != 0)
+      fail($sformatf("timeout tick at %0d, and at %0d before the rounds", trace_edge(later_tick), trace_edge(tick)));
+    axi_write(REG_TIMEOUT, 32'h0000_0000, 4'hF);
+    steps(10);
     drain();
     check_line_credits_settled();
     check_counters();
