@@ -84,6 +84,54 @@ history's same-cycle term at DEC held at 0 in bank 3. The per-bank writeback
 case above catches it, and the draw then passed with the three survivors
 listed before (14, 90 and 91).
 
+Cut lines against a CANCEL and a timeout
+----------------------------------------
+
+A later addition to the release run (commit adbf97f) cuts parked lines so
+that the cut line's LM meets other ways out of PARKED. Its 21 rounds against
+a CANCEL of the same line put the LM from 3 edges before to 3 edges after
+the CANCEL's DEC edge, and its 24 rounds against the timeout put it from 3
+edges before to 3 after a tick with TIMEOUT[15:8] = 1, and at the tick with
+TIMEOUT[15:8] = 2. Each kind of line runs at each offset with 2 to 4
+waiters. Every round checks one RETURN and no copy for each waiter,
+CANCEL_DONE for the CANCEL, DROPPED up by exactly 2 and a complete line
+after it dropped. The specification gives the tick's period but not its
+phase, so the bench finds the tick from the ports: misses of a parked line
+decide one per edge around it, and the first FORWARD marks the edge at which
+the entry leaves PARKED. It finds the tick again after the rounds and fails
+unless the two are a multiple of 256 edges apart. The release run grows from
+1,526 to 11,758 cycles, and all twelve runs pass.
+
+The layouts of run S10 were built before this addition, so the sign-off
+command's checks that read the bench were run again on them with the bench
+of commit adbf97f (``signoff run CONFIG --only
+bench,gatesim,coverage,mutants``, in a fresh clone of that commit with S10's
+build, each configuration with its own ``--out``). Every one passed on all
+four configurations, with the same three survivors::
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+
+The twelve runs took 6.2 s together in the bench check, against 5.4 s
+before, and the four checks took 10 to 15 minutes a configuration.
+
+Three faults in scratch copies of the match table, each acting only when a
+cut line meets a CANCEL or a tick, pass the release run before this addition
+and fail it after::
+
+   BENCH FAIL ... cut line of kind 0 at offset 0 from a CANCEL: 0 of 2 waiters got RETURN and 2 got a copy
+   BENCH FAIL ... cut line of kind 0 at offset 0 from a CANCEL: DROPPED went up by 1, expected 2
+   BENCH FAIL ... cut line of kind 0 at offset 0 from a timeout of 1 ticks: 0 of 2 waiters got RETURN and 0 got a copy
+
+The first is the cut line released, the second the cut line not counted,
+and the third the entry freed with no RETURN. A SNOOP_NODATA carries no
+data, so the first fault cannot show through that kind. The tick search
+assumes that an idle block sends a RETURN within about 20 edges of the tick,
+which the specification does not state, and it fails, not passes, if that
+is wrong.
+
 Not covered
 -----------
 
@@ -91,9 +139,13 @@ Not covered
   cut rounds. A beat taken at the edge after a beat 0 can only be its beat 1
   while the sender keeps to the interface, so we believe no legal input
   shows it, but that is not proved.
-- No run cuts a line at the same edge as a CANCEL or a timeout of its entry,
-  and only the hand-written reference trace has requests two to eight edges
-  after a cut line. The models handle both.
+- Only the hand-written reference trace has requests two to eight edges
+  after a cut line.
+- The bench's model accepts either outcome for a complete line whose LM
+  meets a CANCEL at DEC one edge after its beat 0, which is looser than the
+  interface, and checks complete lines against the timeout only within 3
+  edges of the tick's window. The tick search of the cut rounds would allow
+  exact checks there, which were not added.
 - A line cut by our own core reset stays inside the bench's void window and
   is not modelled.
 

@@ -26,7 +26,12 @@ released, and its waiters got copies with a beat 1 that was never sent as
 that line. A cut line is now dropped and counted in DROPPED, and a parked
 entry that it matches returns its waiters (the specification's section Line
 rules). The bench's release run cuts lines after its drain and fails on the
-RTL before the mend. The ECO revision's frozen check now excepts only the
+RTL before the mend. Since commit adbf97f it also cuts lines whose LM falls
+from 3 edges before to 3 after a CANCEL of the same line or a timeout tick
+of their entry. That bench came after run S10's build, so the sign-off
+command's bench, gatesim, coverage and mutants checks were run again with it
+on S10's layouts (`--only`, each with its own `--out`; results in
+`runs/t3_cut_line.rst`). The ECO revision's frozen check now excepts only the
 response port's pins and buffers, listed from the base's routed layout by
 `scripts/rsp_port_buffers.py` and held to it by `make check-eco-frozen`.
 
@@ -185,6 +190,10 @@ Weaknesses outside that list:
   cut-line change), and at placer seeds 2 to 6 the tree stage missed by up
   to 33.5 ps before routing repaired it (run R16). Its static drop on VSS is
   2.88%, about 0.8 mV under the limit.
+- The bench's model accepts either outcome for a complete line that meets
+  a CANCEL one edge after its beat 0, which is looser than the interface,
+  and checks complete lines against the timeout only within 3 edges of the
+  tick's window (run T3's record).
 - The grade's SRAM input buffers are held to the grade; the base keeps the
   release's seven hold buffers described next.
 - The dense derivative's line wires share bank 0's channel with the wires of
