@@ -294,8 +294,11 @@ are left to `make signoff` (94 minutes on 15 cores in run S5, 84 in run S6
 for two configurations; in run S8 `make signoff` took 118 minutes for the
 three configurations, and in run S9 151 minutes for the four, alone on the
 machine; in run S10 the base's sign-off run alone took 62 minutes, most of it
-in the `sdc` check, so the other three were run by hand side by side). With the dense derivative, CI was not run by hand; its part of
-`make ci` was run step by step on a development build (run S9's record). `.ci/run` passed
+in the `sdc` check, so the other three were run by hand side by side, and
+the dense derivative's alone took 94 minutes). With all four configurations,
+`.ci/run` passed in a fresh clone of commit d0bc44f with an empty HOME and
+an empty environment in 53 minutes, alone on the machine; its only OPEN
+lines were the three listed overflows. Before that, `.ci/run` passed
 in a fresh clone of commit 76a6f31 (release 1.2 with the AXI back-pressure
 bench) with an empty HOME in 23 minutes on an otherwise idle machine (run
 S8); with the grade added it passed on commit 30d2c05 in 24 minutes while
