@@ -30,7 +30,7 @@ help:
 	@echo "make flow-1200  the 1.2 GHz grade (views-1200, own-checks-1200 as for the base)"
 	@echo "make flow-dense the dense derivative at 70% (views-dense, own-checks-dense as for the base)"
 	@echo "make signoff    a clean rebuild of both revisions, the grade and the dense derivative, our own checks and the"
-	@echo "                four sign-off runs"
+	@echo "                four sign-off runs, in two chains side by side (logs in build/signoff-chain-*.log)"
 	@echo "make ci         what CI runs on every landing"
 
 bench: sim axi-overlap
@@ -105,35 +105,55 @@ own-checks-eco:
 	$(MAKE) --no-print-directory check-eco-frozen check-eco-frozen-selftest || { echo "FAIL frozen list (ECO)"; status=1; }; \
 	exit $$status
 
-# From a clean build: the base to GDS, the ECO revision from its database, the 1.2 GHz grade, the views
-# of all three, our own checks on each layout, the added-cell counts and the three sign-off runs. Every
-# step runs, and the target fails if any did.
+# From a clean build, in two chains side by side: the base, then the ECO revision from its database;
+# and the dense derivative, then the 1.2 GHz grade. For each configuration in turn, its layout, views,
+# our own checks, added-cell counts and sign-off run. Every step runs, and the target fails if any did.
+# A sign-off run here takes 70 to 95 minutes, most of it in its SDC check, and up to 38 GB, so two run
+# side by side and no more (run S10: three side by side ran out of the machine's 47 GB).
+SIGNOFF_JOBS ?= 4
+SIGNOFF_RUN = signoff run --record -j $(SIGNOFF_JOBS)
+
+.PHONY: signoff-chain-base signoff-chain-derived
+
 signoff:
 	rm -rf $(LAYOUT) $(ECO_LAYOUT) $(GRADE_LAYOUT) $(DENSE_LAYOUT) $(BUILD)/checks $(BUILD)/checks-eco \
 	  $(BUILD)/checks-1200 $(BUILD)/checks-dense $(BUILD)/signoff/$(DESIGN) $(BUILD)/signoff/$(DESIGN)_eco \
 	  $(BUILD)/signoff/$(DESIGN)_1200 $(BUILD)/signoff/$(DESIGN)_dense
-	$(MAKE) flow
-	$(MAKE) eco
-	$(MAKE) flow-1200
-	$(MAKE) flow-dense
-	@status=0; \
-	$(MAKE) -j4 views || status=1; \
-	$(MAKE) views-eco || status=1; \
-	$(MAKE) views-1200 || status=1; \
-	$(MAKE) views-dense || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
-	$(MAKE) own-checks-1200 || status=1; \
-	$(MAKE) own-checks-dense || status=1; \
-	$(MAKE) added-cells || status=1; \
-	$(MAKE) added-cells LAYOUT=$(ECO_LAYOUT) || status=1; \
-	$(MAKE) added-cells LAYOUT=$(GRADE_LAYOUT) ADDED_CELLS_BASE=$(GRADE_LAYOUT) || status=1; \
-	$(MAKE) added-cells LAYOUT=$(DENSE_LAYOUT) ADDED_CELLS_BASE=$(DENSE_LAYOUT) || status=1; \
-	signoff run signoff/$(DESIGN).toml --record || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml --record || status=1; \
-	signoff run signoff/$(DESIGN)_1200.toml --record || status=1; \
-	signoff run signoff/$(DESIGN)_dense.toml --record || status=1; \
+	@mkdir -p $(BUILD); status=0; \
+	$(MAKE) --no-print-directory -j1 signoff-chain-base > $(BUILD)/signoff-chain-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory -j1 signoff-chain-derived > $(BUILD)/signoff-chain-derived.log 2>&1 & derived=$$!; \
+	wait $$base || status=1; wait $$derived || status=1; \
+	grep -h -e '^SIGNOFF' -e '^FAIL' -e '^OPEN' $(BUILD)/signoff-chain-base.log $(BUILD)/signoff-chain-derived.log; \
+	echo "signoff chains: base $$(tail -1 $(BUILD)/signoff-chain-base.log), derived $$(tail -1 $(BUILD)/signoff-chain-derived.log)"; \
 	exit $$status
+
+signoff-chain-base:
+	@status=0; \
+	$(MAKE) flow || status=1; \
+	$(MAKE) -j4 views || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) added-cells || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) eco || status=1; \
+	$(MAKE) views-eco || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) added-cells LAYOUT=$(ECO_LAYOUT) || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco.toml || status=1; \
+	echo "chain status $$status"; exit $$status
+
+signoff-chain-derived:
+	@status=0; \
+	$(MAKE) flow-dense || status=1; \
+	$(MAKE) views-dense || status=1; \
+	$(MAKE) own-checks-dense || status=1; \
+	$(MAKE) added-cells LAYOUT=$(DENSE_LAYOUT) ADDED_CELLS_BASE=$(DENSE_LAYOUT) || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_dense.toml || status=1; \
+	$(MAKE) flow-1200 || status=1; \
+	$(MAKE) views-1200 || status=1; \
+	$(MAKE) own-checks-1200 || status=1; \
+	$(MAKE) added-cells LAYOUT=$(GRADE_LAYOUT) ADDED_CELLS_BASE=$(GRADE_LAYOUT) || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_1200.toml || status=1; \
+	echo "chain status $$status"; exit $$status
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
