@@ -66,6 +66,11 @@ S10   cut-line RTL, base          sign-off       +24.3     0        +8.7    2   
 S10   ECO revision                sign-off       +25.5     0        +8.7    n/a       0     35,763     117,479
 S10   1.2 GHz grade               sign-off       +8.8      0        +4.1    2         0     35,766     117,601
 S10   dense derivative            sign-off       +23.3     0        +10.0   21        0     35,615     115,940
+R17   tries at overflow causes    global route   n/a       n/a      n/a     1 to 80+  n/a   n/a        n/a
+S11   one make signoff, base      sign-off       +24.3     0        +8.7    2         0     35,744     117,288
+S11   ECO revision                sign-off       +25.5     0        +8.7    n/a       0     35,763     117,479
+S11   1.2 GHz grade               sign-off       +8.8      0        +4.1    2         0     35,766     117,601
+S11   dense derivative            sign-off       +23.3     0        +10.0   21        0     35,615     115,940
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
 Records
@@ -135,5 +140,10 @@ Records
   reset, the mend that makes a line act only once its beat 1 is taken, and
   its test in the release run.
 - ``s10_signoff.rst``: the four configurations rebuilt from the mended RTL at
-  commit 486075a, sign-off of the base, the ECO revision and the grade, and
-  the derivative's run that the out-of-memory killer ended.
+  commit 486075a, their sign-off runs, two of them by hand beside the others
+  and the derivative's alone after the out-of-memory killer ended it twice.
+- ``r17_route_overflow.rst``: changes at the causes of the base's and the
+  grade's overflow after the mend, placement and route-stage tries, and a
+  seed screen; none was kept.
+- ``s11_signoff.rst``: one ``make signoff`` of the four configurations at
+  commit 3d202d9, with its sign-off runs in two chains side by side.

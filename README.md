@@ -12,157 +12,77 @@ five banks of five SRAM macros each. It is delivered in two revisions: the
 base, and an ECO revision made from the base's routed database that moves
 the response port to the east edge under tighter line and response budgets.
 A 1.2 GHz speed grade of the base revision, for the processor version whose
-mesh runs at 1.2 GHz, has the same RTL, outline and pins.
+mesh runs at 1.2 GHz, has the same RTL, outline and pins, and a dense
+derivative, for a processor version with a tighter mesh pitch, has the same
+RTL on an outline at 70% starting utilization.
 
 ![Placed base layout of run S5 (commit bb379aa, make picture): five bank tiles with their SRAM columns, the west strip and the response collector region in the north-east](doc/images/oarlock_placed.png)
 
 ## Status
 
-**After release 1.2: lines cut between their beats** (runs T3 and S10,
-`runs/t3_cut_line.rst` and `runs/s10_signoff.rst`). A line now acts only
-once its beat 1 is taken at the edge after its beat 0. Before commit
-d4d4a19 a line whose beat 1 the line sender's reset had stopped was still
-released, and its waiters got copies with a beat 1 that was never sent as
-that line. A cut line is now dropped and counted in DROPPED, and a parked
-entry that it matches returns its waiters (the specification's section Line
-rules). The bench's release run cuts lines after its drain and fails on the
-RTL before the mend. Since commit adbf97f it also cuts lines whose LM falls
-from 3 edges before to 3 after a CANCEL of the same line or a timeout tick
-of their entry. That bench came after run S10's build, so the sign-off
-command's bench, gatesim, coverage and mutants checks were run again with it
-on S10's layouts (`--only`, each with its own `--out`; results in
-`runs/t3_cut_line.rst`). The ECO revision's frozen check now excepts only the
-response port's pins and buffers, listed from the base's routed layout by
-`scripts/rsp_port_buffers.py` and held to it by `make check-eco-frozen`.
+**Not signed off.** One `make signoff` in a fresh clone of commit 3d202d9
+with an empty build folder (run S11, `runs/s11_signoff.rst`) built all four
+configurations and ran the sign-off command on each: SIGNOFF PASS for the base (28 checks), the ECO revision (29, its frozen check on the response port's buffers included), the 1.2 GHz grade (28) and the dense derivative (28), each at its own limits, and `make signoff` exited 0. Our own
+checks passed on every layout except zero global routing overflow, which
+the base, the grade and the dense derivative miss (2, 2 and 21 tracks). Those misses and
+a fault of the sign-off command stay open in `signoff/pending`, listed
+below, so the design is not signed off. The figures in this README are run
+S11's unless a line names another run.
 
-All four configurations were rebuilt from this RTL in a fresh clone of
-commit 486075a with an empty build folder (run S10). `make signoff` built
-the four layouts, their views, our own checks and the added-cell counts in
-32 minutes. Every check of our own passed except zero global routing
-overflow, listed for all three full layouts: the base now ends 2 tracks
-over (`route_overflow`, new, since the base's zero held at this seed only),
-the grade 2 and the dense derivative 21. The base's sign-off run, inside
-`make signoff`, ended in SIGNOFF PASS with 28 checks. Its `sdc` check alone
-took 62 minutes on this machine, so the rest of make's sequence was stopped
-(make then exited 2), and the other three runs were started by hand on the
-same build with `--record` and `-j 4`, side by side. The ECO revision ended in SIGNOFF PASS with 29 checks,
-its frozen check included (its first run was ended by the out-of-memory
-killer while the grade's run shared the machine, and was repeated), and the
-grade with 28. The dense derivative's run was ended twice by the
-out-of-memory killer beside the others, and was run again alone on the same
-build the next day: SIGNOFF PASS with 28 checks (setup +23.3 ps, hold
-+10.0 ps). So all four configurations are signed off on this RTL. Release
-1.3 is not marked, because no `--release` run was made on this build.
-Release 1.2 below is the current release.
+The current release is 1.2, commit 8eb8c1b (`runs/s8_release.rst`). The RTL
+has changed since then: a line acts only once its beat 1 is taken at the
+edge after its beat 0, and a cut line is dropped (the specification's
+section Line rules). No release is marked on the current RTL.
 
-**The dense derivative** (run D1, `runs/d1_dense_derivative.rst`; the
-specification's section Dense derivative). A derivative of the base
-revision for a processor version with a tighter mesh pitch has the same RTL,
-clocks, modes, budgets, pin edges and pin order on an outline at 70%
-starting utilization: a die of 258.39 x 185.76 um (47,998 um2, 89% of the
-base's), with its own arrangement of tiles. Every check of our own passes on
-its layout except zero global routing overflow, which it misses by 21
-tracks at the flow's seed in run S10 (24 in run S9, listed as
-`route_overflow_dense`, with five changes tried at causes and larger
-outlines measured). Run S9 (`runs/s9_signoff.rst`), a clean `make signoff`
-of commit ba53cc3 before the cut-line change, signed off all four
-configurations, with `--release` passing for the base and the derivative.
+The configurations, all from the same RTL:
 
-**Release 1.2 is commit 8eb8c1b** (run S8, `runs/s8_release.rst`). It adds
-a 1.2 GHz speed grade of the base revision to the two 1.05 GHz revisions of
-release 1.1. In a fresh clone of that commit with an empty build folder and
-nothing else running, `make signoff` exited 0 in 118 minutes: it built all
-three layouts, every check of our own passed on each of them except zero
-global routing overflow on the grade (1 track, listed below), and its three
-sign-off runs ended in SIGNOFF PASS (base 28 checks, ECO revision 29, grade
-28). On the same build `signoff run --release` ended in SIGNOFF PASS for
-all three, each with its own `--out` (base 29 checks, ECO revision
-30, grade 29). Commit 8eb8c1b is commit 9a6a7ad, release 1.2's first
-build (run S7, whose `make signoff` lost the base's step to the
-out-of-memory killer when a release run was started beside it), with the
-bench files of run T1 and documents; no file that the layouts come from
-changed, and every stage and sign-off figure equals S7's except the control
-mutants caught (18 of 20, up from 17). Later commits add the AXI
-back-pressure bench of run T2 and documents.
+- the base revision (`signoff/oarlock.toml`), at 1.05 GHz;
+- the ECO revision (`signoff/oarlock_eco.toml`), made from the base's routed
+  database by `make eco`, with the response port on the east edge and line
+  and response budgets of 476 and 495 ps;
+- the 1.2 GHz grade of the base (`signoff/oarlock_1200.toml`), with the
+  base's outline and pins at 833 ps and its own budgets (the specification's
+  section 1.2 GHz grade);
+- the dense derivative of the base (`signoff/oarlock_dense.toml`), with the
+  base's clocks, budgets, pin edges and pin order on an outline at 70%
+  starting utilization, 258.39 x 185.76 um, and its own arrangement of
+  tiles (the specification's section Dense derivative).
 
-Changes from release 1.1 (commit bb379aa, runs S5 and S6), which stays
-buildable from its commit:
+![Routed layout of the 1.2 GHz grade, run S11 (commit 3d202d9, make flow-1200 with flow/picture.tcl): the base's floorplan and pins with the grade's own cells and wires](doc/images/oarlock_1200_routed.png)
 
-- The 1.2 GHz grade (`signoff/oarlock_1200.toml`, `constraints/1200/`,
-  `make flow-1200`, `make views-1200`, `make own-checks-1200`): the same RTL,
-  outline, pins, modes and port plan, synthesized and laid out at 833 ps
-  with budgets of 292, 334, 334, 350 and 753 ps (run R16,
-  `runs/r16_speed_grade.rst`; the specification's section 1.2 GHz grade).
-  No RTL change was needed, so the base and the ECO revision are unchanged.
-- For the grade only, SRAM inputs that share a net with a path near the
-  setup wall get a buffer of their own before hold repair, so that the
-  SRAM's hold delay stays off the logic's path.
-- `make path-classes` classes a stage's worst paths by unit and cause, and
-  the placer's seed is a setting for screens.
-- `make signoff` and CI build and check the grade beside both revisions.
+Open in `signoff/pending`:
 
-![Routed layout of the 1.2 GHz grade, run S10 (commit 486075a, make flow-1200 with flow/picture.tcl): the base's floorplan and pins with the grade's own cells and wires](doc/images/oarlock_1200_routed.png)
-
-Run T1 (`runs/t1_control_mutants.rst`), part of the release, put the bench
-top into a new module around the locked bench, with port checks in every run
-and a twelfth run of directed cases. That catches mutant 106; mutants 90 and
-91 stay survivors for the reasons below. After the release, run T2
-(`runs/t2_axi_overlap.rst`) added a bench top of its own for the AXI port
-under back-pressure (`make axi-overlap`).
-
-What stays open is listed in `signoff/pending`:
-
-- `route_overflow` (new in run S10): the base's global routing ends 2 tracks
-  over the adjusted capacity at the flow's seed, on two M2 gcell edges in
-  the die margin over bank 4's filter macro, which reaches the core's north
-  edge. The response collector's beat crosses there from its registers
-  west of the macro to its pins east of it. Detailed routing leaves 0
-  markers. Holding the collector under its pins moved 82 to 418 tracks
-  elsewhere on the grade (run D1), so it was not tried again.
-- `route_overflow_1200`: the grade's global routing ends 2 tracks over in
-  run S10, on two gcell edges in the spine after the repair on the global
-  routes. Before the cut-line change it ended 1 track over, on one M4 gcell edge at the mouth of
-  the slit between bank 2's waiter queue and line buffer, with free tracks
-  there and 0 markers after detailed routing. Placer seeds 2 to 6 give 1, 6,
-  11, 224 and 6 tracks. Closing the slits between stacked macros and routing
-  without slack weighting were tried and not kept (run R16). Six of the 14
-  nets over that edge are bank 2's line read data on their way to bank 2's
-  release output registers, five of which the placer put 50 to 90 um west
-  of the buffer's pin edge. Run D1 read why: the placer sets the
-  collector's merge trees near the middle of the five line buffers' read
-  pins, and each bank's output stage follows them. Three changes at that
-  cause (a placement weight on the release stage, the collector fenced in a
-  band, the weight on bank 2 alone) cleared that edge but moved 13 to 418
-  tracks elsewhere, so the grade is unchanged.
-- `route_overflow_dense`: the dense derivative's global routing ends 21
-  tracks over the adjusted capacity at the flow's seed in run S10 (24 in
-  run S9), with free tracks on
-  every such edge and 0 markers after detailed routing. Most lie in the
-  spine by bank 1's line buffer, where the banks' response beats meet, and
-  the rest are single tracks on M6 at macro pin edges. Seeds 1 to 6 give 24,
-  13, 10, 11, 9 and 9 tracks. Five changes at causes took the median from 58
-  to 10.5 tracks, and a sixth gave the same median (run D1). The same
-  arrangement at 64 to 68% still ends 3 to 11 tracks over, so the densest
-  outline measured at 0 tracks is the base's 62%.
+- `route_overflow`: the base's global routing ends 2 tracks over the
+  adjusted capacity at the flow's seed, on two M2 gcell edges in the die
+  margin over bank 4's filter macro, which reaches the core's north edge;
+  the response collector's nets cross there from its registers west of the
+  macro to the pin registers east of it. Detailed routing leaves 0 markers.
+  The changes tried at that cause and at the grade's (run R17,
+  `runs/r17_route_overflow.rst`) cleared that place but left 1 to 10 tracks
+  at others, and none reached 0.
+- `route_overflow_1200`: the grade's global routing ends 2 tracks over,
+  in the spine at the pin edge of the line buffers of banks 1 and 4, where
+  the collector's merge gates stand. The repair on the global routes adds
+  one of them. Two of run R17's tries reached 1 track on the grade, each
+  with the base at 1 or 2 tracks.
+- `route_overflow_dense`: the dense derivative's global routing ends
+  21 tracks over, mostly in the spine by bank 1's line buffer; its
+  changes and outlines tried are in run D1's record.
 - `eco_port_budgets` (a fault of the sign-off command, version 1.6d): its
   `sdc` check does not hold the ECO revision to the revision's own line and
-  response budgets (476 and 495 ps). Seven tries were made, with four
-  arrangements of the configuration, and each time the check passed an SDC
-  at 450 and 480 ps (the fifth on the build of run S7). A sixth try, with
-  the fifth's arrangement during run S8, passed it again, and so did a
-  seventh on a build of the cut-line RTL (3,983 s). The revision's SDC
-  carries 476 and 495 ps for the slack check, and our own budget check
-  (`make check-budgets`) holds it to them.
+  response budgets (476 and 495 ps) and passes an SDC at 450 and 480 ps
+  (eight attempts up to run S10; a ninth during run S11 was stopped before
+  its verdict). Our own budget check (`make check-budgets`) holds the
+  revision's SDC to them.
 
 Weaknesses outside that list:
 
-- The base's zero overflow held only at the flow's placer seed (at seeds 2
-  to 6, 6, 3, 9, 2 and 3 tracks in run R15's 4-thread screen), and the
-  cut-line change, which moved the placement, brought 2 tracks back (listed
-  as `route_overflow`).
-  M6's reserve of 0.10 is an average over a gcell: in 1% of S3's gcells via
-  landings took two or more of the 8.9 M6 tracks, and detailed routing is
-  the judge there (0 markers in every run since R15).
+- The base's and the grade's overflow follow small changes of placement:
+  in run R17 a placement box moved by under a micron took them from 2 and
+  1 tracks to 9 and 7, and placer seeds 1 to 4 give the base 2, 3, 8 and 8
+  tracks. M6's reserve of 0.10 is an
+  average over a gcell, and detailed routing is the judge there (0 markers
+  in every run since R15).
 - The ECO configuration's frozen check names the base's response port
   buffers by instance name (284 of them). A rebuild of the base that names
   its buffers otherwise needs `make eco-frozen-list` and a new commit of
@@ -173,56 +93,60 @@ Weaknesses outside that list:
   other registers, and with those the worst slack of a port group moved by
   up to 13.4 ps (run S5). The integration notes give the figures.
 - Three mutants survive the sign-off command's mutants check, which passes
-  (29 of 30 over all modules, 18 of 20 in control logic, against bars of 26
-  and 14; run T1): the clock inverted at a release-context tail gate, which
-  no port can show (the bench check `release_tail_check` states why); bank
-  0's reset stuck at 0 in the toggle of one match-table entry's generation,
-  which the ports show only after a core reset shorter than the specified
-  minimum; and `read_done` stuck at 0 in the AXI read-address ready, which
-  moves only the cycle at which axi_arready rises again, a cycle that the
-  interface leaves free. The main bench's AXI master never presents an
-  address while a response waits, and its own rule there is stricter than
-  the interface (run T1's record). The AXI port under back-pressure is
-  tested by a separate bench top, `make axi-overlap` (run T2), which the
-  sign-off command's bench and mutants checks do not run.
-- The grade meets its clock with less margin than the base: setup +8.8 ps
-  and hold +4.1 ps at sign-off in run S10 (+16.8 and +9.2 before the
-  cut-line change), and at placer seeds 2 to 6 the tree stage missed by up
-  to 33.5 ps before routing repaired it (run R16). Its static drop on VSS is
-  2.88%, about 0.8 mV under the limit.
+  (29 of 30 over all modules and 18 of 20 in control logic, against bars of 85% and 70%): the clock inverted at a
+  release-context tail gate, which no port can show (the bench check
+  `release_tail_check` states why); bank 0's reset stuck at 0 in the toggle
+  of one match-table entry's generation, which the ports show only after a
+  core reset shorter than the specified minimum; and `read_done` stuck at 0
+  in the AXI read-address ready, which moves only the cycle at which
+  axi_arready rises again, a cycle that the interface leaves free. A
+  fault built by hand, `lx_second` made from the taken beat without its
+  beat bit, passes the bench: while the sender keeps to the interface, a
+  beat taken at the edge after a beat 0 can only be its beat 1, but that is
+  not proved (run T3's record).
+- The main bench's AXI master never presents an address while a response
+  waits, and its rule there is stricter than the interface (run T1's
+  record). The AXI port under back-pressure is tested by a separate bench
+  top, `make axi-overlap` (run T2), which the sign-off command's bench and
+  mutants checks do not run.
 - The bench's model accepts either outcome for a complete line that meets
   a CANCEL one edge after its beat 0, which is looser than the interface,
   and checks complete lines against the timeout only within 3 edges of the
-  tick's window (run T3's record).
-- The grade's SRAM input buffers are held to the grade; the base keeps the
-  release's seven hold buffers described next.
+  tick's window. Its search for the tick's phase assumes that an idle block
+  returns a parked miss within about 20 edges of the tick, which the
+  specification does not state; where that fails, the search fails (run
+  T3's record).
+- The grade meets its clock with less margin than the base: setup +8.8 ps and hold +4.1 ps at sign-off, against +24.3 and +8.7 ps on the base.
+  At placer seeds 2 to 6 its tree stage missed by up to 33.5 ps before
+  routing repaired it (run R16). Its static drop on VSS is 2.88%,
+  against the 3% limit.
 - The dense derivative's line wires share bank 0's channel with the wires of
   its macro pins (34.5 vertical wires per um against about 45 of supply in
   run D1), and bank 4's filter faces away from its channel, about 32 um of
   M6 from it. Its grid differs from the base's in one setting, M7 straps at
-  10.8 um, without which its VSS drop was 3.24%.
-- The worst setup path of the base (+10.3 ps after routing) passes seven
-  hold buffers that fix hold into an SRAM write data pin with about 45 ps to
-  spare at FF (run S5's record). They were left in place.
+  10.8 um.
+- The worst setup path of the base passes seven hold buffers that fix hold
+  into an SRAM write data pin with about 45 ps to spare at FF (run S5's
+  record). They were left in place.
 
 Other deviations: BANKS is 5 rather than the planned 8 (25 macros rather than
 40), because eight banks synthesize to 156,235 cells, over what sign-off on the
 build machine fits (`runs/r1_bank_count.rst`). No trunk or H-tree was built,
 because the tree builder's SLVT tree meets the insertion budget on the
-five-bank die. The narrower M6 straps of R13 raised the static drop from 1.68% and
-1.96% to 2.26% and 2.50% (limit 3%).
+five-bank die. The grade's SRAM inputs that share a net with a path near the
+setup wall get a buffer of their own before hold repair; the base keeps the
+release's hold buffers.
 
-![Routed base layout of run S10 (commit 486075a, make flow with flow/picture.tcl): the signal wires over the SRAM columns, with the pins on the west, south and north edges](doc/images/oarlock_routed.png)
+![Routed base layout of run S11 (commit 3d202d9, make flow with flow/picture.tcl): the signal wires over the SRAM columns, with the pins on the west, south and north edges](doc/images/oarlock_routed.png)
 
 ![Placed dense derivative of run S9 (commit ba53cc3, make flow-dense with flow/picture.tcl): the base's tiles in the south row, two short tiles and one filter column in the north row, the collector band under the rsp pins at the north edge, and the closed slits in dark green](doc/images/oarlock_dense_placed.png)
 
 ## Targets and results
 
-Figures of run S10 (commit 486075a) for all four configurations: the
-sign-off command's reports for each configuration, our own checks on the
-same layouts, and the router's figures. The derivative's sign-off run on
-that build was repeated alone after two runs that the out-of-memory killer
-ended (`runs/s10_signoff.rst`). The grade and the dense
+Figures of run S11 (commit 3d202d9, one `make signoff`,
+`runs/s11_signoff.rst`) for all four configurations: the sign-off
+command's reports for each configuration, our own checks on the same
+layouts, and the router's figures. The grade and the dense
 derivative are held to their own limits (`signoff/oarlock_1200.limits.toml`,
 `signoff/oarlock_dense.limits.toml`), and the derivative's limits are the
 base's with its own outline and utilization.
@@ -278,7 +202,7 @@ the GDS merge, Verilator, Python 3 and GNU make. Everything builds into
 | `make views-selftest` | the hand-off SDC check on a copy with a changed budget, which must fail |
 | `make added-cells` | the cells that the flow adds after synthesis, by kind and stage (`LAYOUT=build/oarlock-eco` for the revision) |
 | `make own-checks`, `make own-checks-eco` | floorplan and scan targets, clock figures, scan flush, port budgets, route check, equivalence, four-state run |
-| `make signoff` | a clean rebuild of both revisions, the grade and the dense derivative, our own checks and the four sign-off runs |
+| `make signoff` | a clean rebuild of both revisions, the grade and the dense derivative, our own checks and the four sign-off runs, in two chains side by side (logs in `build/signoff-chain-base.log` and `build/signoff-chain-derived.log`) |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
 CI's test command is `bash .ci/run`. It runs `signoff run signoff/oarlock.toml
@@ -290,23 +214,14 @@ self-test, the route check against `signoff/pending`, equivalence of the last
 netlist, our own checks, `signoff run --early` on the placed DEF, and the ECO
 stage with its views and its own checks, and the 1.2 GHz grade's flow, views,
 route check, equivalence, our own checks and `signoff run --early`, and the same for the dense derivative. The full sign-off runs
-are left to `make signoff` (94 minutes on 15 cores in run S5, 84 in run S6
-for two configurations; in run S8 `make signoff` took 118 minutes for the
-three configurations, and in run S9 151 minutes for the four, alone on the
-machine; in run S10 the base's sign-off run alone took 62 minutes, most of it
-in the `sdc` check, so the other three were run by hand side by side, and
-the dense derivative's alone took 94 minutes). With all four configurations,
-`.ci/run` passed in a fresh clone of commit d0bc44f with an empty HOME and
-an empty environment in 53 minutes, alone on the machine; its only OPEN
-lines were the three listed overflows. Before that, `.ci/run` passed
-in a fresh clone of commit 76a6f31 (release 1.2 with the AXI back-pressure
-bench) with an empty HOME in 23 minutes on an otherwise idle machine (run
-S8); with the grade added it passed on commit 30d2c05 in 24 minutes while
-two sign-off runs shared the machine (run S7); on
-release 1.1 it took 13 minutes on an otherwise idle machine (run S6). One earlier CI run, on commit 3a33268, failed in the
-sign-off command's mutants check, which could not start one bench script
-("Text file busy"); the repeat passed. That fault lies in the command's start of its own scripts
-and was seen once.
+are left to `make signoff`, which runs them two at a time; in run S11 it
+took 3 hours 59 minutes on 15 cores, each sign-off run 102 to 113 minutes, most
+of it in the `sdc` check. `.ci/run` passed by hand in a fresh clone of
+commit d0bc44f with an empty HOME and an empty environment in 53 minutes,
+alone on the machine, its only OPEN lines the three listed overflows; CI
+has not been run by hand on a later commit. One CI run, on commit 3a33268,
+failed once in the sign-off command's mutants check, which could not start
+one of its own bench scripts ("Text file busy"); its repeat passed.
 
 ## Repository
 
