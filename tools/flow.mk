@@ -17,6 +17,10 @@ TIMER_RUN = $(ROUTER) -no_init -no_splash -threads 4 -exit
 ROUTE_REPAIR_SETUP_ARGS := -few_cells
 export ROUTE_REPAIR_SETUP_ARGS
 
+# Relief of the overflow that global routing leaves, with laypnr's set_net_routing (flow/route.tcl, run R18)
+POST_GLOBAL_ROUTE_TCL := tools/route_relief.tcl
+export POST_GLOBAL_ROUTE_TCL
+
 # Pictures come from stock OpenROAD, since the router draws none
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 

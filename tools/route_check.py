@@ -79,10 +79,10 @@ def main():
         print(f"FAIL  input: {log_path} has no global routing congestion table before detailed routing")
         sys.exit(1)
 
-    # Repair on the global routes reroutes incrementally and prints no table, so its count, which the
-    # route stage records, stands where that step is newer than the first global route.
+    # Repair on the global routes and the relief of tools/route_relief.tcl reroute incrementally and
+    # print no table, so the figure of the newest step that the route stage recorded stands.
     figures = {}
-    for step in ("groute", "groute_repair"):
+    for step in ("groute", "groute_repair", "groute_relief"):
         path = os.path.join(args.results, f"{step}_figures.txt")
         if os.path.exists(path):
             with open(path) as record:
@@ -97,8 +97,41 @@ def main():
     if figures["groute"][1] != overflow:
         print(f"FAIL  input: groute_figures.txt gives {figures['groute'][1]} tracks of overflow, the log {overflow}")
         sys.exit(1)
-    if "groute_repair" in figures and figures["groute_repair"][0] >= figures["groute"][0]:
-        overflow = figures["groute_repair"][1]
+    newest = max((mtime, step) for step, (mtime, _) in figures.items() if mtime >= figures["groute"][0])[1]
+    overflow = figures[newest][1]
+
+    # Each global routing step's line "route step NAME overflow N" in the log must agree with laypnr's
+    # GRT-9010 count of its route (none when nothing is over), and the last step with the figure above
+    steps = []
+    told = None
+    with open(log_path) as log:
+        for line in log:
+            if "[INFO DRT-0194]" in line:
+                break
+            found = re.search(r"\[INFO GRT-9010\] \d+ gcell edges? exceeds? the adjusted capacity by (\d+) tracks?", line)
+            if found:
+                told = int(found.group(1))
+            elif "GRT-9010" in line:
+                print(f"FAIL  input: unread GRT-9010 line in {log_path}: {line.strip()}")
+                sys.exit(1)
+            found = re.match(r"^route step (\w+) overflow (\d+)\s*$", line)
+            if found:
+                steps.append((found.group(1), int(found.group(2)), told or 0))
+                told = None
+            elif line.startswith("route step"):
+                print(f"FAIL  input: unread step line in {log_path}: {line.strip()}")
+                sys.exit(1)
+    if not steps:
+        print(f"FAIL  input: {log_path} has no route step line")
+        sys.exit(1)
+    for step, figure, count in steps:
+        if figure != count:
+            print(f"FAIL  input: step {step} records {figure} tracks of overflow, the router's message {count}")
+            sys.exit(1)
+    if (steps[-1][0], steps[-1][1]) != (newest, overflow):
+        print(f"FAIL  input: the log's last step is {steps[-1][0]} at {steps[-1][1]} tracks, "
+              f"the figures' newest {newest} at {overflow}")
+        sys.exit(1)
 
     # Slack by corner, as the route stage wrote it after extraction
     slack = {}
