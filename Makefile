@@ -92,7 +92,7 @@ views-eco:
 # Every check of our own on the base layout; each runs even when an earlier one fails
 own-checks:
 	@status=0; \
-	for target in checks route-check equiv xcheck; do \
+	for target in checks route-check route-check-selftest equiv xcheck; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status
@@ -161,7 +161,7 @@ ci:
 	$(MAKE) flow
 	$(MAKE) -j4 views
 	$(MAKE) views-selftest
-	$(MAKE) route-check equiv checks
+	$(MAKE) route-check route-check-selftest equiv checks
 	signoff run signoff/$(DESIGN).toml --early $(LAYOUT)/4_place.def
 	$(MAKE) eco
 	$(MAKE) views-eco

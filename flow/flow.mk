@@ -126,7 +126,7 @@ $(LAYOUT)/5_cts.odb: $(S)/cts
 
 # Global and detailed routing
 $(S)/route: $(LAYOUT)/5_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/setup.tcl $(SDC_FILE),$(ROUTER_RUN) $(ROUTE_ADJUSTMENTS) $(ROUTE_REPAIR_SETUP_ARGS) $(FAST_LIB_FILES))
+	$(call stamp,$< flow/route.tcl flow/setup.tcl $(SDC_FILE) $(POST_GLOBAL_ROUTE_TCL),$(ROUTER_RUN) $(ROUTE_ADJUSTMENTS) $(ROUTE_REPAIR_SETUP_ARGS) $(FAST_LIB_FILES))
 $(LAYOUT)/6_route.odb: $(S)/route
 	RESULTS=$(LAYOUT) $(ROUTER_RUN) -log $(LAYOUT)/6_route.log flow/route.tcl
 
@@ -155,6 +155,16 @@ $(LAYOUT)/routed.png: $(LAYOUT)/6_final.odb flow/picture.tcl
 # Routing must leave no open net, no router DRC marker and no negative slack outside signoff/pending
 route-check: $(LAYOUT)/6_route.odb
 	$(ROUTE_CHECK) --results $(LAYOUT) --pending signoff/pending $(if $(PENDING_SUFFIX),--key-suffix $(PENDING_SUFFIX))
+
+# The route check passes a hand-written good case and fails one whose relief step disagrees with the
+# router's own message (tests/cases/route_check)
+.PHONY: route-check-selftest
+route-check-selftest:
+	@$(ROUTE_CHECK) --results tests/cases/route_check/good --pending tests/cases/route_check/none > /dev/null \
+	  || { echo "FAIL route check self-test: the good case fails"; exit 1; }
+	@if $(ROUTE_CHECK) --results tests/cases/route_check/step_mismatch --pending tests/cases/route_check/none \
+	  | grep -q "^FAIL  input: step groute_relief"; then echo "PASS route check self-test"; \
+	  else echo "FAIL route check self-test: a relief step against the router's message passes"; exit 1; fi
 
 # Worst setup paths of one stage at SS, classed by cause (PATH_STAGE: 4_place, 5_cts or 6_final)
 PATH_STAGE ?= 5_cts

@@ -22,6 +22,7 @@ report_worst_slack -max > $results/6_groute_wns.txt
 report_tns >> $results/6_groute_wns.txt
 report_worst_slack -min >> $results/6_groute_wns.txt
 record_run groute overflow [global_route_overflow $results/6_route_congestion.rpt]
+route_step groute [global_route_overflow $results/6_route_congestion.rpt]
 
 # Repair on the global routes only where they left a miss
 if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
@@ -30,9 +31,16 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
     repair_timing -setup -setup_margin 0 {*}$::env(ROUTE_REPAIR_SETUP_ARGS)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     detailed_placement
+    clear_route_markers $results/6_route_congestion.rpt
     global_route -end_incremental -congestion_report_file $results/6_route_congestion.rpt
     estimate_parasitics -global_routing
-    record_run groute_repair overflow [global_route_overflow $results/6_route_congestion.rpt]
+    record_run groute_repair overflow [route_overflow_now $results/6_route_congestion.rpt]
+    route_step groute_repair [route_overflow_now $results/6_route_congestion.rpt]
+}
+
+# Relief of the overflow left, by the hook that the make include names
+if {[route_overflow_now $results/6_route_congestion.rpt] > 0 && [info exists ::env(POST_GLOBAL_ROUTE_TCL)]} {
+    source $::env(POST_GLOBAL_ROUTE_TCL)
 }
 
 # Detailed route

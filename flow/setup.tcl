@@ -90,6 +90,26 @@ proc global_route_overflow {file} {
     return $total
 }
 
+# An incremental global route that ends without overflow stores no congestion markers and writes
+# the earlier route's markers to its report. Cleared before such a route, its report holds only its
+# own markers, and it writes none when nothing is over.
+proc clear_route_markers {file} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL" && $category ne ""} { odb::dbMarkerCategory_destroy $category }
+    file delete $file
+}
+
+# Overflow of the last global route, whose report is missing only when it stored no markers
+proc route_overflow_now {file} {
+    if {![file exists $file]} { return 0 }
+    return [global_route_overflow $file]
+}
+
+# A line for tools/route_check.py, which compares each step's figure with the router's own message
+proc route_step {step overflow} {
+    puts "route step $step overflow $overflow"
+}
+
 # Markers in a report of the detailed router; it writes none for a clean route
 proc route_marker_count {file} {
     if {![file exists $file]} { return 0 }
