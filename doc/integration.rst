@@ -383,8 +383,8 @@ at SS and 30.2 ps at FF, and ctrl_clk 285.4 ps at most. The derivative's M7 powe
 3.24%. With the denser M7 it drops 1.62% on VDD and 2.25% on VSS at SS, on
 20 VDD and 15 VSS bumps of the same 50 um array, so the levels above may
 take about 0.75% of the limit. These figures are estimates, as for the
-base. Its global routing ends a few tracks over the router's reserve, with
-no marker after detailed routing, and ``signoff/pending`` lists it.
+base. Its global routing ends 19 tracks over the router's reserve, with
+no marker after detailed routing (run S12), and ``signoff/pending`` lists it.
 
 Hand-off views
 ==============

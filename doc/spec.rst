@@ -1004,7 +1004,7 @@ while the cells spread. In the routed layout of run D1 the spine carried
 
 **Slits.** Two macros closer than 3 um, or a macro that close to the core's
 edge, leave a gap that holds no useful row, and the global router counts
-tracks in it that lead nowhere. The grade's listed overflow sits at one. Every such gap is closed to cells and to routing on
+tracks in it that lead nowhere. Every such gap is closed to cells and to routing on
 M1 to M4. The routing blockage stops 0.2 um short of each end, since a
 macro pin stands 24 nm from the macro's corner and the router reads the
 blockage as metal. That covers the 0.48 um gaps between stacked macros, the
@@ -1039,13 +1039,14 @@ predictors, and their registers then reached the line channel through the
 Routing
 -------
 
-Global routing ends 24 tracks over the adjusted capacity at the flow's
-seed, on edges that all have free tracks, and detailed routing leaves no
-marker (run D1). Most lie in and beside the spine by the north-west corner
-of bank 1's line buffer, where the banks' response beats meet, and the rest
+Global routing ends 19 tracks over the adjusted capacity at the flow's
+seed after the route stage's relief, on edges that all have free tracks,
+and detailed routing leaves no marker (run S12). Most lie in and beside the spine by the north-west corner of
+bank 1's line buffer, where the banks' response beats meet, and the rest
 are single tracks, most on M6 at macro pin edges. Zero overflow is therefore
 not met on the derivative, and the miss is listed with its figures. Over
-placer seeds 1 to 6 the overflow is 9 to 24 tracks, with a median of 10.5.
+placer seeds 1 to 6 the flow of run D1, before the relief and the RTL of
+run T3, ended 9 to 24 tracks over, with a median of 10.5.
 
 Clock, power and bumps
 ----------------------

@@ -71,6 +71,11 @@ S11   one make signoff, base      sign-off       +24.3     0        +8.7    2   
 S11   ECO revision                sign-off       +25.5     0        +8.7    n/a       0     35,763     117,479
 S11   1.2 GHz grade               sign-off       +8.8      0        +4.1    2         0     35,766     117,601
 S11   dense derivative            sign-off       +23.3     0        +10.0   21        0     35,615     115,940
+R18   relief of last overflow     global route   n/a       n/a      n/a     0, 1, 19  n/a   n/a        n/a
+S12   route relief, base          sign-off       +25.0     0        +8.8    0         0     35,744     117,288
+S12   ECO revision                sign-off       +25.7     0        +8.7    n/a       0     35,762     117,468
+S12   1.2 GHz grade               sign-off       +8.5      0        +4.7    1         0     35,766     117,601
+S12   dense derivative            sign-off       +24.4     0        +9.8    19        0     35,615     115,940
 ====  ==========================  =============  ========  =======  ======  ========  ====  =========  =======
 
 Records
@@ -147,3 +152,10 @@ Records
   seed screen; none was kept.
 - ``s11_signoff.rst``: one ``make signoff`` of the four configurations at
   commit 3d202d9, with its sign-off runs in two chains side by side.
+- ``r18_route_relief.rst``: the nets of the gcell edges left over the
+  adjusted capacity rerouted in incremental sessions of the global router,
+  what marks a net for that reroute, the rounds kept in the route stage, and
+  the router's report after a route without overflow.
+- ``s12_signoff.rst``: one ``make signoff`` of the four configurations at
+  commit 2b8af73, with the route stage's relief: the base at 0 tracks, the
+  grade at 1 and the derivative at 19.

@@ -20,14 +20,17 @@ RTL on an outline at 70% starting utilization.
 
 ## Status
 
-**Not signed off.** One `make signoff` in a fresh clone of commit 3d202d9
-with an empty build folder (run S11, `runs/s11_signoff.rst`) built all four
-configurations and ran the sign-off command on each: SIGNOFF PASS for the base (28 checks), the ECO revision (29, its frozen check on the response port's buffers included), the 1.2 GHz grade (28) and the dense derivative (28), each at its own limits, and `make signoff` exited 0. Our own
-checks passed on every layout except zero global routing overflow, which
-the base, the grade and the dense derivative miss (2, 2 and 21 tracks). Those misses and
-a fault of the sign-off command stay open in `signoff/pending`, listed
-below, so the design is not signed off. The figures in this README are run
-S11's unless a line names another run.
+**Not signed off.** One `make signoff` in a fresh clone of commit 2b8af73
+with an empty build folder (run S12, `runs/s12_signoff.rst`) built all four
+configurations and ran the sign-off command on each: SIGNOFF PASS for the
+base (28 checks), the ECO revision (29, its frozen check on the response
+port's buffers included), the 1.2 GHz grade (28) and the dense derivative
+(28), each at its own limits, and `make signoff` exited 0. Our own checks
+passed on every layout; the base's global routing ends with no overflow,
+and the grade's (1 track) and the dense derivative's (19 tracks) overflow
+stay listed. Those two misses and a fault of the sign-off command stay open
+in `signoff/pending`, listed below, so the design is not signed off. The
+figures in this README are run S12's unless a line names another run.
 
 The current release is 1.2, commit 8eb8c1b (`runs/s8_release.rst`). The RTL
 has changed since then: a line acts only once its beat 1 is taken at the
@@ -48,39 +51,32 @@ The configurations, all from the same RTL:
   starting utilization, 258.39 x 185.76 um, and its own arrangement of
   tiles (the specification's section Dense derivative).
 
-![Routed layout of the 1.2 GHz grade, run S11 (commit 3d202d9, make flow-1200 with flow/picture.tcl): the base's floorplan and pins with the grade's own cells and wires](doc/images/oarlock_1200_routed.png)
+![Routed layout of the 1.2 GHz grade, run S12 (commit 2b8af73, make flow-1200 with flow/picture.tcl): the base's floorplan and pins with the grade's own cells and wires](doc/images/oarlock_1200_routed.png)
 
 Open in `signoff/pending`:
 
-- `route_overflow`: the base's global routing ends 2 tracks over the
-  adjusted capacity at the flow's seed, on two M2 gcell edges in the die
-  margin over bank 4's filter macro, which reaches the core's north edge;
-  the response collector's nets cross there from its registers west of the
-  macro to the pin registers east of it. Detailed routing leaves 0 markers.
-  The changes tried at that cause and at the grade's (run R17,
-  `runs/r17_route_overflow.rst`) cleared that place but left 1 to 10 tracks
-  at others, and none reached 0.
-- `route_overflow_1200`: the grade's global routing ends 2 tracks over,
-  in the spine at the pin edge of the line buffers of banks 1 and 4, where
-  the collector's merge gates stand. The repair on the global routes adds
-  one of them. Two of run R17's tries reached 1 track on the grade, each
-  with the base at 1 or 2 tracks.
+- `route_overflow_1200`: the grade's global routing ends 1 track over the
+  adjusted capacity, on one gcell edge in the spine at the pin edge of the
+  line buffers of banks 1 and 4, where the collector's merge gates stand.
+  The repair on the global routes takes it from 1 to 2 tracks, and the
+  route stage's relief back to 1. Detailed routing leaves 0 markers.
 - `route_overflow_dense`: the dense derivative's global routing ends
-  21 tracks over, mostly in the spine by bank 1's line buffer; its
+  19 tracks over, mostly in the spine by bank 1's line buffer; its
   changes and outlines tried are in run D1's record.
 - `eco_port_budgets` (a fault of the sign-off command, version 1.6d): its
   `sdc` check does not hold the ECO revision to the revision's own line and
   response budgets (476 and 495 ps) and passes an SDC at 450 and 480 ps
-  (eight attempts up to run S10; a ninth during run S11 was stopped before
-  its verdict). Our own budget check (`make check-budgets`) holds the
+  (see the row). Our own budget check (`make check-budgets`) holds the
   revision's SDC to them.
 
 Weaknesses outside that list:
 
-- The base's and the grade's overflow follow small changes of placement:
-  in run R17 a placement box moved by under a micron took them from 2 and
-  1 tracks to 9 and 7, and placer seeds 1 to 4 give the base 2, 3, 8 and 8
-  tracks. M6's reserve of 0.10 is an
+- The base's zero overflow comes from the route stage's relief, which
+  keeps the 42 nets that cross the die margin over bank 4's filter to M4 to
+  M7 (run R18); global routing alone ends 2 tracks over there. That figure
+  follows small changes of placement (placer seeds 1 to 4 gave 2, 3, 8 and
+  8 tracks in run R17), and the relief was run at the flow's seed only, so
+  what it leaves at other seeds is not known. M6's reserve of 0.10 is an
   average over a gcell, and detailed routing is the judge there (0 markers
   in every run since R15).
 - The ECO configuration's frozen check names the base's response port
@@ -116,7 +112,7 @@ Weaknesses outside that list:
   returns a parked miss within about 20 edges of the tick, which the
   specification does not state; where that fails, the search fails (run
   T3's record).
-- The grade meets its clock with less margin than the base: setup +8.8 ps and hold +4.1 ps at sign-off, against +24.3 and +8.7 ps on the base.
+- The grade meets its clock with less margin than the base: setup +8.5 ps and hold +4.7 ps at sign-off, against +25.0 and +8.8 ps on the base.
   At placer seeds 2 to 6 its tree stage missed by up to 33.5 ps before
   routing repaired it (run R16). Its static drop on VSS is 2.88%,
   against the 3% limit.
@@ -137,14 +133,14 @@ five-bank die. The grade's SRAM inputs that share a net with a path near the
 setup wall get a buffer of their own before hold repair; the base keeps the
 release's hold buffers.
 
-![Routed base layout of run S11 (commit 3d202d9, make flow with flow/picture.tcl): the signal wires over the SRAM columns, with the pins on the west, south and north edges](doc/images/oarlock_routed.png)
+![Routed base layout of run S12 (commit 2b8af73, make flow with flow/picture.tcl): the signal wires over the SRAM columns, with the pins on the west, south and north edges](doc/images/oarlock_routed.png)
 
 ![Placed dense derivative of run S9 (commit ba53cc3, make flow-dense with flow/picture.tcl): the base's tiles in the south row, two short tiles and one filter column in the north row, the collector band under the rsp pins at the north edge, and the closed slits in dark green](doc/images/oarlock_dense_placed.png)
 
 ## Targets and results
 
-Figures of run S11 (commit 3d202d9, one `make signoff`,
-`runs/s11_signoff.rst`) for all four configurations: the sign-off
+Figures of run S12 (commit 2b8af73, one `make signoff`,
+`runs/s12_signoff.rst`) for all four configurations: the sign-off
 command's reports for each configuration, our own checks on the same
 layouts, and the router's figures. The grade and the dense
 derivative are held to their own limits (`signoff/oarlock_1200.limits.toml`,
@@ -153,15 +149,15 @@ base's with its own outline and utilization.
 
 | Target (requirements) | Limit | Base | ECO revision | 1.2 GHz grade (its own limits) | Dense derivative (its own limits) |
 |---|---|---|---|---| --- |
-| Core clock at SS, OCV 5%, 30 ps setup uncertainty | 952 ps | setup slack +24.3 ps | setup slack +25.5 ps | 833 ps: setup slack +8.8 ps | setup slack +23.3 ps |
-| Hold at FF and SS, 8 ps uncertainty | 0 ps | hold slack +8.7 ps | hold slack +8.7 ps | hold slack +4.1 ps | hold slack +10.0 ps |
+| Core clock at SS, OCV 5%, 30 ps setup uncertainty | 952 ps | setup slack +25.0 ps | setup slack +25.7 ps | 833 ps: setup slack +8.5 ps | setup slack +24.4 ps |
+| Hold at FF and SS, 8 ps uncertainty | 0 ps | hold slack +8.8 ps | hold slack +8.7 ps | hold slack +4.7 ps | hold slack +9.8 ps |
 | Request and verdict budgets | 333 and 381 ps | met (sdc, slack) | met (sdc, slack) | 292 and 334 ps: met (sdc, slack) | met (sdc, slack) |
 | Line data budget, in and out | 381 ps (ECO 476 ps) | met (sdc, slack, own check) | met (slack, own check) | 334 ps: met (sdc, slack, own check) | met (sdc, slack, own check) |
 | Response budget, out and in | 400 ps (ECO 495 ps) | met (sdc, slack, own check) | met (slack, own check) | 350 ps: met (sdc, slack, own check) | met (sdc, slack, own check) |
 | Control (AXI) budget | 860 ps | met | met | 753 ps: met | met |
-| Core insertion delay at SS | 380 ps | 326.2 ps max, 308.3 mean (own report, extracted) | 326.1 ps max, 308.4 mean | 318.4 ps max, 301.4 mean | 323.3 ps max, 299.5 mean |
-| Control insertion delay at SS | 450 ps | 322.3 ps max, 319.6 mean | 322.3 ps max, 319.6 mean | 313.8 ps max, 312.8 mean | 293.0 ps max, 289.8 mean |
-| Clock skew over registers and SRAM clock pins | 60 ps | 33.1 ps at SS, 21.2 at FF (own report); 30.1 ps (sign-off) | 33.1 at SS, 21.0 at FF; 30.2 ps (sign-off) | 34.8 ps at SS, 25.6 at FF; 33.4 ps (sign-off) | 38.9 ps at SS, 32.0 at FF (own report); 38.0 ps (sign-off) |
+| Core insertion delay at SS | 380 ps | 324.5 ps max, 308.2 mean (own report, extracted) | 324.5 ps max, 308.3 mean | 318.7 ps max, 302.3 mean | 322.2 ps max, 299.9 mean |
+| Control insertion delay at SS | 450 ps | 322.8 ps max, 320.0 mean | 322.8 ps max, 320.0 mean | 314.7 ps max, 313.8 mean | 292.4 ps max, 289.3 mean |
+| Clock skew over registers and SRAM clock pins | 60 ps | 31.4 ps at SS, 21.7 at FF (own report); 28.3 ps (sign-off) | 31.4 at SS, 21.6 at FF; 28.3 ps (sign-off) | 34.4 ps at SS, 26.7 at FF; 33.4 ps (sign-off) | 38.2 ps at SS, 33.9 at FF (own report); 36.6 ps (sign-off) |
 | SLVT share of cells | 28% | 8.8% | 8.8% | 11.4% | 8.1% |
 | Static IR drop per rail (SRAMs at 1.2 mW, estimate) | 3% | 2.26% VDD, 2.51% VSS | 2.26% VDD, 2.51% VSS | SRAMs at 1.38 mW: 2.59% VDD, 2.88% VSS | 1.62% VDD, 2.23% VSS (M7 straps at 10.8 um) |
 | Power on the workload (estimate) | none | 149.7 mW | 149.8 mW | 169.8 mW at 833 ps | 148.1 mW |
@@ -170,11 +166,11 @@ base's with its own outline and utilization.
 | Request, line and response rate | 0.99 | 1.00, 1.00, 1.00 | 1.00, 1.00, 1.00 | 1.00, 1.00, 1.00 (same bench) | same bench |
 | Verdict latency | 7 cycles | 6 | 6 | 6 | 6 |
 | Release latency (first beat) | 6 cycles | 5 | 5 | 5 | 5 |
-| Cells as placed (planned about 85,000) | nearest legal BANKS | 117,288 placed, 97,819 synthesized | 117,479 placed | 117,601 placed, 98,087 synthesized | 115,940 placed, 97,819 synthesized |
-| Touched cells (added, resized, moved) | 2,500 | n/a | 475 (191 added, 284 moved) | n/a | n/a |
+| Cells as placed (planned about 85,000) | nearest legal BANKS | 117,288 placed, 97,819 synthesized | 117,468 placed | 117,601 placed, 98,087 synthesized | 115,940 placed, 97,819 synthesized |
+| Touched cells (added, resized, moved) | 2,500 | n/a | 464 (180 added, 284 moved) | n/a | n/a |
 | Signal layers | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
 | Router markers, sign-off DRC and LVS | clean | 0, drc and lvs pass | 0, drc and lvs pass | 0, drc and lvs pass | 0, drc and lvs pass |
-| Global routing overflow | 0 | 2 tracks (open, `route_overflow`) | not rerouted globally | 2 tracks (open, `route_overflow_1200`) | 21 tracks (open, `route_overflow_dense`) |
+| Global routing overflow | 0 | 0 tracks (after the route stage's relief) | not rerouted globally | 1 track (open, `route_overflow_1200`) | 19 tracks (open, `route_overflow_dense`) |
 | Equivalence with the RTL | proved | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass | exit 0, equiv and rtl pass |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | same bench | same bench | 29 of 30, 18 of 20 |
 | Line and branch coverage | 90% | 99.6% and 99.2% | same bench | same bench | same bench |
@@ -210,16 +206,16 @@ CI's test command is `bash .ci/run`. It runs `signoff run signoff/oarlock.toml
 floorplan check's self-test, the AXI back-pressure bench (`make
 axi-overlap`), the flow at full size through detailed routing
 and GDS, the views of the base with the hand-off SDC check and its
-self-test, the route check against `signoff/pending`, equivalence of the last
+self-test, the route check against `signoff/pending` and its self-test, equivalence of the last
 netlist, our own checks, `signoff run --early` on the placed DEF, and the ECO
 stage with its views and its own checks, and the 1.2 GHz grade's flow, views,
 route check, equivalence, our own checks and `signoff run --early`, and the same for the dense derivative. The full sign-off runs
-are left to `make signoff`, which runs them two at a time; in run S11 it
-took 3 hours 59 minutes on 15 cores, each sign-off run 102 to 113 minutes, most
-of it in the `sdc` check. `.ci/run` passed by hand in a fresh clone of
+are left to `make signoff`, which runs them two at a time; in run S12 it
+took 4 hours 51 minutes on 15 cores, each sign-off run 127 to 139 minutes,
+most of it in the `sdc` check. `.ci/run` passed by hand in a fresh clone of
 commit d0bc44f with an empty HOME and an empty environment in 53 minutes,
-alone on the machine, its only OPEN lines the three listed overflows; CI
-has not been run by hand on a later commit. One CI run, on commit 3a33268,
+alone on the machine, and the CI run on commit 582e5dc passed in 75
+minutes; CI has not been run by hand on a later commit. One CI run, on commit 3a33268,
 failed once in the sign-off command's mutants check, which could not start
 one of its own bench scripts ("Text file busy"); its repeat passed.
 
